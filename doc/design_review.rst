@@ -1,0 +1,155 @@
+===========================
+Seremban-NLC Design Review
+===========================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. The
+findings of that review are DR-1 to DR-10. A second review of the plan found
+SR-1 to SR-5. Each finding was fixed in the plan, which is now *Seremban-NLC
+Specification*. None of the tests below has run yet, and each is marked planned
+until it has. Bench tests are runs of the top-level testbench with the test
+named, model tests are in ``model/test_model.py`` and run records are in
+``runs/``.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A DC residual of +8 LSB is cancelled by one pass, but three passes over
+       the same capture move a0 by 24 and leave -16, and with two branches
+       adapting a0 one pass already overshoots.
+     - serious
+     - One pass per capture, a new capture only after the swap and a flush,
+       a0 adapted in branch 0 only, and step sizes within the stability bound
+       of the specification, section 5.4.
+     - model test of repeated iterations, bench ``+test=adapt`` with
+       BRANCHES 2 (planned)
+   * - DR-2
+     - With a 40-cycle round trip programmed as 40 valid cycles and
+       ``smp_valid`` low for 10 cycles from cycle 10, input word n is paired
+       with the error of word n+10.
+     - serious
+     - Error capture starts ``ERR_OFFSET`` clk_smp cycles after input word 0
+       and then writes on ``err_valid``.
+     - bench ``+test=capture_gaps`` (planned)
+   * - DR-3
+     - With b[7] at 6,000, inputs within 1,600 of zero and a biased error,
+       b[7] climbs past 8,191 and wraps to -8,192, so the thermometer code is
+       no longer monotone.
+     - serious
+     - Breakpoints stay within ``B_LO`` and ``B_HI``, which act as fixed
+       neighbours in the minimum-gap rule, and compares are 15 bits wide.
+     - model test driving a breakpoint to both limits, bench ``+test=adapt``
+       (planned)
+   * - DR-4
+     - A set load that writes set B into the shadow just after set A swapped
+       in lets the compare and select copies take B while the FIR keeps A's
+       taps for a whole block.
+     - serious
+     - The swap copies a ready shadow into the active set in one cycle, the
+       lane copies load from the active set as the flag passes, and only a
+       whole converted set is ever ready.
+     - bench ``+test=swap_window``, loads and writes in each cycle of the
+       window (planned)
+   * - DR-5
+     - An smp write during ``rst_smp_n`` is never acknowledged and hangs the
+       bus, and a store request still high after an smp reset runs again with
+       reset values.
+     - serious
+     - Each side sees the other's reset, the fab side answers ERROR and drops
+       its request during an smp reset, the smp side acts only on a request
+       edge after its reset, and the minimum reset length covers a handshake.
+     - bench ``+test=resets`` before, during and after a write and a store
+       (planned)
+   * - DR-6
+     - With a1 at 0 and all eight weights at 4,096 the top slope is 32,768,
+       which wraps in 16 bits, and its intercept lies far outside 16 bits.
+     - moderate
+     - Slopes of 18 bits and intercepts of 19 bits, derived from the canonical
+       range, with clamping, saturation and the ``CONV_SAT`` flag.
+     - model test of the converter at the extreme states (planned)
+   * - DR-7
+     - Slopes and intercepts written directly into the shadow swap in, and a
+       later store writes a canonical state that does not describe the active
+       set.
+     - moderate
+     - AHB writes only the canonical state and the taps, and every shadow set
+       comes from the converter.
+     - bench ``+test=ahb``, store after load reproduces the set (planned)
+   * - DR-8
+     - Shares of 60, 60 and 260 ps reach 380 ps before the 5% derate (399 ps
+       after), while the OCC path is about 95 ps and a 200 um trunk about
+       270 ps.
+     - serious
+     - One gate and one OR cell per OCC path, trunk on M6 and M7 at double
+       width, budget 40, 65 and 255 ps (360 ps, 378 ps with derate).
+     - first clock tree run with the insertion delay measured at SS with
+       derate in every mode, in ``runs/`` (planned)
+   * - DR-9
+     - Counted from the clock pin, an east output register 380 ps into the
+       tree misses its 300 ps budget by about 140 ps and the inputs fail hold
+       by about 115 ps.
+     - serious
+     - Port budgets count from the mean clock arrival at the port registers,
+       and the integration notes publish the insertion delay.
+     - sign-off port timing in every mode, in ``runs/`` (planned),
+       *Seremban-NLC Integration Notes*, section 3
+   * - DR-10
+     - 544 bus pins on M5 at two-track spacing need 52 um, but the column was
+       36 um wide.
+     - moderate
+     - The column is 40 um wide and the pins alternate between M5 and M7,
+       which gives 728 slots.
+     - floorplan check of pin layers and slots in CI (planned)
+   * - SR-1
+     - Without fraction bits the floor of each update loses up to 1 LSB per
+       sample, so a weight or breakpoint drifts by thousands of LSB over the
+       8,192 updates of a pass.
+     - serious
+     - 13 fraction bits on every adapted quantity, breakpoint compares on the
+       upper 14 bits, rounding only for reads, storage and conversion.
+     - model test of drift over one pass, bench ``+test=adapt`` (planned)
+   * - SR-2
+     - Branches that swap at different block boundaries run a block with one
+       branch's new set and another's old set.
+     - serious
+     - One swap decision for all branches, taken only when every shadow is
+       ready.
+     - bench ``+test=swap_window`` (planned)
+   * - SR-3
+     - A calibration load or state write during a capture makes the next pass
+       apply the error measured with the old set to the new set.
+     - moderate
+     - A state write or ABORT cancels the capture or pass, and LOAD starts
+       only from idle.
+     - bench ``+test=adapt`` with writes during capture and pass (planned)
+   * - SR-4
+     - After a gap in ``smp_valid`` the FIR history came from a cycle with no
+       samples, so the first word after the gap is filtered with wrong
+       samples.
+     - serious
+     - Samples are numbered by valid cycle and the history is held through
+       gaps.
+     - model test, bench ``+test=capture_gaps`` and ``+test=workload`` with
+       gaps (planned)
+   * - SR-5
+     - An smp reset during an AHB read can clear the held read data after
+       the acknowledge, which the fab side then returns with OKAY.
+     - serious
+     - The held address, data and response registers of the handshake are
+       not reset and change only when a new request or response is loaded.
+     - bench ``+test=resets`` with a reset in each cycle of a read handshake
+       (planned)

@@ -1,0 +1,929 @@
+==========================
+Seremban-NLC Specification
+==========================
+
+.. sectnum::
+
+Design
+======
+
+Seremban-NLC is the band-edge nonlinear canceller for one mixer path of the
+four-channel oscilloscope ASIC. The chip places it eight times. Every clk_smp
+cycle (1.5 GHz) it takes eight 12-bit samples from the band ADC on the west
+edge. It subtracts a piecewise-linear estimate of the band-edge distortion and
+drives eight 16-bit corrected samples from the east edge 12 cycles later.
+
+The estimate is the sum of ``BRANCHES`` branch estimates. Each branch filters
+the input with a 4-tap FIR and passes the filtered input through a 9-segment
+evaluator. ``BRANCHES`` is the sizing parameter of the top module ``nlc``
+(planned 2, accepted range 1 to 3). Throughput is 8 samples per cycle and the
+latency is 12 cycles for every value.
+
+The coefficients are adapted in the block. A capture unit records 1,024 words
+(8,192 samples) of input and of the error stream that the band combiner
+returns. An adaptation engine per branch then runs one gradient-descent pass
+over the capture and converts its state into segment coefficients. These are
+written into a shadow set, which swaps in at a block boundary. One 256x128
+SRAM per branch holds 64 calibration sets, one per vertical range.
+Configuration is an AHB-Lite slave on clk_fab. The block also carries a
+neighbour's 544-bit acquisition write bus from its south edge to its north edge
+through two clk_acq register stages.
+
+The ports, the register map and the ordering rules at shared resources are
+specified in *Seremban-NLC Interface*.
+
+Data path
+=========
+
+All arithmetic is two's complement and bit exact. ``sat_N(v)`` clamps ``v`` to
+[-2^(N-1), 2^(N-1)-1]. ``>>>`` is an arithmetic shift (floor) and rounding is
+add half, then floor.
+
+Sample numbering
+----------------
+
+Samples are numbered by valid cycle. The word of the m-th cycle with
+``smp_valid`` high carries sample x[8m+i] on lane i, and lane 0 holds the
+oldest sample. A cycle with ``smp_valid`` low carries no samples. The FIR
+history (the samples x[8m-3] to x[8m-1]) is that of the previous valid word and
+is held through any gap. After reset the history is zero.
+
+Branch filter
+-------------
+
+Each branch b has taps h_b[k], k = 0 to 3, 12-bit signed Q1.11. The filtered
+input has the scale of the input and 14 bits, which leaves room for a filter
+gain up to 4.
+
+::
+
+    acc  = sum over k = 0..3 of h[k] * x[n-k]          exact, 26 bits
+    y[n] = sat_14((acc + 2^10) >>> 11)
+
+Segment evaluator
+-----------------
+
+Each branch has breakpoints bp[k], k = 0 to 7 (14-bit signed), slopes sl[s],
+s = 0 to 8 (18-bit signed Q6.12, output LSBs per input LSB), and intercepts
+ic[s] (19-bit signed integers in output LSBs). The segment index counts the
+breakpoints at or below y, which is defined for an unsorted set too.
+
+::
+
+    s(y)     = number of k with y >= bp[k]              0 to 8
+    est_b[n] = sat_16(((sl[s] * y + 2^11) >>> 12) + ic[s])
+
+Correction
+----------
+
+The branch estimates are summed and subtracted from the input scaled to
+16 bits. With ``CTRL.bypass`` set, the sum is taken as 0 and the output is the
+scaled input.
+
+::
+
+    sum[n] = sat_16(sum over b of est_b[n])
+    cor[n] = sat_16((x[n] <<< 4) - sum[n])
+
+``cor_valid`` is ``smp_valid`` delayed through the pipeline. ``cor_data`` is
+zero in every cycle in which ``cor_valid`` is low.
+
+Widths
+------
+
+The widths per stage follow from the operand ranges, and no intermediate value
+wraps. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Quantity
+     - Bits
+     - Derivation
+   * - Input x
+     - 12
+     - ADC format
+   * - FIR product h*x
+     - 24
+     - \|h\| and \|x\| are at most 2^11 and the product at most 2^22
+   * - FIR sum acc
+     - 26
+     - four products, at most 2^24
+   * - Filtered input y
+     - 14
+     - \|acc/2^11\| is at most 2^13, and only +2^13 saturates
+   * - Product sl*y
+     - 32
+     - \|sl\| at most 2^17 and \|y\| at most 2^13 give 2^30
+   * - Rounded product
+     - 20
+     - product shifted by 12
+   * - Product plus ic
+     - 21
+     - 20-bit term plus 19-bit intercept, then saturated to 16
+   * - Branch sum
+     - 18
+     - up to three 16-bit estimates, then saturated to 16
+   * - Scaled input x*16
+     - 16
+     - 12 bits shifted by 4
+   * - Difference
+     - 17
+     - two 16-bit operands, then saturated to 16
+
+Pipeline and latency
+====================
+
+The data path has 12 register stages from the input pins to the output
+pins for every ``BRANCHES`` value and every setting. A word sampled at clock
+edge n is driven on ``cor_data`` from edge n+11, and the latency is counted as
+12 cycles (12 edges including that of the input register). The statement of
+work allows 14. The band combiner delay-matches the uncorrected low band to
+this figure, and it must not change. Each stage must fit 666.6 ps at the slow
+corner with uncertainty and OCV. No stage therefore holds more than one compare
+or one half of a multiplier.
+
+The stage plan is shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Stage
+     - Work
+     - Register per lane and branch
+   * - 0
+     - input port register
+     - x (12), valid
+   * - 1
+     - FIR products
+     - four products (4 x 24)
+   * - 2
+     - FIR tap sum
+     - acc (26)
+   * - 3
+     - FIR round and saturate
+     - y (14)
+   * - 4
+     - eight breakpoint compares
+     - thermometer code (8), y (14)
+   * - 5
+     - slope and intercept select
+     - sl (18), ic (19), y (14)
+   * - 6
+     - slope times y, first half
+     - partial products
+   * - 7
+     - slope times y, second half, round, intercept add, saturate
+     - est (16)
+   * - 8
+     - branch sum
+     - sum (16)
+   * - 9
+     - subtract and saturate
+     - cor (16)
+   * - 10
+     - east transport
+     - cor (16)
+   * - 11
+     - output port register
+     - cor (16), zero when not valid
+
+The delay line carries x from stage 0 to stage 9 and the valid bit to stage 11.
+The work inside stages 1 to 9 may be split differently where timing needs it,
+but the total of 12 stages is fixed. Stages 10 and 11 leave two cycles of the
+limit unused.
+
+Coefficient sets and swap
+=========================
+
+Each branch has an active set and a shadow set of 493 bits. The active set
+drives the lanes. The set is packed LSB first as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Field
+     - Count
+     - Bits each
+     - Position
+   * - h[k]
+     - 4
+     - 12
+     - [12k+11 : 12k], bits 0 to 47
+   * - bp[k]
+     - 8
+     - 14
+     - [48+14k+13 : 48+14k], bits 48 to 159
+   * - sl[s]
+     - 9
+     - 18
+     - [160+18s+17 : 160+18s], bits 160 to 321
+   * - ic[s]
+     - 9
+     - 19
+     - [322+19s+18 : 322+19s], bits 322 to 492
+
+A block is 1,024 valid words. A counter counts valid words modulo 1,024 from
+reset, and the first valid word after reset starts a block. The first word of
+each block is the block start word.
+
+One swap decision covers all branches. When a block start word is sampled at
+the input register and ``CTRL.swap_enable`` is set and every branch's shadow is
+ready, every branch copies its shadow into its active set in that cycle and
+clears its ready bit. The decision uses the ready bits and ``swap_enable`` as
+they stand before that edge. A swap flag travels down the pipeline with the
+block start word. One register copy of the active set is kept for each pair of
+lanes at each stage that uses coefficients, because a single register cannot
+drive eight lanes across the data path at 1.5 GHz. Each copy loads from the
+active set as the flag passes its stage. The active set changes at most once
+per 1,024 valid words, far longer than the 8 cycles that the flag needs, so
+every sample of a block is computed with one set from FIR to intercept, and the
+block start word is the first with the new set.
+
+Only the converter writes the shadow set, always a whole set in one cycle. A
+conversion clears the ready bits when it starts and sets them when it writes.
+All branches convert together. The ready bits are therefore low during a
+conversion, and no swap can take a partly converted group of sets.
+
+Adaptation
+==========
+
+Canonical state
+---------------
+
+The adaptation engine of each branch holds the canonical form of its estimate,
+in output LSBs.
+
+::
+
+    f(y) = a0 + (a1*y + sum over k of w[k]*|y - b[k]|) / 2^12
+
+Every adapted quantity carries 13 fraction bits below its field. The floor of a
+small update then loses at most one accumulator LSB per sample, which is one
+field LSB over the 8,192 samples of a pass. The state is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 26 16 34
+
+   * - Quantity
+     - Field
+     - Format
+     - Accumulator
+     - Accumulator limits
+   * - a0
+     - 16
+     - integer, output LSBs
+     - 29
+     - -2^28 to 2^28-1
+   * - a1
+     - 16
+     - Q4.12
+     - 29
+     - -8192*2^13 to 8191*2^13
+   * - w[k]
+     - 16
+     - Q4.12
+     - 29
+     - -8192*2^13 to 8191*2^13
+   * - b[k]
+     - 14
+     - integer, input LSBs
+     - 27
+     - held by the gap rule
+   * - h[k]
+     - 12
+     - Q1.11
+     - none
+     - not adapted
+
+The rounded value of a quantity is ``sat_N((acc + 2^12) >>> 13)`` for its
+field width N. It is used for AHB reads, for storage and for conversion. The
+breakpoint compare in the pass uses the floor ``b_cmp = acc >>> 13``, which is
+the upper 14 bits of the accumulator. The canonical range is [-8192, 8191] for
+a1 and w[k], the full 16 bits for a0, and [B_LO, B_HI] for b[k].
+
+Update equations
+----------------
+
+The error stream e[n] (12-bit signed, in output LSBs) is the residual
+distortion in the corrected output. Positive e means the estimate subtracted
+too little. Error word m of a capture pairs with input word m.
+
+A pass processes samples n = 0 to 8,191 of one capture, one sample every two
+clk_smp cycles, with all branches in lockstep on the same (x, e) stream. Each
+branch recomputes y[n] from the captured x with its own taps (history before
+sample 0 is zero). For each sample, with the breakpoints as they stand before
+that sample:
+
+::
+
+    d[k]     = y - b_cmp[k]                                   15 bits
+    w_acc[k] = clamp(w_acc[k] + ((e * |d[k]|) >>> SH_W))
+    a1_acc   = clamp(a1_acc + ((e * y) >>> SH_W))
+    a0_acc   = clamp(a0_acc + ((e <<< 13) >>> SH_A0))         branch 0 only
+
+The clamp keeps each accumulator within the limits in the table above. a0
+adapts in branch 0 only, because several branches adapting one offset would
+multiply its loop gain.
+
+Breakpoint loop
+---------------
+
+Breakpoint k moves by ``STEP_B`` accumulator LSBs per sample in the direction
+that reduces the squared error.
+
+::
+
+    dir  = sign(e) * (-sign(w0[k])) * (y >= b_cmp[k] ? +1 : -1)
+    prop = b_acc[k] + dir * STEP_B
+
+Here w0[k] is the rounded weight at the start of the pass, and dir is zero when
+e or w0[k] is zero. The proposal is taken only if it keeps the minimum gap to
+both neighbours, with the neighbours' values from before this sample.
+
+::
+
+    prop >= b_acc[k-1] + GAP_B  and  prop <= b_acc[k+1] - GAP_B
+    b_acc[-1] = B_LO << 13,  b_acc[8] = B_HI << 13
+
+Otherwise b[k] holds. Because the limits act as fixed outer neighbours, the
+breakpoints stay sorted and inside [B_LO, B_HI] and never wrap. Software must
+keep ``GAP_B`` at least twice ``STEP_B``. The hardware does not check it. Over
+one pass a breakpoint moves at most 8,192 * STEP_B accumulator LSBs, which is
+``STEP_B`` input LSBs.
+
+The compare, step select and add form a loop of exactly two register stages.
+The next sample, two cycles later, therefore compares against the updated
+breakpoint without a multicycle path. The weight updates may be pipelined,
+but the result is the sequential one defined above.
+
+Step-size stability bound
+-------------------------
+
+The captured error was measured with the set that was active during the
+capture. One pass therefore applies a batch update, and the error of the next
+capture shows its effect. Write the estimate of all branches as a sum of
+parameters times regressors. The regressors of one sample are 1 for a0,
+y/2^12 for a1 and \|y - b[k]\|/2^12 for w[k]. With the shifts above, the
+effective step is 2^-SH_A0 for a0 and 2^-(SH_W+1) for a1 and the weights. If
+A holds the regressors of the 8,192 samples (one row per sample) and M the
+steps, one iteration maps the residual e to ``(I - A M A^T) e``. The part of
+the residual that the estimate can represent converges when every eigenvalue of
+``A M A^T`` is below 2. The largest eigenvalue is at most the trace, which gives
+the sufficient condition below for the joint update of all branches.
+
+::
+
+    G = 2^(13 - SH_A0)
+      + 2^(-SH_W - 12) * sum over b of mean over n of
+            ( y_b[n]^2 + sum over k of (y_b[n] - b_b[k])^2 )
+    G < 2
+
+If every \|y\| and every \|b[k]\| is at most Y, the mean is at most 33 Y^2 and
+the condition simplifies.
+
+::
+
+    2^(13 - SH_A0) + 33 * BRANCHES * Y^2 * 2^(-SH_W - 12) < 2
+
+The smallest ``SH_W`` that meets the simple form with ``SH_A0`` of 14 or more
+is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Range Y of y and b
+     - BRANCHES 1
+     - BRANCHES 2
+     - BRANCHES 3
+   * - 2^11 (unity-gain taps)
+     - 15
+     - 16
+     - 17
+   * - 2^12
+     - 17
+     - 18
+     - 19
+   * - 2^13 (full 14-bit range)
+     - 19
+     - 20
+     - 21
+
+``SH_A0`` must be 13 or more in any case. At 13 the a0 term alone is 1, which
+cancels a constant residual in one iteration. The reset values (``SH_W`` and
+``SH_A0`` both 16) give G = 0.64, 1.16 and 1.67 for 1, 2 and 3 branches when
+Y is 2^11. For a larger filtered range, software must raise ``SH_W`` from the
+table before it starts adaptation. The bound assumes that the breakpoints move
+little within a pass, that no accumulator saturates, and that ``ERR_OFFSET``
+pairs each error word with its own input word.
+
+Sequence
+--------
+
+Adaptation iterates in the order swap, flush, capture, pass, convert, swap.
+Exactly one pass is made over each capture, because a second pass would apply
+the same stale error again and multiply the loop gain. The sequencer runs the
+commands below (register ``CMD``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Command
+     - Sequence
+   * - CAPTURE
+     - wait for a block start word, capture, then idle
+   * - ADAPT
+     - wait for a block start word, capture, one pass, convert all branches,
+       wait for the swap, wait ``FLUSH`` clk_smp cycles, then start again if
+       ``CTRL.auto`` is set, else idle
+   * - LOAD r
+     - read set r of every branch into the canonical state with the fraction
+       bits cleared, convert, then idle
+   * - STORE r
+     - write the rounded state of every branch into set r, then idle
+   * - CONVERT
+     - convert the canonical state of every branch, then idle
+   * - ABORT
+     - return to idle
+
+Input capture starts with the block start word and takes 1,024 valid words.
+Error capture takes the first 1,024 words with ``err_valid`` high that are
+sampled at or after ``ERR_OFFSET`` clk_smp cycles from the edge at which input
+word 0 was sampled. The offset counts clock cycles, not valid cycles, to avoid
+a shift of the pairing by gaps in the sample stream. ``ERR_OFFSET`` is set to
+the round trip from the sample port through the band combiner to the error
+port.
+
+A write of the canonical state or taps, or an ABORT, cancels a capture, pass,
+conversion or wait in progress and returns the sequencer to idle. The fields
+that the write does not touch keep the values that the cancelled pass left. A
+write that meets a LOAD or STORE waits until it ends. The exact rules are given
+in *Seremban-NLC Interface*, section 7. An iteration without gaps takes about
+19,500 clk_smp cycles (13 us), most of it the 16,384-cycle pass.
+
+Converter
+=========
+
+The converter turns the rounded canonical state of each branch into a segment
+set. For sorted breakpoints, segment s covers the inputs above s breakpoints,
+where \|y - b[k]\| is y - b[k] for k below s and b[k] - y otherwise. Collecting
+terms gives the recurrences below.
+
+::
+
+    sl[0]    = a1 - sum over k of w[k]
+    sl[s+1]  = sl[s] + 2*w[s]
+    icf[0]   = (a0 <<< 12) + sum over k of w[k]*b[k]
+    icf[s+1] = icf[s] - 2*w[s]*b[s]
+    ic[s]    = (icf[s] + 2^11) >>> 12
+    bp[k]    = b[k]
+
+The taps are copied unchanged. Inputs outside the canonical range (possible
+only after AHB writes) are first clamped to it. The slopes saturate to 18 bits
+and the intercepts to 19 bits. A clamp or a saturation sets the sticky flag
+``STATUS.CONV_SAT``. The converter may take any number of cycles.
+
+The field widths follow from the canonical range, and no state within it
+saturates.
+
+::
+
+    |sl|  <= |a1| + sum |w[k]|          <= 9 * 2^13   = 73,728    < 2^17
+    |icf| <= 2^15 * 2^12 + 8 * 2^13 * 2^13              = 5 * 2^27  < 2^30
+    |ic|  <= 2^15 + 2^17                                = 163,840   < 2^18
+
+The slope therefore fits 18 bits, the exact intercept sum 31 bits and the
+rounded intercept 19 bits.
+
+Memories
+========
+
+The block has 26 SRAM macros, each behind a wrapper. Read data appears one
+cycle after ``ce_in`` with ``we_in`` low and is registered at once, because the
+macro's clock-to-output is 218 ps. The macros are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 20 48
+
+   * - Macro
+     - Count
+     - Wrapper
+     - Instances
+   * - fakeram7_256x32
+     - 24
+     - nlc_sram_256x32
+     - ``u_capture.g_in_bank[B].g_in_slice[J].u_ram.u_macro`` and
+       ``u_capture.g_err_bank[B].g_err_slice[J].u_ram.u_macro``
+   * - fakeram_256x128
+     - BRANCHES
+     - nlc_sram_256x128
+     - ``g_branch[b].u_cal_store.u_ram.u_macro``
+
+Input capture uses 12 macros in 4 banks of 3. A 96-bit word is one cycle of
+8 samples, and a block is 1,024 words. Word w (0 to 1,023) is held in bank
+w[9:8] at address w[7:0], and slice j of the bank holds word bits
+[32j+31 : 32j]. Error capture is organized the same way. The macros are single
+port, and the sequencer keeps capture writes, pass reads and AHB reads apart.
+
+Each calibration SRAM holds 64 sets of its branch. Set r occupies addresses
+4r to 4r+3, with the words below. Unused bits are written 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - [47:0]
+     - h[0] to h[3], 12 bits each, h[0] lowest
+   * - 1
+     - [111:0]
+     - b[0] to b[7], 14 bits each
+   * - 2
+     - [127:0]
+     - w[0] to w[7], 16 bits each
+   * - 3
+     - [31:0]
+     - a0 in [15:0], a1 in [31:16]
+
+Loading and converting a set uses the same path as adaptation. Each active set
+therefore comes from the converter, and the canonical state describes it. A
+STORE after a LOAD writes back the loaded set bit for bit.
+
+Clocks and crossings
+====================
+
+The clocks are listed below with the setup uncertainty of the statement of
+work. The hold uncertainty is 10 ps for every clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 14 34
+
+   * - Clock
+     - Source
+     - Period
+     - Setup uncertainty
+     - Domain
+   * - clk_smp
+     - west pin, through its OCC
+     - 0.6666 ns
+     - 20 ps
+     - data path, capture, adaptation, calibration store
+   * - clk_acq
+     - south pin, through its OCC
+     - 0.8 ns
+     - 24 ps
+     - bus pipeline
+   * - clk_fab
+     - south pin, test clock mux
+     - 2.5 ns
+     - 75 ps
+     - AHB-Lite slave
+   * - clk_shift
+     - south pin
+     - 10 ns
+     - 300 ps
+     - scan shift, OCC control, fab domain in test modes
+   * - clk_smp_occ, clk_acq_occ
+     - OCC outputs in capture mode
+     - as the PLL clock
+     - as the PLL clock
+     - at-speed capture
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF.
+The three functional clocks are asynchronous to each other. The only functional
+crossing is between fab and smp. It is one four-phase request and acknowledge
+handshake with held data, whose timing at the AHB port is given in *Seremban-
+NLC Interface*, section 5. The fab side loads address, write flag and write
+data into held registers and raises the request. The smp side synchronizes the
+request with two flops and acts only on a request that it sees rise after its
+own reset has ended. A request that stays high across an smp reset is thus not
+executed twice. The smp side loads the read data and error flag into held
+registers and raises the acknowledge. The held registers on both sides are not
+reset, and they change only when a new request or response is loaded. A reset
+of either side during an access can therefore never turn its data into reset
+values that are then returned with an OKAY response.
+
+Each side also receives the reset state of the other through a two-flop
+synchronizer, which runs without reset so that it holds the true state when its
+own reset ends. The acq domain has no functional crossing.
+
+Resets
+======
+
+Each reset pin (``rst_smp_n``, ``rst_acq_n``, ``rst_fab_n``) is asynchronous and
+active low. It enters its domain through a two-flop synchronizer clocked by the
+domain clock, which asserts and releases synchronously because the ASAP7 scan
+flops have no asynchronous reset. Functional registers use the synchronized
+reset synchronously, and the domain clock must run during a reset. In test
+mode the pin drives the domain reset directly, for scan control. Only control
+registers (valid bits, state machines, counters and configuration) are reset.
+Wide data registers, the bus pipeline and the SRAM contents are not.
+
+A reset of one domain alone has the effects listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Effect
+   * - rst_smp_n
+     - The data path drops the words in flight. ``smp_valid`` and
+       ``err_valid`` are ignored and ``cor_valid`` and ``cor_data`` are 0.
+       All smp-domain registers, the canonical state, the active and shadow
+       sets and the ready bits return to their reset values. After the reset
+       the block passes the scaled input through unchanged. The block
+       counter and FIR history restart. The sequencer is idle. Captured data
+       and stored calibration sets are kept. The fab side answers every
+       smp-domain address with an AHB ERROR while the reset lasts.
+   * - rst_fab_n
+     - The AHB slave returns to idle with ``ahb_hreadyout`` high and an OKAY
+       response, and the handshake request is dropped. An smp-domain write in
+       flight is performed once or not at all, and no request is repeated.
+       The smp domain keeps running and keeps its configuration.
+   * - rst_acq_n
+     - No port changes. The bus pipeline has no control state. It is not
+       reset and keeps carrying the bus. The neighbour's own valid bits,
+       which travel inside the bus, decide whether a word is a transfer.
+
+No port accepts a transfer while the logic behind it is in reset. The exact
+cycles at the ports are given in *Seremban-NLC Interface*, section 8.
+
+The minimum length of every reset pin is 32 clk_fab cycles (80 ns, which is
+120 clk_smp or 100 clk_acq cycles). The reset must outlast the events below,
+which add up to at most 20 ns. The 80 ns leave a margin of four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Event
+     - Worst case
+   * - reset synchronizer of the domain (three clk_smp edges)
+     - 2.0 ns
+   * - reset state through the other side's synchronizer (three clk_fab edges)
+     - 7.5 ns
+   * - fab side drops the request (one clk_fab edge)
+     - 2.5 ns
+   * - low acknowledge seen by the fab side (three clk_fab edges)
+     - 7.5 ns
+   * - total, one handshake round trip
+     - 19.5 ns
+
+The smp pipeline itself needs only its synchronizer, because every valid bit is
+reset directly. The acq reset needs only its synchronizer (2.4 ns).
+
+Modes and test
+==============
+
+The block has three modes, set by the pins below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - PLL clocks through the OCCs, clk_fab for the fab domain
+   * - shift
+     - 1
+     - 1
+     - clk_shift only, for every domain
+   * - capture
+     - 1
+     - 0
+     - two PLL pulses per OCC domain, clk_shift for the fab domain
+
+Each PLL domain has one OCC (``nlc_occ``). Its output is the OR of two gated
+legs, one for the PLL clock and one for clk_shift. A clock passes one clock
+gate and one OR cell. Each gate latches its enable while its clock is low. In
+functional mode only the PLL leg is enabled, and in shift mode only the shift
+leg. When scan_en falls, the shift leg closes. The OCC synchronizes scan_en
+into the PLL domain with two flops and waits 8 more PLL cycles. The smp OCC then
+opens its PLL gate for exactly two pulses (launch and capture, one PLL period
+apart) and signals done. The acq OCC, after its own wait, synchronizes that
+done and issues its two pulses. The domains thus pulse one after the other. No
+further pulse follows until scan_en has risen and fallen again.
+
+The PLL leg opens at least ten PLL cycles after scan_en falls, which is later
+than the end of the last shift pulse (half a clk_shift period, 5 ns). The legs
+therefore never overlap and the switch is free of glitches. The launch pulse
+comes no sooner than nine full clk_smp periods (6.0 ns) after scan_en falls at
+the pin. Capture mode bounds the scan_en path to every scan flop by 6.0 ns, and
+a testbench assertion checks the nine periods. The OCC control flops are
+clocked by the PLL pin and by clk_shift, not by the OCC output, and are kept out
+of the scan chains. In capture mode the OCC outputs carry the generated clocks
+clk_smp_occ and clk_acq_occ. The fab domain is clocked by clk_shift through
+``nlc_test_clock_mux`` in both test modes.
+
+Scan uses 32 chains, each inside one domain, with 26 for smp, 3 for acq and 3
+for fab. They are stitched by placement. ASAP7 scan flops have only a QN output,
+so a chain may invert.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The statement of work asks for 63% utilization (cells and macros over core
+area) and a rectangle whose north and south edges are 1.6 times its east and
+west edges. The first estimate is 12,000 um2 of standard cells after scan and
+repair and 11,000 um2 of macros (the exact macro area for two branches is
+11,236 um2). The core is derived below.
+
+::
+
+    core area  = 23,000 / 0.63         = 36,508 um2
+    height     = sqrt(36,508 / 1.6)    = 151.05 um, rounded up to 560 rows
+                 560 * 0.27 um         = 151.20 um
+    width      = 1.6 * 151.20 um       = 241.92 um = 4,480 sites of 0.054 um
+    core       = 241.92 x 151.20 um    = 36,578 um2, 62.9% at the estimate
+
+The core is inset by 3.456 um (64 sites) on the east and west edges and by
+2.16 um (8 rows) on the north and south edges. The insets also have the ratio
+1.6, and the die of 248.832 x 155.52 um keeps the ratio exactly. The outline
+is recomputed in the same way from the first synthesis.
+
+Placement
+---------
+
+The 544-bit bus crosses the west-to-east data path. Its register column sits at
+the west end, x from 4 to 44 um, with the first stage along the south edge and
+the second along the north edge. Only the input port nets cross it, on
+horizontal layers. Placed between data path stages it would split every lane
+and cost a transport stage.
+
+East of the column the input-capture macros form a row along the north edge
+and the error-capture macros a row along the south edge. Each row holds six
+back-to-back pairs (orientations N and FN), and the pins of neighbouring pairs
+face a shared channel. The 42 um rows leave a lane band 67 um high between
+them, in which the lanes run from west to east, ordered by lane index from
+south to north. The calibration SRAMs and the adaptation engines sit in the
+east third, the correction and output registers along the east edge, and the
+AHB logic near its pins at the south-east. Macros are placed by script from
+these rules, with a 2 um halo. The macro sizes and the rows are checked below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Item
+     - Size
+     - Use of the outline
+   * - fakeram7_256x32
+     - 8.36 x 42.0 um
+     - two rows of 6 pairs, 100.3 um plus 7 channels of 5.4 um, 138 um of
+       the 201 um east of the column
+   * - fakeram_256x128
+     - 16.72 x 84.0 um
+     - side by side in the east third, 33.4 um plus channels for two
+       branches
+   * - Lane band
+     - 67.2 um high
+     - between the capture rows, about 13,500 um2
+
+Pins
+----
+
+The pin edges follow the data flow. Pins on the west and east edges use the
+horizontal layers M4 and M6, and pins on the north and south edges the vertical
+layers M5 and M7. Signals are routed on M1 to M7 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Edge
+     - Pins
+     - Layers
+   * - West
+     - smp_data, smp_valid, clk_smp
+     - M4, clk_smp on M6
+   * - East
+     - cor_data, cor_valid, err_data, err_valid
+     - M4
+   * - South
+     - acq_bus_in (in the column), clk_acq, clk_shift (just east of the
+       column), scan and test pins, resets, clk_fab and AHB (south-east)
+     - bus M5 and M7, clocks M7, others M5
+   * - North
+     - acq_bus_out (in the column)
+     - M5 and M7
+
+A bus pin on one layer keeps two tracks of that layer to the next pin on the
+same layer, and neighbouring bus pins alternate between M5 and M7. Over the
+40 um column M5 gives 416 slots (96 nm) and M7 gives 312 slots (128 nm), 728
+in all for 544 pins on each edge.
+
+Clock tree and insertion delay
+------------------------------
+
+The clk_smp OCC sits just east of the bus column near the west pin. Its trunk
+runs along the lane band on M6 and M7 with a double-width rule. The clk_acq OCC
+sits in the bus column near the south edge. The insertion delay from the pin
+through the OCC must be at most 380 ps in every mode at SS with the 5% late
+derate. It is budgeted as shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Segment
+     - Budget
+   * - clk_smp pin to OCC (about 46 um across the column)
+     - 40 ps
+   * - OCC (clock gate and OR cell)
+     - 65 ps
+   * - tree, trunk and two leaf levels
+     - 255 ps
+   * - total before derate
+     - 360 ps
+   * - total with 5% derate
+     - 378 ps, against 380 ps
+
+The first clock tree run confirms these figures, or the floorplan changes.
+Skew is at most 60 ps within clk_smp and within clk_acq. Port delays count
+from the mean clock arrival at the port registers, and the integration notes
+publish the insertion delay so that the chip's clock tree is balanced to it.
+
+Power grid and IR drop
+======================
+
+The grid consists of M1 and M2 follow-pin rails, straps on M5, M6 and M7 above
+via stacks through M3 and M4, and an M8 and M9 mesh that carries the supply
+pins. M3 and M4 carry no straps, to leave them to signals. Over the macros the
+M5 straps connect to the macro supply pins on M4. The static IR drop
+must be at most 3% of 0.63 V (18.9 mV) on each of VDD and VSS, assuming 5 mW
+per 256x128 and 2 mW per 256x32.
+
+The grid is sized for 200 mW, which is the estimated 160 mW (58 mW for 26
+macros and about 100 mW of standard cells) with a margin of 25%. The
+standard cell figure is an estimate from about 25,000 flip-flops at 1.5 GHz,
+at about 2.5 uW each with their share of the clock tree, plus logic at 15%
+activity and leakage. At 0.63 V the current is 317 mA, or 8.7 uA/um2 over the
+core. The lower levels are sized for twice that density, to cover the lane
+band. The grid and its estimated drop per level are listed below, with the
+drop of a segment fed from both ends taken as j r L^2 / 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 16 34
+
+   * - Level
+     - Width
+     - Pitch per net
+     - Estimated drop
+     - Basis
+   * - M1 and M2 rails, via stack to M5
+     - 0.018 um
+     - 0.54 um
+     - 2.1 mV
+     - 27.9 ohm/um, 5.4 um spans, stack of two cuts per via level
+   * - M5 straps and V5
+     - 0.12 um
+     - 5.4 um
+     - 2.8 mV
+     - 3.9 ohm/um, 5.4 um spans, four cuts
+   * - M6 straps and V6
+     - 0.288 um
+     - 5.4 um
+     - 2.8 mV
+     - 1.3 ohm/um, 10.8 um spans, eight cuts
+   * - M7 straps and V7
+     - 0.544 um
+     - 10.8 um
+     - 3.1 mV
+     - 0.74 ohm/um, 10.8 um spans, sixteen cuts
+   * - M8 and V8 to the M9 pins
+     - 1.0 um
+     - 10.8 um
+     - 1.9 mV
+     - M7 sheet resistance assumed, sixteen cuts
+   * - Total
+     -
+     -
+     - 12.7 mV
+     - against 18.9 mV
+
+The M9 stripes are 1.0 um wide at 10.8 um per net and form the supply pins.
+The drop is counted from them, because the chip grid feeds them along their
+length. All figures are estimates until the static IR analysis of the
+routed block measures them with the workload activity. The 3% applies to this
+block alone, and the chip grid above it has its own share.
