@@ -1,0 +1,157 @@
+# ----------------------------------------------------------------------------
+# Makefile : synthesis and layout of nlc
+# ----------------------------------------------------------------------------
+
+TOP            := nlc
+NUM            ?= 8
+# Filtered branches, chosen from the cell counts of make synth-trials
+BRANCHES       ?= 1
+BUILD          ?= build/flow
+RTL_LIST       ?= rtl/files.f
+SDC            ?= constraints/nlc_func.sdc
+SDC_SOURCE_DIR ?= /opt/signoff
+SYNTH_EFFORT   ?= high
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-trials floorplan place picture cts route final signoff clean-flow FORCE
+
+all: place
+
+# ----------------------------------------------------------------------------
+# ASAP7 views at the slow corner
+# ----------------------------------------------------------------------------
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS  := LVT RVT SLVT
+LIB_GROUPS   := AO INVBUF OA SIMPLE SEQ
+CELL_LIBS    := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(LIB_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACROS       := fakeram7_256x32 fakeram_256x128
+MACRO_LIBS   := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+LIB_FILES    := $(CELL_LIBS) $(MACRO_LIBS)
+LEF_FILES    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_SCRIPTS  := $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/setRC.tcl
+
+# Small cells crowd the pins, and DFFHQx4 and the set-reset flop have no scan twin.
+# Scan flops enter only by the swap after the floorplan.
+DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+SYNTH_DONT_USE  := $(DONT_USE_COMMON) SDF*
+LAYOUT_DONT_USE := $(DONT_USE_COMMON)
+
+export PLATFORM_DIR LIB_FILES LEF_FILES LAYOUT_DONT_USE
+export LAYOUT_SDC := $(SDC)
+SYNTH_SDC := $(SDC)
+
+include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage runs again only when the sums of its inputs change: the stamp is
+# rewritten, and so made newer than the stage's outputs, only then.
+# $(call stamp,WORDS,FILES)
+define stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' $(1); sha256sum $(2); } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# $(call timed,DIR,COMMAND)
+timed = start=$$(date +%s); $(2); status=$$?; echo "$$(( $$(date +%s) - start )) s" > $(1)/runtime.txt; exit $$status
+
+SDC_FILES := $(SDC) $(wildcard $(dir $(SDC))*.tcl) $(SDC_SOURCE_DIR)/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+RTL_WORDS := $(shell sed -e 's://.*::' $(RTL_LIST) 2>/dev/null)
+RTL_FILES := $(foreach word,$(filter-out +%,$(RTL_WORDS)),$(firstword $(wildcard $(word)) $(dir $(RTL_LIST))$(word)))
+RTL_INCLUDES := $(foreach word,$(filter +incdir+%,$(RTL_WORDS)),$(wildcard $(patsubst %+,%,$(patsubst +incdir+%,%,$(word)))/*))
+
+SYNTH_DIR := $(BUILD)/synth
+
+# $(call synthesis_rules,DIR,BRANCHES)
+define synthesis_rules
+$(1)/inputs.sha256: FORCE
+	@test -f $(RTL_LIST) || { echo "no file list $(RTL_LIST)"; exit 1; }
+	@test -f $(SDC) || { echo "no constraints $(SDC)"; exit 1; }
+	$$(call stamp,"top $(TOP)" "branches $(2)" "effort $(SYNTH_EFFORT)" "dont_use $(SYNTH_DONT_USE)" "tools $$(TOOL_VERSIONS)",$(RTL_LIST) $(RTL_FILES) $(RTL_INCLUDES) $(SDC_FILES) $(LIB_FILES) $(SYNTH_TOOL_FILES))
+
+$(1)/$(TOP).v: $(1)/inputs.sha256
+	@rm -f $$@
+	@echo "synthesis, BRANCHES=$(2), in $(1)"
+	@$$(call timed,$(1),$$(call run_synthesis,$(1),BRANCHES=$(2)))
+	@cat $(1)/counts.rpt
+endef
+
+$(eval $(call synthesis_rules,$(SYNTH_DIR),$(BRANCHES)))
+$(foreach trial,1 2 3,$(eval $(call synthesis_rules,$(BUILD)/trial/branches_$(trial),$(trial))))
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+synth-trials: $(foreach trial,1 2 3,$(BUILD)/trial/branches_$(trial)/$(TOP).v)
+	@for trial in 1 2 3; do printf 'BRANCHES=%s ' $$trial; \
+	  awk '{printf "%s %s  ", $$1, $$2} END {print ""}' $(BUILD)/trial/branches_$$trial/counts.rpt; done
+
+# ----------------------------------------------------------------------------
+# Floorplan: outline, macros, taps, power grid, pins and scan flops
+# ----------------------------------------------------------------------------
+FLOORPLAN_DIR     := $(BUILD)/floorplan
+FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/scan.tcl
+
+$(FLOORPLAN_DIR)/inputs.sha256: FORCE $(SYNTH_DIR)/$(TOP).v
+	$(call stamp,"top $(TOP)" "dont_use $(LAYOUT_DONT_USE)" "tools $(TOOL_VERSIONS)",$(SYNTH_DIR)/$(TOP).v $(SDC_FILES) $(FLOORPLAN_SCRIPTS) $(LEF_FILES) $(LIB_FILES) $(KIT_SCRIPTS) $(LAYOUT_TOOL_FILES))
+
+$(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).def &: $(FLOORPLAN_DIR)/inputs.sha256 $(SYNTH_DIR)/$(TOP).v
+	@rm -f $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).def
+	@echo "floorplan in $(FLOORPLAN_DIR)"
+	@export STAGE_DIR=$(FLOORPLAN_DIR) LAYOUT_NETLIST=$(SYNTH_DIR)/$(TOP).v; \
+	  $(call timed,$(FLOORPLAN_DIR),$(call run_layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log))
+	@test -f $(FLOORPLAN_DIR)/$(TOP).odb || { tail -20 $(FLOORPLAN_DIR)/floorplan.log; exit 1; }
+	@cat $(FLOORPLAN_DIR)/outline.rpt
+
+floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
+
+# ----------------------------------------------------------------------------
+# Placement: scan chains, global and detailed placement, placed timing
+# ----------------------------------------------------------------------------
+PLACE_DIR     := $(BUILD)/place
+PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl
+
+$(PLACE_DIR)/inputs.sha256: FORCE $(FLOORPLAN_DIR)/$(TOP).odb
+	$(call stamp,"top $(TOP)" "dont_use $(LAYOUT_DONT_USE)" "tools $(TOOL_VERSIONS)",$(FLOORPLAN_DIR)/$(TOP).odb $(SDC_FILES) $(PLACE_SCRIPTS) $(LIB_FILES) $(KIT_SCRIPTS) $(LAYOUT_TOOL_FILES))
+
+$(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def &: $(PLACE_DIR)/inputs.sha256 $(FLOORPLAN_DIR)/$(TOP).odb
+	@rm -f $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def
+	@echo "placement in $(PLACE_DIR)"
+	@export STAGE_DIR=$(PLACE_DIR) LAYOUT_FLOORPLAN=$(FLOORPLAN_DIR)/$(TOP).odb; \
+	  $(call timed,$(PLACE_DIR),$(call run_layout,flow/place.tcl,$(PLACE_DIR)/place.log))
+	@test -f $(PLACE_DIR)/$(TOP).odb || { tail -20 $(PLACE_DIR)/place.log; exit 1; }
+	@cat $(PLACE_DIR)/timing.rpt $(PLACE_DIR)/utilization.rpt
+
+place: $(PLACE_DIR)/$(TOP).odb picture
+
+# ----------------------------------------------------------------------------
+# Picture of the placed layout
+# ----------------------------------------------------------------------------
+OPENROAD ?= openroad
+
+$(BUILD)/place.png: $(PLACE_DIR)/$(TOP).def
+	@{ $(foreach lef,$(LEF_FILES),echo "read_lef $(lef)";) \
+	   echo "read_def $<"; \
+	   echo "save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $@"; } > $(PLACE_DIR)/picture.tcl
+	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit $(PLACE_DIR)/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+	@test -f $@ || { tail -5 $(PLACE_DIR)/picture.log; exit 1; }
+
+picture: $(BUILD)/place.png
+
+# ----------------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------------
+cts route final signoff:
+	@echo "make $@: this stage has no scripts yet"; exit 1
+
+clean-flow:
+	rm -rf $(BUILD)/synth $(BUILD)/trial $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/place.png

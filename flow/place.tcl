@@ -1,0 +1,115 @@
+# ----------------------------------------------------------------------------
+# place.tcl : scan stitching, placement and placed timing
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
+
+read_libraries
+read_db $::env(LAYOUT_FLOORPLAN)
+read_sdc $constraints
+set_layout_rules
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+# Chains are stitched on a wire-length placement, then the cells are placed
+# again for timing with the chains in place.
+global_placement -density $place_density -random_seed $place_seed -skip_io
+
+source $flow_dir/scan.tcl
+stitch_scan_chains
+
+# ----------------------------------------------------------------------------
+# Timing-driven placement and repair
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+estimate_parasitics -placement
+# scan_en and test_mode stay under case analysis, yet need a buffer tree
+repair_design -case_ports
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+write_db  $stage_dir/$design_top.odb
+write_def $stage_dir/$design_top.def
+
+# ----------------------------------------------------------------------------
+# Reports at the slow corner
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+
+set clocks [lsort [lmap clock [all_clocks] { get_property $clock full_name }]]
+set summary [open $stage_dir/timing.rpt w]
+puts $summary [format "%-10s %9s %9s %11s %6s  %s" clock period_ps wns_ps tns_ps stages "worst path"]
+foreach clock $clocks {
+  set ends [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1]
+  set negative 0.0
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {$slack < 0} {
+      set negative [expr {$negative + $slack}]
+    }
+  }
+  set period [get_property [get_clocks $clock] period]
+  if {![llength $ends]} {
+    puts $summary [format "%-10s %9.1f %9s %11.1f" $clock $period none 0.0]
+    continue
+  }
+
+  # Stages are the cells after the launching register or port
+  set worst [lindex [find_timing_paths -path_group $clock -path_delay max -group_path_count 1] 0]
+  set stages 0
+  foreach point [lrange [get_property $worst points] 1 end] {
+    if {[get_property [get_property $point pin] direction] eq "output"} {
+      incr stages
+    }
+  }
+  puts $summary [format "%-10s %9.1f %9.1f %11.1f %6d  %s -> %s" $clock $period [get_property $worst slack] \
+    $negative $stages [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+  report_checks -path_group $clock -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 \
+    > $stage_dir/paths_$clock.rpt
+}
+close $summary
+
+report_checks -path_delay min -group_path_count 3 -digits 1 > $stage_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
+report_design_area > $stage_dir/area.rpt
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set cells 0
+set slvt 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set report [open $stage_dir/utilization.rpt w]
+puts $report [format "%-28s %10d" "placed cells" $cells]
+puts $report [format "%-28s %10.1f um2" "cell area with taps" $cell_area]
+puts $report [format "%-28s %10.1f um2" "macro area" $macro_area]
+puts $report [format "%-28s %10.1f um2" "core area" $core_area]
+puts $report [format "%-28s %10.2f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "%-28s %10.2f %%" "SLVT share of cells" [expr {100.0 * $slvt / $cells}]]
+close $report
+

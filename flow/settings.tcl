@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# settings.tcl : layout settings of nlc by stage
+# ----------------------------------------------------------------------------
+
+set design_top     nlc
+set platform_dir   $::env(PLATFORM_DIR)
+set stage_dir      $::env(STAGE_DIR)
+set constraints    $::env(LAYOUT_SDC)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set dont_use_cells $::env(LAYOUT_DONT_USE)
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+
+proc read_libraries {} {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+}
+
+proc read_technology {} {
+  foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+  }
+}
+
+# Common to every stage after the libraries are read
+proc set_layout_rules {} {
+  source $::platform_dir/setRC.tcl
+  # The kit gives M8 and M9 no resistance, which stops power grid analysis
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $::dont_use_cells
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_utilization   0.63
+set edge_ratio         1.6
+set core_margin        1.08
+set row_site           asap7sc7p5t
+set site_width         0.054
+set row_height         0.27
+set tap_master         TAPCELL_ASAP7_75t_R
+set tap_distance       25
+set tap_halo_x         1.0
+set tap_halo_y         0.54
+
+# Bus column, x from west to east. Its stages sit in bands along the south and
+# north edges, and the rest of the column is kept free of placed logic, so that
+# only the sample nets cross it.
+set bus_column         {4.0 44.0}
+set column_channel     6.0
+set south_band_cells   {u_bus_pipe.south_stage* u_occ_acq.* u_rst_acq.*}
+set north_band_cells   {u_bus_pipe.north_stage*}
+set band_density       0.5
+set band_least_height  8.1
+set smp_occ_cells      {u_occ_smp.*}
+set smp_occ_box        {6.0 10.0}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set west_layers        {M4 M6}
+set east_layers        {M4 M6}
+set south_layers       {M5 M7}
+set north_layers       {M5 M7}
+set strap_clearance    0.15
+
+# Edge spans as shares of the edge, from south to north or west to east
+set smp_span           {0.30 0.70}
+set err_span           {0.06 0.30}
+set cor_span           {0.34 0.72}
+set south_east_span    {0.80 0.985}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set pair_channel_min   4.0
+set pair_channel_max   8.0
+set east_strip_min     12.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+#               layer  width  spacing  pitch  offset
+set straps {
+                M5     0.120  0.072    5.40   0.300
+                M6     0.288  0.096    5.40   0.513
+                M7     0.544  0.128   10.80   1.200
+                M8     1.600  1.000   21.60   2.400
+                M9     1.600  1.000   21.60   4.000
+}
+set rail_width         0.018
+set via_pitch_m6_m7    0.078
+set via_pitch_m8_m9    0.114
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains        {smp 26 acq 3 fab 3}
+set scan_twins         {DFFHQNx SDFHx DFFLQNx SDFLx}
+set scan_enable_port   scan_en
+set scan_in_port       scan_in
+set scan_out_port      scan_out
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density      0.72
+set place_seed         1
