@@ -1,0 +1,117 @@
+# ----------------------------------------------------------------------------
+# nlc.toml : sign-off configuration of the flat level nlc
+# ----------------------------------------------------------------------------
+include = "signoff/nlc.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/nlc.v"
+def   = "build/flow/final/nlc.def"
+gds   = "build/flow/final/nlc.gds"
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/nlc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nlc_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/nlc_capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Test-mode entries, first in their modes
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_smp_n", "rst_acq_n", "rst_fab_n"]
+modes  = ["shift", "capture"]
+reason = "in test mode each reset pin bypasses its synchronizer and drives the domain resets, so that the tester controls reset; the tester holds it still while the domain clock pulses, and set_max_delay bounds it to one period of the domain clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["smp_data", "smp_valid", "err_data", "err_valid", "acq_bus_in", "ahb_hsel", "ahb_haddr",
+          "ahb_htrans", "ahb_hwrite", "ahb_hsize", "ahb_hready", "ahb_hwdata"]
+modes  = ["shift"]
+reason = "while the chains shift, scan_en holds every port register on its scan input, so the functional inputs reach no register state; set_max_delay bounds them to one clk_shift period (HBURST, HPROT and HMASTLOCK are read by nothing)"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["scan_en"]
+to       = ["u_occ_smp.u_scan_en_sync.first_stage*", "u_occ_acq.u_scan_en_sync.first_stage*"]
+modes    = ["capture"]
+gated_by = ["test_mode"]
+reason   = "each OCC synchronizes scan_en into its PLL clock before it counts towards the launch pulse"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+modes  = ["capture"]
+reason = "scan_en changes at the scan enables of the PLL domains only while the OCCs keep the PLL legs closed: the launch pulse comes at least ten PLL cycles after it falls, and the tester raises it only after the capture pulses; set_max_delay bounds the path and a testbench assertion checks the spacing; on the fab domain it is a clocked input of clk_shift"
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_smp_n", "rst_acq_n", "rst_fab_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its domain, which asserts and releases synchronously"
+
+# ----------------------------------------------------------------------------
+# Register handshake, fab and smp
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.request_q*", "u_cdc.fab_ready_q*", "u_cdc.ack_q*", "u_cdc.smp_ready_q*"]
+reason = "four-phase request and acknowledge, and each side's reset state, each into a two-flop synchronizer of the other side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.held_write*", "u_cdc.held_addr*", "u_cdc.held_wdata*", "u_cdc.held_rdata*",
+          "u_cdc.held_error*"]
+reason = "held request and response words, loaded with the request or acknowledge and read only after its synchronized edge; set_max_delay of one clk_smp period keeps them ahead of it"
+
+# ----------------------------------------------------------------------------
+# OCC sequence and test pins
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_occ_smp.done_q*"]
+gated_by = ["test_mode"]
+reason   = "the smp OCC's done flag starts the acq OCC's pulses through a two-flop synchronizer on clk_acq"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "held by the tester for a whole test and low in functional operation; case analysis fixes it in every mode"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "an AHB-Lite slave with single word transfers needs neither burst, protection nor lock information, and NONSEQ and SEQ are served alike"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
