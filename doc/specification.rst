@@ -778,7 +778,8 @@ them, in which the lanes run from west to east, ordered by lane index from
 south to north. The calibration SRAMs and the adaptation engines sit in the
 east third, the correction and output registers along the east edge, and the
 AHB logic near its pins at the south-east. Macros are placed by script from
-these rules, with a 2 um halo. The macro sizes and the rows are checked below.
+these rules. Each macro keeps a halo free of standard cells, 1.0 um east and
+west and 0.54 um north and south. The macro sizes and the rows are checked below.
 
 .. list-table::
    :header-rows: 1
@@ -815,14 +816,14 @@ layers M5 and M7. Signals are routed on M1 to M7 only.
      - Layers
    * - West
      - smp_data, smp_valid, clk_smp
-     - M4, clk_smp on M6
+     - M4 and M6, alternating
    * - East
      - cor_data, cor_valid, err_data, err_valid
-     - M4
+     - M4 and M6, alternating
    * - South
      - acq_bus_in (in the column), clk_acq, clk_shift (just east of the
        column), scan and test pins, resets, clk_fab and AHB (south-east)
-     - bus M5 and M7, clocks M7, others M5
+     - M5 and M7, alternating
    * - North
      - acq_bus_out (in the column)
      - M5 and M7
