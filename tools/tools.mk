@@ -29,6 +29,10 @@ SYNTH_TOOL_FILES = tools/synth.tcl tools/tools.mk
 # Layout
 # ----------------------------------------------------------------------------
 # $(call run_layout,SCRIPT,LOG)
+# The router's own repair_design option that also buffers inputs held by case
+# analysis (scan_en, test_mode), which the OpenROAD command skips
+export REPAIR_DESIGN_OPTIONS := -case_ports
+
 run_layout = $(LAYPNR) -exit -no_splash -threads $(NUM) -log $2 $1 > /dev/null 2>&1
 
 LAYOUT_TOOL_FILES = tools/tools.mk
