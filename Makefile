@@ -148,9 +148,14 @@ $(BUILD)/place.png: $(PLACE_DIR)/$(TOP).def
 picture: $(BUILD)/place.png
 
 # ----------------------------------------------------------------------------
+# Clock trees, routing, final views and ECO
+# ----------------------------------------------------------------------------
+include flow/backend.mk
+
+# ----------------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------------
-cts route final signoff:
+signoff:
 	@echo "make $@: this stage has no scripts yet"; exit 1
 
 clean-flow:

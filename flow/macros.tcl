@@ -48,12 +48,15 @@ proc place_row {rams x y} {
     set master [$inst getMaster]
     set width  [expr {[$master getWidth] / double($::dbu)}]
     set orient [expr {$position % 2 ? "MY" : "R0"}]
-    place_macro -macro_name [$inst getName] -location [list [snap_x $x] $y] -orientation $orient -exact
+    # No -exact: the placer then sets the macro on the M4 track grid, where every pin has an access point
+    place_macro -macro_name [$inst getName] -location [list [snap_x $x] $y] -orientation $orient
     $inst setPlacementStatus FIRM
     set x [expr {[snap_x $x] + $width}]
     incr position
     if {$position % 2 == 0} {
       set x [expr {$x + $::pair_channel}]
+    } else {
+      set x [expr {$x + $::pair_gap}]
     }
   }
   return $x
@@ -69,6 +72,7 @@ set row_start [expr {[lindex $bus_column 1] + $column_channel}]
 set cal_count [llength $cal_rams]
 set macro_span [tcl::mathop::+ {*}[lmap entry [concat $input_rams $cal_rams] { macro_width $entry }]]
 set channels [expr {[llength $input_rams] / 2 + ($cal_count - 1) / 2}]
+set macro_span [expr {$macro_span + $pair_gap * ([llength $input_rams] / 2 + $cal_count / 2)}]
 set pair_channel [expr {($core_right - $east_strip_min - $row_start - $macro_span) / $channels}]
 if {$pair_channel < $pair_channel_min} {
   error "macros.tcl: channels of [format %.2f $pair_channel] um between macro pairs, less than $pair_channel_min um"

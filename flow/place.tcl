@@ -28,7 +28,7 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement
 # scan_en and test_mode stay under case analysis, yet need a buffer tree
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
 
 detailed_placement
 improve_placement

@@ -80,6 +80,8 @@ set south_east_span    {0.80 0.985}
 # Macros
 # ----------------------------------------------------------------------------
 set pair_channel_min   4.0
+# Back-to-back macros keep apart by the M1 to M4 spacing of their edge pins
+set pair_gap           0.108
 set pair_channel_max   8.0
 set east_strip_min     12.0
 

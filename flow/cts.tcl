@@ -1,0 +1,337 @@
+# ----------------------------------------------------------------------------
+# cts.tcl : clock trees, SRAM clocks and post-tree repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+# ----------------------------------------------------------------------------
+# Stage settings
+# ----------------------------------------------------------------------------
+set tree_root_cell     BUFx24_ASAP7_75t_SL
+set clock_wire_layer   M5
+set trunk_layers       M6-M7
+set trunk_rule_layers  M6:M7
+set setup_margin       5
+set hold_margin        15
+
+# ----------------------------------------------------------------------------
+# Libraries, modes and scenes
+# ----------------------------------------------------------------------------
+# Every mode is timed at the slow and the fast corner, and the repairs serve
+# all these scenes together. The first mode is the main one.
+set libraries {}
+foreach lib [concat $::env(LIB_FILES) $::env(FAST_LIB_FILES)] {
+  if {$lib ni $libraries} {
+    read_liberty $lib
+    lappend libraries $lib
+  }
+}
+read_db $::env(LAYOUT_PLACED)
+set modes [dict keys $::env(LAYOUT_MODES)]
+set ::clock_tree_built 0
+dict for {mode sdc} $::env(LAYOUT_MODES) {
+  read_sdc -mode $mode $sdc
+}
+foreach mode $modes {
+  define_scene ${mode}_slow -mode $mode -liberty $::env(LIB_FILES)
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+}
+set_mode [lindex $modes 0]
+set_layout_rules
+
+# Tree nets that reach no register or SRAM run on M6 and M7, and the leaf
+# nets are routed with the signals
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+
+# The kit's clock wire estimate is about 51 ohm/um, where the leaf nets run
+# mostly on M4 and M5 at about 20, so clock wires are estimated as M5.
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder puts the SRAMs on a macro tree of their own, which clocks
+# them well ahead of the registers that read them. Their clock pins are taken
+# off before the tree and hung on register leaves after it.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
+    lappend sram_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "cts.tcl: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The tool's own options hold the skew within the specification's limit, which
+# the builder would otherwise spend on data paths.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $tree_root_cell {*}$::env(TREE_OPTIONS)
+report_cts -out_file $stage_dir/cts.rpt
+
+# ----------------------------------------------------------------------------
+# SRAM clocks on the register tree
+# ----------------------------------------------------------------------------
+# Each clock pin joins the parent of the nearest register leaf below its old
+# clock net, through a buffer of the leaf's own cell placed at the pin, so
+# that the SRAM is clocked with the registers and no leaf takes its load.
+proc leaf_drivers_below {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        set reaches_register 0
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isClocked] && ![[[$load getInst] getMaster] isBlock]} {
+            set reaches_register 1
+            break
+          }
+        }
+        if {$reaches_register} {
+          lappend leaves $inst
+        }
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $leaves
+}
+
+set leaves_of {}
+set report [open $stage_dir/sram_clocks.rpt w]
+puts $report [format "%-60s %-28s %-22s %8s" sram leaf cell distance_um]
+foreach entry $sram_clock_pins {
+  lassign $entry iterm old_net
+  set key [$old_net getName]
+  if {![dict exists $leaves_of $key]} {
+    dict set leaves_of $key [leaf_drivers_below $old_net]
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf [dict get $leaves_of $key] {
+    set box [$leaf getBBox]
+    set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts.tcl: no register leaf below $key for [[$iterm getInst] getName]"
+  }
+  set parent ""
+  foreach input [$best getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set parent [$input getNet]
+    }
+  }
+  $iterm connect $parent
+  set sram [[$iterm getInst] getName]
+  set cell [[$best getMaster] getName]
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $sram/[[$iterm getMTerm] getName]] \
+    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+    -buffer_name sram_clock_buffer -net_name sram_clock
+  puts $report [format "%-60s %-28s %-22s %8.1f" $sram [$best getName] $cell [expr {$best_distance / double($dbu)}]]
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Trunk rule
+# ----------------------------------------------------------------------------
+# Nets between tree cells carry the trunk. M6 and M7 take no double width
+# (their width table steps from 32 to 160 nm, and wider wires are routed at
+# the least width), so the trunk rule doubles the spacing alone.
+create_ndr -name clock_trunk -spacing [list $trunk_rule_layers *2]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set to_tree 0
+  set to_sink 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[$iterm isClocked]} {
+      set to_sink 1
+    } elseif {[regexp {^(BUF|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      set to_tree 1
+    }
+  }
+  if {$to_tree && !$to_sink} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "cts.tcl: $trunk_nets trunk nets with double spacing"
+
+# ----------------------------------------------------------------------------
+# Port budgets against the built tree, then repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+
+# Port budgets count from the mean arrival at the registers of the built tree
+set ::clock_tree_built 1
+dict for {mode sdc} $::env(LAYOUT_MODES) {
+  read_sdc -mode $mode $sdc
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $modes 0]
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+write_db  $stage_dir/$design_top.odb
+write_def $stage_dir/$design_top.def
+foreach mode $modes {
+  write_sdc -mode $mode $stage_dir/${design_top}_$mode.sdc
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+
+# Worst and total slack and failing ends of each clock in each scene
+proc timing_summary {file} {
+  set summary [open $file w]
+  puts $summary [format "%-8s %-6s %-12s %10s %10s %8s %10s %10s %8s" \
+    mode corner clock setup_wns setup_tns setup_n hold_wns hold_tns hold_n]
+  foreach mode $::modes {
+    set_mode $mode
+    foreach corner {slow fast} {
+      foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        set line [format "%-8s %-6s %-12s" $mode $corner $clock]
+        foreach kind {max min} {
+          set worst ""
+          set total 0.0
+          set failing 0
+          foreach path [find_timing_paths -path_group $clock -path_delay $kind -scenes ${mode}_$corner \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+              set worst $slack
+            }
+            if {$slack < 0} {
+              set total [expr {$total + $slack}]
+              incr failing
+            }
+          }
+          append line [format " %10s %10.1f %8d" [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $total $failing]
+        }
+        puts $summary $line
+      }
+    }
+  }
+  set_mode [lindex $::modes 0]
+  close $summary
+}
+
+# Earliest and latest clock arrival at the registers and SRAMs, derates
+# included, and the skew between registers that share paths, after CRPR and
+# without uncertainty, from the timer's own clock reports
+proc clock_summary {file} {
+  set details [open [file rootname $file]_scenes.rpt w]
+  set report [open $file w]
+  puts $report [format "%-8s %-6s %-12s %12s %12s %10s" mode corner clock earliest_ps latest_ps skew_ps]
+  foreach mode $::modes {
+    set_mode $mode
+    foreach corner {slow fast} {
+      foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        with_output_to_variable latency [list report_clock_latency -clocks $clock -scenes ${mode}_$corner -digits 1]
+        with_output_to_variable skew [list report_clock_skew -clocks $clock -scenes ${mode}_$corner -digits 1]
+        puts $details "==== $mode $corner $clock\n$latency\n$skew"
+        set earliest none
+        set latest   none
+        regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $latency -> earliest latest
+        set spread none
+        if {[regexp {([-0-9.]+) source latency.*?([-0-9.]+) target latency.*?([-0-9.]+) CRPR} $skew -> source target crpr]} {
+          set spread [format %.1f [expr {$source + $target + $crpr}]]
+        }
+        puts $report [format "%-8s %-6s %-12s %12s %12s %10s" $mode $corner $clock $earliest $latest $spread]
+      }
+    }
+  }
+  set_mode [lindex $::modes 0]
+  close $report
+  close $details
+}
+
+# Buffers and largest fanout in the tree that a port drives. The walk passes
+# buffers and inverters, and the first gate after the port, which for a reset
+# is the bypass select behind its synchronizer.
+proc port_tree_summary {report port} {
+  set block [ord::get_db_block]
+  set pending [list [list [[$block findBTerm $port] getNet] 0]]
+  set cells 0
+  set sinks 0
+  set largest 0
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net gates
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set buffer [regexp {^(BUF|INV|HB)} [$master getName]]
+      set gate [expr {!$buffer && $gates == 0 && ![$master isBlock] && ![regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}]
+      if {$buffer || $gate} {
+        incr cells
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] [expr {$gates + $gate}]]
+          }
+        }
+      } else {
+        incr sinks
+      }
+    }
+    set largest [expr {max($largest, $loads)}]
+  }
+  puts $report [format "%-12s %8d %8d %8d" $port $cells $sinks $largest]
+}
+
+timing_summary $stage_dir/timing.rpt
+clock_summary $stage_dir/clocks.rpt
+
+set report [open $stage_dir/port_trees.rpt w]
+puts $report [format "%-12s %8s %8s %8s" port cells sinks fanout]
+foreach port {scan_en test_mode rst_smp_n rst_acq_n rst_fab_n} {
+  port_tree_summary $report $port
+}
+
+# Largest fanout of any signal net, which a reset or enable without its tree would show
+set largest 0
+set largest_net ""
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+  set loads [llength [$net getITerms]]
+  if {$loads > $largest} {
+    set largest $loads
+    set largest_net [$net getName]
+  }
+}
+puts $report [format "%-28s %8d  %s" "largest signal net pins" $largest $largest_net]
+close $report
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
+report_design_area > $stage_dir/area.rpt
