@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh : the test steps of every landing
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+NUM=${NUM:-8}
+passed=0
+failed=0
+failures=()
+
+# $1 name, rest: command; a step passes only on exit 0
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# $1 name, rest: command that must fail on its planted bad input
+step_fails() {
+  local name=$1
+  shift
+  step "$name" bash -c '! "$@"' _ "$@"
+}
+
+mkdir -p build/signoff
+
+# Reference model
+step model python3 -m pytest -q model/test_model.py
+
+# Sign-off function checks
+step signoff-function signoff run signoff/nlc.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+
+# Full-size flow through detailed routing
+step flow make final NUM="$NUM"
+step layout-gates python3 checks/layout_gates.py build/flow/final/timing.rpt build/flow/route/route.rpt signoff/pending
+step_fails layout-gates-bad python3 checks/layout_gates.py tests/cases/layout_gates/bad_timing.rpt \
+  tests/cases/layout_gates/bad_route.rpt signoff/pending
+
+# Constraints and taps on the placed design
+step signoff-early signoff run signoff/nlc.toml --early build/flow/place/nlc.def --out build/signoff/ci_early
+
+# Floorplan, scan and Vt targets
+step floorplan-scan make -f checks/checks.mk check-floorplan-scan check-vt-utilization CHECK_STAGE=final
+step floorplan-scan-bad make -f checks/checks.mk check-floorplan-scan-moved-pin
+
+# Equivalence of the last netlist with the RTL
+step equivalence make eqcheck NUM="$NUM"
+
+for name in "${failures[@]}"; do
+  echo "failed step: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
