@@ -73,7 +73,9 @@ delete_clock [get_clocks clk_shift]
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stages only guide the equivalence check. The netlist is the same byte for
+# byte with or without them.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.tsv
 
