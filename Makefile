@@ -153,6 +153,14 @@ picture: $(BUILD)/place.png
 include flow/backend.mk
 
 # ----------------------------------------------------------------------------
+# Equivalence of the last netlist and the RTL
+# ----------------------------------------------------------------------------
+include tools/eqcheck.mk
+
+.PHONY: equivalence
+equivalence: $(EQUIVALENCE_CHECKS)
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci

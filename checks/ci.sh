@@ -55,7 +55,7 @@ step floorplan-scan make -f checks/checks.mk check-floorplan-scan check-vt-utili
 step floorplan-scan-bad make -f checks/checks.mk check-floorplan-scan-moved-pin
 
 # Equivalence of the last netlist with the RTL
-step equivalence make eqcheck NUM="$NUM"
+step equivalence make equivalence NUM="$NUM"
 
 for name in "${failures[@]}"; do
   echo "failed step: $name"

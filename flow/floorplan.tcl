@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_area [expr {($cell_area * $layout_growth + $macro_area) / $core_utilization}]
 
 # The die keeps the edge ratio, so the core is found from the die height
 set margin $core_margin

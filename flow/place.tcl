@@ -26,6 +26,11 @@ stitch_scan_chains
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Port buffers
+# Every port that switches meets a buffer first, so the chip sees one known
+# load and drive on each pin, whatever the logic behind it.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 # scan_en and test_mode stay under case analysis, yet need a buffer tree
 repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)

@@ -39,6 +39,10 @@ proc set_layout_rules {} {
 # Floorplan
 # ----------------------------------------------------------------------------
 set core_utilization   0.63
+# Placement repair, clock trees and hold buffers added 11% to the standard
+# cell area of the synthesized netlist in the first routed run (runs/r03), so the
+# outline is drawn for that growth and the routed design lands at the target.
+set layout_growth      1.11
 set edge_ratio         1.6
 set core_margin        1.08
 set row_site           asap7sc7p5t

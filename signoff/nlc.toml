@@ -42,25 +42,17 @@ modes  = ["shift", "capture"]
 reason = "in test mode each reset pin bypasses its synchronizer and drives the domain resets, so that the tester controls reset; the tester holds it still while the domain clock pulses, and set_max_delay bounds it to one period of the domain clock"
 
 [[crossing]]
-scheme = "other"
-from   = ["smp_data", "smp_valid", "err_data", "err_valid", "acq_bus_in", "ahb_hsel", "ahb_haddr",
-          "ahb_htrans", "ahb_hwrite", "ahb_hsize", "ahb_hready", "ahb_hwdata"]
-modes  = ["shift"]
-reason = "while the chains shift, scan_en holds every port register on its scan input, so the functional inputs reach no register state; set_max_delay bounds them to one clk_shift period (HBURST, HPROT and HMASTLOCK are read by nothing)"
-
-[[crossing]]
-scheme   = "synchroniser"
-from     = ["scan_en"]
-to       = ["u_occ_smp.u_scan_en_sync.first_stage*", "u_occ_acq.u_scan_en_sync.first_stage*"]
-modes    = ["capture"]
-gated_by = ["test_mode"]
-reason   = "each OCC synchronizes scan_en into its PLL clock before it counts towards the launch pulse"
-
-[[crossing]]
 scheme = "static"
 from   = ["scan_en"]
 modes  = ["capture"]
 reason = "scan_en changes at the scan enables of the PLL domains only while the OCCs keep the PLL legs closed: the launch pulse comes at least ten PLL cycles after it falls, and the tester raises it only after the capture pulses; set_max_delay bounds the path and a testbench assertion checks the spacing; on the fab domain it is a clocked input of clk_shift"
+
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func", "capture"]
+reason = "scan_out is read by the tester only while the chains shift, in shift mode, where the chain tail and the port share clk_shift; in functional and capture mode the tail register's clock reaches the port but nothing strobes it"
 
 # ----------------------------------------------------------------------------
 # Resets
