@@ -1,0 +1,6 @@
+run,stage,branches,wns_smp_ps,tns_smp_ps,hold_ps,overflow,drc,cells,utilization_pct,note
+r01,synthesis,1,,,,,,64694,,trial counts; 2 gives 117497 and 3 gives 171631
+r02a,placement,1,-37.3,-87.0,,,,69372,64.67,behavioural fab clock select
+r02b,placement,1,-28.9,-241.7,,,,69353,64.74,fab clock select from kit cells
+r03,route,1,22.4,0,8.2,0,0,74386,66.67,first routed layout; sign-off logic timing layout decks; crossings and port buffers failed
+r03u,route,1,18.3,0,9.1,0,0,,62.82,outline drawn for the measured layout growth
