@@ -161,6 +161,15 @@ include tools/eqcheck.mk
 equivalence: $(EQUIVALENCE_CHECKS)
 
 # ----------------------------------------------------------------------------
+# Small picture of the routed layout for the README (committed, made here)
+# ----------------------------------------------------------------------------
+.PHONY: doc-picture
+doc-picture: $(FINAL_DIR)/$(TOP).def
+	@export PICTURE_DEF=$< PICTURE_FILE=doc/nlc_layout.png PICTURE_WIDTH=900; \
+	  $(call run_picture,$(FINAL_DIR)/doc_picture.log)
+	@test -f doc/nlc_layout.png || { tail -5 $(FINAL_DIR)/doc_picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 .PHONY: ci
