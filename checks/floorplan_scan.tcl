@@ -36,19 +36,6 @@ set pin_rules {
                  test_mode        south   {M5 M7}
                  rst_*            south   {M5 M7}
 }
-                 clk_smp          west    {M6}
-                 cor_*            east    {M4}
-                 err_*            east    {M4}
-                 acq_bus_in*      south   {M5 M7}
-                 acq_bus_out*     north   {M5 M7}
-                 clk_acq          south   {M7}
-                 clk_fab          south   {M7}
-                 clk_shift        south   {M7}
-                 ahb_*            south   {M5}
-                 scan_*           south   {M5}
-                 test_mode        south   {M5}
-                 rst_*            south   {M5}
-}
 
 set label "floorplan_scan"
 set misses [dict create]
