@@ -616,8 +616,10 @@ The cycles at the ports are listed below.
      - The address phase sampled at the third clk_fab edge after the pin rises
        is taken and answered normally.
    * - rst_acq_n
-     - no change, the bus keeps passing
-     - no change
+     - Both bus stages are cleared, so ``acq_bus_out`` is 0 from the third
+       clk_acq edge after the pin falls, and ``acq_bus_in`` is not taken.
+     - The word sampled at the third clk_acq edge after the pin rises is the
+       first taken, and it appears on ``acq_bus_out`` one edge later.
 
 Test ports
 ==========

@@ -627,8 +627,9 @@ domain clock, which asserts and releases synchronously because the ASAP7 scan
 flops have no asynchronous reset. Functional registers use the synchronized
 reset synchronously, and the domain clock must run during a reset. In test
 mode the pin drives the domain reset directly, for scan control. Only control
-registers (valid bits, state machines, counters and configuration) are reset.
-Wide data registers, the bus pipeline and the SRAM contents are not.
+registers (valid bits, state machines, counters and configuration) and the
+two bus stages are reset. Other wide data registers and the SRAM contents are
+not.
 
 A reset of one domain alone has the effects listed below.
 
@@ -653,9 +654,9 @@ A reset of one domain alone has the effects listed below.
        flight is performed once or not at all, and no request is repeated.
        The smp domain keeps running and keeps its configuration.
    * - rst_acq_n
-     - No port changes. The bus pipeline has no control state. It is not
-       reset and keeps carrying the bus. The neighbour's own valid bits,
-       which travel inside the bus, decide whether a word is a transfer.
+     - Both bus stages are cleared and ``acq_bus_out`` is 0. The bus carries
+       the neighbour's write strobes, so a cleared bus writes nothing while
+       the domain is held. No other port changes.
 
 No port accepts a transfer while the logic behind it is in reset. The exact
 cycles at the ports are given in *Seremban-NLC Interface*, section 8.
