@@ -179,8 +179,14 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff:
-	@echo "make $@: this stage has no scripts yet"; exit 1
+# The layout from a clean checkout, the sign-off command on it, then the
+# project's own checks and their failure cases
+SIGNOFF_OUT ?= build/signoff/nlc
+
+signoff: final
+	signoff run signoff/nlc.toml -j $(NUM) --out $(SIGNOFF_OUT)
+	$(MAKE) -f checks/checks.mk checks checks-bad
+	$(MAKE) equivalence NUM=$(NUM)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/trial $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/place.png

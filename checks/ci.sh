@@ -39,7 +39,7 @@ mkdir -p build/signoff
 step model python3 -m pytest -q model/test_model.py
 
 # Sign-off function checks
-step signoff-function signoff run signoff/nlc.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+step signoff-function signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Full-size flow through detailed routing
 step flow make final NUM="$NUM"
