@@ -164,10 +164,10 @@ equivalence: $(EQUIVALENCE_CHECKS)
 # Small picture of the routed layout for the README (committed, made here)
 # ----------------------------------------------------------------------------
 .PHONY: doc-picture
-doc-picture: $(FINAL_DIR)/$(TOP).def
+doc-picture: $(ECO_DIR)/$(TOP).def
 	@export PICTURE_DEF=$< PICTURE_FILE=doc/nlc_layout.png PICTURE_WIDTH=900; \
-	  $(call run_picture,$(FINAL_DIR)/doc_picture.log)
-	@test -f doc/nlc_layout.png || { tail -5 $(FINAL_DIR)/doc_picture.log; exit 1; }
+	  $(call run_picture,$(ECO_DIR)/doc_picture.log)
+	@test -f doc/nlc_layout.png || { tail -5 $(ECO_DIR)/doc_picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -183,7 +183,7 @@ ci:
 # project's own checks and their failure cases
 SIGNOFF_OUT ?= build/signoff/nlc
 
-signoff: final
+signoff: eco
 	signoff run signoff/nlc.toml -j $(NUM) --out $(SIGNOFF_OUT)
 	$(MAKE) -f checks/checks.mk checks checks-bad
 	$(MAKE) equivalence NUM=$(NUM)

@@ -5,7 +5,7 @@
 
 SHELL := /bin/bash
 
-CHECK_STAGE   ?= final
+CHECK_STAGE   ?= eco
 CHECK_SPEF    ?=
 FLOW_BUILD    ?= build/flow
 CHECK_BUILD   ?= build/checks
@@ -29,7 +29,7 @@ checks-bad: check-scan-shift-cut check-reset-x-unreset check-clock-tree-late-sin
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-# The layout is read from CHECK_STAGE, the routed one by default
+# The layout is read from CHECK_STAGE, the repaired one by default
 CHECK_SYNTH_NETLIST := $(FLOW_BUILD)/synth/nlc.v
 CHECK_PLACED_DEF    := $(FLOW_BUILD)/place/nlc.def
 CHECK_LAYOUT_DEF    := $(FLOW_BUILD)/$(CHECK_STAGE)/nlc.def

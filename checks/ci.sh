@@ -42,8 +42,8 @@ step model python3 -m pytest -q model/test_model.py
 step signoff-function signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # Full-size flow through detailed routing
-step flow make final NUM="$NUM"
-step layout-gates python3 checks/layout_gates.py build/flow/final/timing.rpt build/flow/route/route.rpt signoff/pending
+step flow make eco NUM="$NUM"
+step layout-gates python3 checks/layout_gates.py build/flow/eco/timing.rpt build/flow/route/route.rpt signoff/pending
 step_fails layout-gates-bad python3 checks/layout_gates.py tests/cases/layout_gates/bad_timing.rpt \
   tests/cases/layout_gates/bad_route.rpt signoff/pending
 
@@ -51,7 +51,7 @@ step_fails layout-gates-bad python3 checks/layout_gates.py tests/cases/layout_ga
 step signoff-early signoff run signoff/nlc.toml --early build/flow/place/nlc.def --out build/signoff/ci_early
 
 # Floorplan, scan and Vt targets
-step floorplan-scan make -f checks/checks.mk check-floorplan-scan check-vt-utilization CHECK_STAGE=final
+step floorplan-scan make -f checks/checks.mk check-floorplan-scan check-vt-utilization
 step floorplan-scan-bad make -f checks/checks.mk check-floorplan-scan-moved-pin
 
 # Equivalence of the last netlist with the RTL

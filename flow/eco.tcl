@@ -12,6 +12,7 @@ set bottom_layer       M2
 set top_layer          M7
 set setup_margin       5
 set hold_margin        10
+set limit_margin       15
 set eco_rounds         2
 set filler_cells       [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 set netlist_skip_cells [concat $filler_cells $tap_master]
@@ -131,23 +132,35 @@ proc count_failing {} {
   return $count
 }
 
+# Slew, capacitance and fanout limits, with the extracted wires
+proc count_limit_violations {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
 read_extracted_wires ${design_top}_start
 timing_summary $stage_dir/timing_start.rpt
 
-# A round that leaves no fewer failing ends than the one before ends the ECO
-set failing [count_failing]
+# A round that leaves no fewer failing ends and limit violations than the one
+# before ends the ECO
+set failing [expr {[count_failing] + [count_limit_violations]}]
+puts "eco.tcl: [count_limit_violations] limit violations at the start"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 set round 0
-while {$round < $eco_rounds && $failing > 0} {
+# The first round always runs, since sign-off's extraction reads a few slews
+# higher than the flow's and the margin above covers that
+while {$round < $eco_rounds && ($failing > 0 || $round == 0)} {
   incr round
   remove_fillers
   set states_before [instance_states]
   set connections_before [net_connections]
 
   global_route -start_incremental
-  repair_design
+  # Extracted wires read slower than the estimate that placement repaired to,
+  # so the limits get a margin here
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
@@ -205,8 +218,8 @@ while {$round < $eco_rounds && $failing > 0} {
   read_extracted_wires ${design_top}_round_$round
   timing_summary $stage_dir/timing_round_$round.rpt
   set failing_before $failing
-  set failing [count_failing]
-  puts "eco.tcl: round $round leaves $failing failing ends, $failing_before before it"
+  set failing [expr {[count_failing] + [count_limit_violations]}]
+  puts "eco.tcl: round $round leaves $failing failing ends and limit violations, $failing_before before it"
   if {$failing >= $failing_before} {
     break
   }
@@ -240,7 +253,8 @@ read_extracted_wires $design_top
 timing_summary $stage_dir/timing.rpt
 set report [open $stage_dir/eco.rpt w]
 puts $report [format "%-28s %10d" "rounds" $round]
-puts $report [format "%-28s %10d" "failing ends" $failing]
+puts $report [format "%-28s %10d" "failing ends and limits" $failing]
+puts $report [format "%-28s %10d" "limit violations" [count_limit_violations]]
 puts $report [format "%-28s %10d" "router violations" $violations]
 puts $report [format "%-28s %10d" "antenna violations" $antennas]
 close $report

@@ -7,8 +7,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/nlc.v"
-def   = "build/flow/final/nlc.def"
-gds   = "build/flow/final/nlc.gds"
+def   = "build/flow/eco/nlc.def"
+gds   = "build/flow/eco/nlc.gds"
 
 [[macro]]
 name  = "fakeram7_256x32"
