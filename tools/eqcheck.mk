@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 EQCHECK         ?= eqcheck
-EQCHECK_NETLIST ?= $(FINAL_DIR)/$(TOP).v
+EQCHECK_NETLIST ?= $(ECO_DIR)/$(TOP).v
 EQCHECK_STAGES  ?= $(SYNTH_DIR)/stages
 EQCHECK_DIR     ?= $(BUILD)/eqcheck
 EQCHECK_THREADS ?= 4
