@@ -6,8 +6,9 @@
 SHELL := /bin/bash
 
 CHECK_STAGE   ?= eco
-CHECK_SPEF    ?=
 FLOW_BUILD    ?= build/flow
+# The routed stages leave their extracted wires beside the DEF
+CHECK_SPEF    ?= $(if $(filter final eco,$(CHECK_STAGE)),$(FLOW_BUILD)/$(CHECK_STAGE)/nlc.spef)
 CHECK_BUILD   ?= build/checks
 CHECK_THREADS ?= 4
 OPENROAD      ?= openroad

@@ -99,6 +99,10 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   set parasitics "estimated from placement"
 }
 set_propagated_clock [all_clocks]
+
+# The timing graph is built before the first arrival is asked for, which
+# otherwise crashes the timer once a SPEF has been read
+report_worst_slack -max > /dev/null
 puts "$label: [file tail $::env(CHECK_DEF)] from [file dirname $::env(CHECK_DEF)], parasitics $parasitics"
 
 # ----------------------------------------------------------------------------
