@@ -160,7 +160,14 @@ while {$round < $eco_rounds && ($failing > 0 || $round == 0)} {
   global_route -start_incremental
   # Extracted wires read slower than the estimate that placement repaired to,
   # so the limits get a margin here
+  # test_mode is constant in every mode, so no scene times its tree and its
+  # slews go unrepaired. Its case value is lifted in the functional mode while
+  # the limits are repaired, and set again as the functional constraints set it.
+  set_mode func
+  unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+  set_case_analysis 0 [get_ports test_mode]
+  set_mode [lindex $modes 0]
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
