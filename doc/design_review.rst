@@ -94,10 +94,12 @@ The findings are listed below.
        after), while the OCC path is about 95 ps and a 200 um trunk about
        270 ps.
      - serious
-     - One gate and one OR cell per OCC path, trunk on M6 and M7 at double
-       width, budget 40, 65 and 255 ps (360 ps, 378 ps with derate).
-     - first clock tree run with the insertion delay measured at SS with
-       derate in every mode, in ``runs/`` (planned)
+     - One gate and one OR cell per OCC path, trunk on M6 and M7 with a
+       double-spacing rule (ASAP7 has no wider clock wire rule), budget 40, 65
+       and 255 ps (360 ps, 378 ps with derate).
+     - clock tree check at SS with derate in every mode on the ECO layout,
+       run 04: at most 322 ps (clk_acq through the shift leg), 259 ps for
+       clk_smp in func, skew at most 19 ps
    * - DR-9
      - Counted from the clock pin, an east output register 380 ps into the
        tree misses its 300 ps budget by about 140 ps and the inputs fail hold
@@ -105,7 +107,8 @@ The findings are listed below.
      - serious
      - Port budgets count from the mean clock arrival at the port registers,
        and the integration notes publish the insertion delay.
-     - sign-off port timing in every mode, in ``runs/`` (planned),
+     - sign-off slack check with the port budgets in func, shift and
+       capture at SS and FF, runs 03 and 04 (54 of 54 items pass),
        *Seremban-NLC Integration Notes*, section 3
    * - DR-10
      - 544 bus pins on M5 at two-track spacing need 52 um, but the column was
@@ -113,7 +116,8 @@ The findings are listed below.
      - moderate
      - The column is 40 um wide and the pins alternate between M5 and M7,
        which gives 728 slots.
-     - floorplan check of pin layers and slots in CI (planned)
+     - floorplan check of pin edges and layers in CI, run on every landing
+       and shown to fail on a moved pin
    * - SR-1
      - Without fraction bits the floor of each update loses up to 1 LSB per
        sample, so a weight or breakpoint drifts by thousands of LSB over the

@@ -44,13 +44,15 @@ Clocks and insertion delay
 ==========================
 
 The chip clock tree is balanced to the insertion delay of each clock, from the
-pin to the mean arrival at the block's registers. The figures below are the
-budgets at SS with the 5% late derate. They will be replaced by the measured
-values of the first clock tree run, and until then they are estimates.
+pin to the arrival at the block's registers. The figures below were measured
+on the routed layout after the ECO stage by the project's clock tree check
+(``make -f checks/checks.mk check-clock-tree``), at SS with the 5% late
+derate and the stage's extracted wires, as run 04 records. They give the
+earliest and latest register arrival.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 22 34
+   :widths: 14 12 12 26 36
 
    * - Clock
      - Pin
@@ -60,22 +62,22 @@ values of the first clock tree run, and until then they are estimates.
    * - clk_smp
      - west
      - 1.5 GHz
-     - 378 ps (budget)
+     - 240 to 259 ps
      - pin, OCC, trunk along the lane band
    * - clk_acq
      - south
      - 1.25 GHz
-     - at most 380 ps (limit)
+     - 191 to 197 ps
      - pin, OCC in the bus column
    * - clk_fab
      - south
      - 400 MHz
-     - not budgeted, published after the clock tree run
+     - 103 to 104 ps
      - pin, test clock mux
    * - clk_shift
      - south
      - 100 MHz
-     - that of the tree it drives
+     - 295 to 322 ps (shift mode)
      - pin, OCC shift legs, test clock mux
 
 The insertion delay from the pin through the OCC is at most 380 ps in every
