@@ -545,9 +545,9 @@ freedom of order, is given below.
        reads. A read of the set being stored returns the new content.
    * - Canonical state
      - pass, LOAD, STORE, converter, STATE writes and reads
-     - A STATE access that meets a LOAD or STORE waits until it ends. A STATE
-       write in any other busy state is applied at once, cancels the capture,
-       pass, conversion or wait, and returns the sequencer to idle. Fields
+     - A STATE access that meets a LOAD, STORE or conversion waits until it
+       ends. A STATE write in any other busy state is applied at once, cancels
+       the capture, pass or wait, and returns the sequencer to idle. Fields
        not written keep the values that the cancelled pass left. A STATE read
        during a pass returns the value at the access, and its order against
        the sample updates is free. LOAD and STORE start only from idle.
@@ -555,9 +555,11 @@ freedom of order, is given below.
      - converter
      - Only the converter writes it, one whole set per branch in one cycle.
        The sequencer runs one conversion at a time, and a CONVERT command
-       while it is busy is refused. Conversions do not overlap. An ABORT or
-       STATE write during a conversion leaves the shadow unchanged and not
-       ready.
+       while it is busy is refused. Conversions do not overlap. A conversion
+       runs to its end once started, so a pass that has ended always delivers
+       its set. An ABORT or STATE write that meets the conversion takes effect
+       when it ends. The converted set is then ready and swaps in at a later
+       block start, as after an ABORT in the swap wait.
    * - Active set
      - swap
      - At a block start word sampled at edge n, every branch swaps if
@@ -568,8 +570,8 @@ freedom of order, is given below.
        a swap returns either value.
    * - Sequencer
      - commands
-     - Refused with ERROR while busy, except ABORT. An ABORT that meets a LOAD
-       or STORE takes effect when the LOAD or STORE ends, to avoid a half
+     - Refused with ERROR while busy, except ABORT. An ABORT that meets a
+       LOAD, STORE or conversion takes effect when it ends, to avoid a half
        written set.
    * - Configuration
      - AHB writes during a command

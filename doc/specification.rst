@@ -460,10 +460,11 @@ a shift of the pairing by gaps in the sample stream. ``ERR_OFFSET`` is set to
 the round trip from the sample port through the band combiner to the error
 port.
 
-A write of the canonical state or taps, or an ABORT, cancels a capture, pass,
-conversion or wait in progress and returns the sequencer to idle. The fields
-that the write does not touch keep the values that the cancelled pass left. A
-write that meets a LOAD or STORE waits until it ends. The exact rules are given
+A write of the canonical state or taps, or an ABORT, cancels a capture, pass
+or swap wait in progress and returns the sequencer to idle. The fields that
+the write does not touch keep the values that the cancelled pass left. A write
+or ABORT that meets a LOAD, STORE or conversion waits until it ends, so a pass
+that has ended always delivers its converted set. The exact rules are given
 in *Seremban-NLC Interface*, section 7. An iteration without gaps takes about
 19,500 clk_smp cycles (13 us), most of it the 16,384-cycle pass.
 
