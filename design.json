@@ -80,7 +80,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps",
+      "+test=capture_gaps",
+      "+test=adapt",
+      "+test=swap_window",
+      "+test=limits",
+      "+test=cal",
+      "+test=resets",
+      "+test=ahb",
+      "+test=occ",
+      "+test=cancel"
     ],
     "timescale": "1ns/1ps"
   },

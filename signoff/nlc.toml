@@ -107,3 +107,48 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Benches, coverage and mutants
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "nlc_occ_tb"
+files    = ["tb/nlc_occ_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+[[coverage.exclude]]
+module = "nlc_adapt"
+text   = ["end else if (fir_shifted < -15'sd8192) begin"]
+reason = "no 12-bit samples and taps reach the lower filter limit: four products of at least -2048 * 2047 give y of at least -8188"
+
+[[coverage.exclude]]
+module = "nlc_adapt"
+text   = ["if (slope_run > 21'sd131071) begin", "end else if (slope_run < -21'sd131072) begin",
+          "if (intercept_rounded > 20'sd262143) begin", "end else if (intercept_rounded < -20'sd262144) begin",
+          "if (slot_pending && (slope_clipped || intercept_clipped)) begin"]
+reason = "the converter clamps its inputs to the canonical range first, which bounds the slopes by 73,727 and the intercepts by 163,840 (Seremban-NLC Specification, section Converter), inside 18 and 19 bits, so no input saturates them"
+
+[[coverage.exclude]]
+module = "nlc_cal_store"
+text   = ["default: begin"]
+reason = "default arm of a state machine whose unused codes no input reaches from reset"
+
+[[coverage.exclude]]
+module = "nlc_cdc_handshake"
+text   = ["default: begin"]
+reason = "default arm of a state machine whose unused codes no input reaches from reset"
+
+[[coverage.exclude]]
+module = "nlc_occ"
+text   = ["default: begin"]
+reason = "default arm of a state machine whose unused codes no input reaches from reset"
+
+[[coverage.exclude]]
+module = "nlc_sequencer"
+text   = ["default: begin"]
+reason = "default arm of a state machine whose unused codes no input reaches from reset"
+
+[[coverage.exclude]]
+module = "nlc_correct"
+text   = ["end else if (total_overflow) begin"]
+reason = "at BRANCHES = 1 the branch sum is one sign-extended 16-bit estimate and cannot overflow; the arm is reached only at BRANCHES = 2 and 3"
