@@ -19,13 +19,13 @@ include tools/checks_tools.mk
 .PHONY: checks checks-bad check-scan-shift check-reset-x check-reset-x-synth check-reset-x-netlist \
         check-clock-tree check-vt-utilization check-floorplan-scan check-scan-shift-cut \
         check-reset-x-unreset check-clock-tree-late-sink check-vt-utilization-slvt \
-        check-floorplan-scan-moved-pin
+        check-floorplan-scan-moved-pin check-occ-netlist check-occ-netlist-and-gate
 
 checks: check-scan-shift check-reset-x check-reset-x-synth check-reset-x-netlist check-clock-tree \
-        check-vt-utilization check-floorplan-scan
+        check-vt-utilization check-floorplan-scan check-occ-netlist
 
 checks-bad: check-scan-shift-cut check-reset-x-unreset check-clock-tree-late-sink \
-            check-vt-utilization-slvt check-floorplan-scan-moved-pin
+            check-vt-utilization-slvt check-floorplan-scan-moved-pin check-occ-netlist-and-gate
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -129,6 +129,25 @@ $(CHECK_BUILD)/bad/nlc_cut_chain.v: $(CHECK_LAYOUT_NETLIST)
 check-scan-shift-cut: $(CHECK_BUILD)/bad/nlc_cut_chain.v $(CHECK_CELL_COPIES)
 	$(call expect_failure,scan_shift cut chain,$(CHECK_BUILD)/bad/scan_shift.log,chains broken,\
 	  $(call scan_shift,$<,$(CHECK_BUILD)/bad/scan_shift))
+
+# ----------------------------------------------------------------------------
+# OCC pulses of the scan netlist
+# ----------------------------------------------------------------------------
+# $(call occ_netlist,NETLIST)
+occ_netlist = $(call check_simulation,$(1) $(CHECK_SRAM_MODELS) $(CHECK_CELL_MODELS) checks/occ_netlist_tb.sv,occ_netlist_tb)
+
+check-occ-netlist: $(CHECK_LAYOUT_NETLIST) $(CHECK_CELL_COPIES)
+	$(call run_check,occ_netlist,$(CHECK_BUILD)/occ_netlist.log,$(call occ_netlist,$(CHECK_LAYOUT_NETLIST)))
+
+# The smp OCC's output OR becomes an AND, so neither leg passes alone
+$(CHECK_BUILD)/bad/nlc_occ_and.v: $(CHECK_LAYOUT_NETLIST)
+	@mkdir -p $(@D)
+	@perl -pe 's/^(\s*)OR2x(\d+)_ASAP7_75t_(\w+)(\s+\\u_occ_smp\.u_clock_or\.u_cell)/$$1AND2x$$2_ASAP7_75t_$$3$$4/' $< > $@
+	@! cmp -s $< $@ || { echo "FAIL occ_netlist and gate: no smp clock OR to change"; exit 1; }
+
+check-occ-netlist-and-gate: $(CHECK_BUILD)/bad/nlc_occ_and.v $(CHECK_CELL_COPIES)
+	$(call expect_failure,occ_netlist and gate,$(CHECK_BUILD)/bad/occ_netlist.log,smp and,\
+	  $(call occ_netlist,$<))
 
 # ----------------------------------------------------------------------------
 # Four-state reset run

@@ -54,6 +54,11 @@ step signoff-early signoff run signoff/nlc.toml --early build/flow/place/nlc.def
 step floorplan-scan make -f checks/checks.mk check-floorplan-scan check-vt-utilization
 step floorplan-scan-bad make -f checks/checks.mk check-floorplan-scan-moved-pin
 
+# OCC pulses on the scan netlist, which stand in for the sign-off gate run of
+# the occ test on the layout netlist
+step occ-netlist make -f checks/checks.mk check-occ-netlist
+step occ-netlist-bad make -f checks/checks.mk check-occ-netlist-and-gate
+
 # Equivalence of the last netlist with the RTL
 step equivalence make equivalence NUM="$NUM"
 
