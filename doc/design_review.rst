@@ -11,10 +11,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who worked concrete cases through it. The
 findings of that review are DR-1 to DR-10. A second review of the plan found
 SR-1 to SR-5. Each finding was fixed in the plan, which is now *Seremban-NLC
-Specification*. None of the tests below has run yet, and each is marked planned
-until it has. Bench tests are runs of the top-level testbench with the test
-named, model tests are in ``model/test_model.py`` and run records are in
-``runs/``.
+Specification*. Bench tests are runs of the top-level testbench with the test
+named, and pass in the sign-off bench check at BRANCHES = 1 (run 05). Model
+tests are in ``model/test_model.py`` and run records are in ``runs/``.
 
 The findings are listed below.
 
@@ -35,8 +34,10 @@ The findings are listed below.
      - One pass per capture, a new capture only after the swap and a flush,
        a0 adapted in branch 0 only, and step sizes within the stability bound
        of the specification, section 5.4.
-     - model test of repeated iterations, bench ``+test=adapt`` with
-       BRANCHES 2 (planned)
+     - model tests of repeated passes and of two branches in one pass, bench
+       ``+test=adapt`` (four closed-loop iterations, state and residual
+       against the model). The bench runs at BRANCHES = 1 in sign-off, and
+       was built once outside it at 2.
    * - DR-2
      - With a 40-cycle round trip programmed as 40 valid cycles and
        ``smp_valid`` low for 10 cycles from cycle 10, input word n is paired
@@ -44,7 +45,8 @@ The findings are listed below.
      - serious
      - Error capture starts ``ERR_OFFSET`` clk_smp cycles after input word 0
        and then writes on ``err_valid``.
-     - bench ``+test=capture_gaps`` (planned)
+     - bench ``+test=capture_gaps``, captured words read back against the
+       model and ``ERR_OFFSET`` from 0 to 5 and 15
    * - DR-3
      - With b[7] at 6,000, inputs within 1,600 of zero and a biased error,
        b[7] climbs past 8,191 and wraps to -8,192, so the thermometer code is
@@ -52,8 +54,8 @@ The findings are listed below.
      - serious
      - Breakpoints stay within ``B_LO`` and ``B_HI``, which act as fixed
        neighbours in the minimum-gap rule, and compares are 15 bits wide.
-     - model test driving a breakpoint to both limits, bench ``+test=adapt``
-       (planned)
+     - model test driving a breakpoint to both limits, bench
+       ``+test=limits`` (state against the model, set taken after the swap)
    * - DR-4
      - A set load that writes set B into the shadow just after set A swapped
        in lets the compare and select copies take B while the FIR keeps A's
@@ -62,8 +64,9 @@ The findings are listed below.
      - The swap copies a ready shadow into the active set in one cycle, the
        lane copies load from the active set as the flag passes, and only a
        whole converted set is ever ready.
-     - bench ``+test=swap_window``, loads and writes in each cycle of the
-       window (planned)
+     - bench ``+test=swap_window``, a LOAD at every cycle offset of the
+       window and STATE writes at 16 offsets, each block checked against
+       one whole set
    * - DR-5
      - An smp write during ``rst_smp_n`` is never acknowledged and hangs the
        bus, and a store request still high after an smp reset runs again with
@@ -72,15 +75,16 @@ The findings are listed below.
      - Each side sees the other's reset, the fab side answers ERROR and drops
        its request during an smp reset, the smp side acts only on a request
        edge after its reset, and the minimum reset length covers a handshake.
-     - bench ``+test=resets`` before, during and after a write and a store
-       (planned)
+     - bench ``+test=resets``, rst_smp_n in each cycle of a read, a write
+       and a STORE
    * - DR-6
      - With a1 at 0 and all eight weights at 4,096 the top slope is 32,768,
        which wraps in 16 bits, and its intercept lies far outside 16 bits.
      - moderate
      - Slopes of 18 bits and intercepts of 19 bits, derived from the canonical
        range, with clamping, saturation and the ``CONV_SAT`` flag.
-     - model test of the converter at the extreme states (planned)
+     - model test of the converter at the extreme states, bench
+       ``+test=limits`` (``CONV_SAT`` against the model)
    * - DR-7
      - Slopes and intercepts written directly into the shadow swap in, and a
        later store writes a canonical state that does not describe the active
@@ -88,7 +92,7 @@ The findings are listed below.
      - moderate
      - AHB writes only the canonical state and the taps, and every shadow set
        comes from the converter.
-     - bench ``+test=ahb``, store after load reproduces the set (planned)
+     - bench ``+test=cal``, a STORE after a LOAD reproduces the set
    * - DR-8
      - Shares of 60, 60 and 260 ps reach 380 ps before the 5% derate (399 ps
        after), while the OCC path is about 95 ps and a 200 um trunk about
@@ -125,21 +129,25 @@ The findings are listed below.
      - serious
      - 13 fraction bits on every adapted quantity, breakpoint compares on the
        upper 14 bits, rounding only for reads, storage and conversion.
-     - model test of drift over one pass, bench ``+test=adapt`` (planned)
+     - model test of drift over one pass, bench ``+test=adapt`` (state
+       after each pass equals the model)
    * - SR-2
      - Branches that swap at different block boundaries run a block with one
        branch's new set and another's old set.
      - serious
      - One swap decision for all branches, taken only when every shadow is
        ready.
-     - bench ``+test=swap_window`` (planned)
+     - bench ``+test=swap_window`` (one whole set in every block); only a
+       build at BRANCHES = 2, made once outside sign-off, has two sets to mix
    * - SR-3
      - A calibration load or state write during a capture makes the next pass
        apply the error measured with the old set to the new set.
      - moderate
      - A state write or ABORT cancels the capture or pass, and LOAD starts
        only from idle.
-     - bench ``+test=adapt`` with writes during capture and pass (planned)
+     - bench ``+test=swap_window`` (STATE write and ABORT cancel a capture
+       and a pass, LOAD refused while busy) and ``+test=cancel`` (a write or
+       ABORT that meets the conversion waits for its end)
    * - SR-4
      - After a gap in ``smp_valid`` the FIR history came from a cycle with no
        samples, so the first word after the gap is filtered with wrong
@@ -147,13 +155,13 @@ The findings are listed below.
      - serious
      - Samples are numbered by valid cycle and the history is held through
        gaps.
-     - model test, bench ``+test=capture_gaps`` and ``+test=workload`` with
-       gaps (planned)
+     - model test, bench ``+test=gaps`` and ``+test=workload`` (every word
+       against the model's vector across gaps of 1 to 100 cycles)
    * - SR-5
      - An smp reset during an AHB read can clear the held read data after
        the acknowledge, which the fab side then returns with OKAY.
      - serious
      - The held address, data and response registers of the handshake are
        not reset and change only when a new request or response is loaded.
-     - bench ``+test=resets`` with a reset in each cycle of a read handshake
-       (planned)
+     - bench ``+test=resets``, rst_smp_n in each cycle of a read handshake
+       (OKAY only with the correct data)

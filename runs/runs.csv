@@ -6,3 +6,4 @@ r03,route,1,22.4,0,8.2,0,0,74386,66.67,first routed layout; sign-off logic timin
 r03u,route,1,18.3,0,9.1,0,0,,62.82,outline drawn for the measured layout growth
 r04a,route,1,,,,0,0,,63.17,second layout; full sign-off stopped at 33 min; 5 pins over the slew limit on the test_mode tree
 r04b,eco,1,18.1,0,12.5,0,0,75013,63.31,ECO with test_mode case lifted for limit repair; sign-off logic timing layout decks all pass
+r05,signoff,1,18.1,0,12.5,0,0,75013,63.31,full sign-off with the complete bench; 27 checks pass; gatesim fails only the occ run on the scanned layout netlist (tool row)
