@@ -33,16 +33,23 @@ step_fails() {
   step "$name" bash -c '! "$@"' _ "$@"
 }
 
-mkdir -p build/signoff
+mkdir -p build/signoff build/ci
+
+# The full-size layout flow through the ECO stage runs beside the model and
+# the function checks, which read only the sources
+make eco NUM="$NUM" > build/ci/flow.log 2>&1 &
+flow_pid=$!
 
 # Reference model
 step model python3 -m pytest -q model/test_model.py
 
 # Sign-off function checks
-step signoff-function signoff run signoff/nlc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step signoff-function signoff run signoff/nlc.toml -j "${FUNCTION_CORES:-6}" \
+  --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-# Full-size flow through detailed routing
-step flow make eco NUM="$NUM"
+# Layout flow result
+step flow wait "$flow_pid"
+tail -n 40 build/ci/flow.log
 step layout-gates python3 checks/layout_gates.py build/flow/eco/timing.rpt build/flow/route/route.rpt signoff/pending
 step_fails layout-gates-bad python3 checks/layout_gates.py tests/cases/layout_gates/bad_timing.rpt \
   tests/cases/layout_gates/bad_route.rpt signoff/pending
