@@ -155,7 +155,7 @@ include flow/backend.mk
 # ----------------------------------------------------------------------------
 # Equivalence of the last netlist and the RTL
 # ----------------------------------------------------------------------------
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 .PHONY: equivalence
 equivalence: $(EQUIVALENCE_CHECKS)

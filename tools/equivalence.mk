@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eqcheck.mk : equivalence of the last netlist and the RTL
+# equivalence.mk : equivalence of the last netlist and the RTL
 # ----------------------------------------------------------------------------
 
 EQCHECK         ?= eqcheck
@@ -29,7 +29,7 @@ EQCHECK_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(realpath $(LIB_FIL
 # ----------------------------------------------------------------------------
 EQCHECK_REFERENCE := $(EQCHECK_DIR)/reference/reference.v
 
-$(EQCHECK_REFERENCE): $(RTL_LIST) $(RTL_FILES) $(RTL_INCLUDES) $(LIB_FILES) tools/eqcheck.mk
+$(EQCHECK_REFERENCE): $(RTL_LIST) $(RTL_FILES) $(RTL_INCLUDES) $(LIB_FILES) tools/equivalence.mk
 	@rm -f $@ $@.boxes
 	@mkdir -p $(@D)
 	@echo "reference of the RTL, BRANCHES=$(BRANCHES), in $(@D)"
