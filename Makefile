@@ -161,13 +161,16 @@ include tools/equivalence.mk
 equivalence: $(EQUIVALENCE_CHECKS)
 
 # ----------------------------------------------------------------------------
-# Small picture of the routed layout for the README (committed, made here)
+# Floorplan picture and pin map of the ECO layout (committed, made here)
 # ----------------------------------------------------------------------------
-.PHONY: doc-picture
+PYTHON_EXE ?= python3
+
+.PHONY: doc-picture doc-pin-map
 doc-picture: $(ECO_DIR)/$(TOP).def
-	@export PICTURE_DEF=$< PICTURE_FILE=doc/nlc_layout.png PICTURE_WIDTH=900; \
-	  $(call run_picture,$(ECO_DIR)/doc_picture.log)
-	@test -f doc/nlc_layout.png || { tail -5 $(ECO_DIR)/doc_picture.log; exit 1; }
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $< --lef $(LEF_FILES) --output doc/nlc_layout.png --width 900
+
+doc-pin-map: $(ECO_DIR)/$(TOP).def
+	python3 flow/pin_map.py --def $< --output doc/pin_map.rst
 
 # ----------------------------------------------------------------------------
 # Continuous integration
