@@ -795,9 +795,12 @@ Placement
 
 The 544-bit bus crosses the west-to-east data path. Its register column sits at
 the west end, x from 4 to 44 um, with the first stage along the south edge and
-the second along the north edge. Only the input port nets cross it, on
-horizontal layers. Placed between data path stages it would split every lane
-and cost a transport stage.
+the second along the north edge. The column between the two bands is a soft
+placement blockage, so that the sample port nets cross it on horizontal layers
+and global placement keeps the data path out of it. Port buffers, repair
+buffers and small gates can still be legalized into it, and the ECO layout of
+run 05 holds about 2,200 such cells there. Placed between data path stages the
+column would split every lane and cost a transport stage.
 
 East of the column the input-capture macros form a row along the north edge
 and the error-capture macros a row along the south edge. Each row holds six

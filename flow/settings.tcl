@@ -54,8 +54,8 @@ set tap_halo_x         1.0
 set tap_halo_y         0.54
 
 # Bus column, x from west to east. Its stages sit in bands along the south and
-# north edges, and the rest of the column is kept free of placed logic, so that
-# only the sample nets cross it.
+# north edges, and the rest of the column is a soft blockage, which keeps the
+# data path out but lets buffers and small gates legalize into it.
 set bus_column         {4.0 44.0}
 set column_channel     6.0
 set south_band_cells   {u_bus_pipe.south_stage* u_occ_acq.* u_rst_acq.*}
