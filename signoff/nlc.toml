@@ -2,8 +2,12 @@
 # nlc.toml : sign-off configuration of the flat level nlc
 # ----------------------------------------------------------------------------
 include = "signoff/nlc.limits.toml"
-design  = "design.json"
+design  = "design$branches.json"
 patience = 3
+
+# Branch count, empty for the signed-off BRANCHES = 1 (-D branches=2 reads design2.json)
+[vars]
+branches = ""
 
 [files]
 synth = "build/flow/synth/nlc.v"
