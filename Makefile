@@ -151,6 +151,8 @@ picture: $(BUILD)/place.png
 # Clock trees, routing, final views and ECO
 # ----------------------------------------------------------------------------
 include flow/backend.mk
+include flow/views.mk
+include signoff/variants.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of the last netlist and the RTL
@@ -182,14 +184,23 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The layout from a clean checkout, the sign-off command on it, then the
-# project's own checks and their failure cases
-SIGNOFF_OUT ?= build/signoff/nlc
+# The layout from a clean checkout, the sign-off command on it, the bench at
+# the other BRANCHES values, the project's own checks and their failure cases,
+# the equivalence proof, and the hand-off views with their checks.
+# SIGNOFF_OPTIONS takes --record or --release.
+SIGNOFF_OUT     ?= build/signoff/nlc
+SIGNOFF_OPTIONS ?=
 
 signoff: eco
-	signoff run signoff/nlc.toml -j $(NUM) --out $(SIGNOFF_OUT)
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	signoff run signoff/nlc.toml -j $(NUM) --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	  test "$${PIPESTATUS[0]}" -eq 0
+	@# Only a pass is signed off: an open verdict also exits 0
+	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || { echo "make signoff: the verdict is not SIGNOFF PASS"; exit 1; }
+	$(MAKE) branches-bench
 	$(MAKE) -f checks/checks.mk checks checks-bad
 	$(MAKE) equivalence NUM=$(NUM)
+	$(MAKE) views check-views check-views-bad NUM=$(NUM)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/trial $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/place.png

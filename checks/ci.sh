@@ -35,9 +35,12 @@ step_fails() {
 
 mkdir -p build/signoff build/ci
 
-# The full-size layout flow through the ECO stage runs beside the model and
-# the function checks, which read only the sources
-make eco NUM="$NUM" > build/ci/flow.log 2>&1 &
+# The full-size layout flow runs beside the model and the function checks,
+# which read only the sources. Placement ends first, so that the early
+# sign-off of the placed design runs beside the rest of the flow.
+rm -f build/ci/placed
+( make place NUM="$NUM" > build/ci/place.log 2>&1 && touch build/ci/placed && \
+  make eco NUM="$NUM" > build/ci/flow.log 2>&1 ) &
 flow_pid=$!
 
 # Reference model
@@ -47,6 +50,16 @@ step model python3 -m pytest -q model/test_model.py
 step signoff-function signoff run signoff/nlc.toml -j "${FUNCTION_CORES:-6}" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
+# The bench at the other BRANCHES values
+step branches-bench make branches-bench BRANCHES_CORES=4
+
+# Constraints and taps on the placed design, beside the rest of the flow
+until [ -f build/ci/placed ] || ! kill -0 "$flow_pid" 2> /dev/null; do
+  sleep 10
+done
+step signoff-early signoff run signoff/nlc.toml -j 3 --early build/flow/place/nlc.def \
+  --out build/signoff/ci_early
+
 # Layout flow result
 step flow wait "$flow_pid"
 tail -n 40 build/ci/flow.log
@@ -54,20 +67,20 @@ step layout-gates python3 checks/layout_gates.py build/flow/eco/timing.rpt build
 step_fails layout-gates-bad python3 checks/layout_gates.py tests/cases/layout_gates/bad_timing.rpt \
   tests/cases/layout_gates/bad_route.rpt signoff/pending
 
-# Constraints and taps on the placed design
-step signoff-early signoff run signoff/nlc.toml --early build/flow/place/nlc.def --out build/signoff/ci_early
+# Equivalence of the last netlist with the RTL, beside the netlist checks
+make equivalence NUM=4 > build/ci/equivalence.log 2>&1 &
+equivalence_pid=$!
 
 # Floorplan, scan and Vt targets
 step floorplan-scan make -f checks/checks.mk check-floorplan-scan check-vt-utilization
 step floorplan-scan-bad make -f checks/checks.mk check-floorplan-scan-moved-pin
 
-# OCC pulses on the scan netlist, which stand in for the sign-off gate run of
-# the occ test on the layout netlist
+# OCC pulses on the scan netlist at the clock OR cells
 step occ-netlist make -f checks/checks.mk check-occ-netlist
 step occ-netlist-bad make -f checks/checks.mk check-occ-netlist-and-gate
 
-# Equivalence of the last netlist with the RTL
-step equivalence make equivalence NUM="$NUM"
+step equivalence wait "$equivalence_pid"
+tail -n 12 build/ci/equivalence.log
 
 for name in "${failures[@]}"; do
   echo "failed step: $name"
