@@ -626,31 +626,132 @@ The cycles at the ports are listed below.
 Test ports
 ==========
 
+Test modes
+----------
+
 ``test_mode`` is static. It is set before the resets are released and changes
-only while every reset pin is low. In shift mode (``test_mode`` and ``scan_en``
-high) every domain runs on clk_shift. The chains use the scan pins as listed
-below. The RTL ties ``scan_out`` to 0 and reads no ``scan_in`` bit, because the
-chains are stitched after placement.
+only while every reset pin is low. In test mode each reset pin acts directly at
+the edges of its domain clock, and the fab domain runs on clk_shift at either
+level of ``scan_en``. In shift mode (``test_mode`` and ``scan_en`` high) the
+smp and acq domains run on clk_shift as well. An OCC gives no pulse until it
+has seen ``scan_en`` high, so while ``scan_en`` stays low from the rise of
+``test_mode`` the smp and acq domains get no clock and their outputs hold.
+
+In capture mode the tester stops clk_shift low and drops ``scan_en`` with the
+PLL clocks running. The smp OCC then gives exactly two clk_smp pulses one
+period apart, and after it the acq OCC gives two clk_acq pulses. Both
+sequences end within 20 ns of the fall. The fab domain captures on a clk_shift
+pulse from the tester. The tester raises ``scan_en`` again to shift out, which
+also rearms the OCCs.
+
+Scan chains
+-----------
+
+In the delivered design every register of the three domains is a scan flop
+with ``scan_en`` as its scan enable, except the OCC control registers, which
+are clocked by the clk_smp and clk_acq pins. Each chain lies in one
+domain, starts at its ``scan_in`` bit and ends at the same bit of
+``scan_out``. A bit reaches ``scan_out`` after as many rising clk_shift edges
+as the chain has registers, inverted once for each QN output and inverter on
+the way. The RTL ties ``scan_out`` to 0 and reads no ``scan_in`` bit, because
+the chains are stitched after placement.
+
+The stitching follows placement, so the bits of each domain and the chain
+lengths can change with the layout. The table below gives them for the ECO
+layout of run 05. The layout of run 10 gives the same bits and lengths.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 34 14 14 38
 
    * - Bits of scan_in and scan_out
      - Domain
      - Chains
-   * - 0 to 25
-     - smp
-     - 26
-   * - 26 to 28
+     - Registers per chain
+   * - 0 to 2
      - acq
      - 3
-   * - 29 to 31
+     - 363 to 364
+   * - 3 to 24, 26, 29 to 31
+     - smp
+     - 26
+     - 412 to 413
+   * - 25, 27, 28
      - fab
      - 3
+     - 37 to 38
 
-In capture mode the tester drops ``scan_en`` with the PLL clocks running. The
-smp OCC then gives exactly two clk_smp pulses one period apart, and after it
-the acq OCC gives two clk_acq pulses. Both sequences end within 20 ns of the
-fall. The fab domain captures on a clk_shift pulse from the tester. The tester
-raises ``scan_en`` again to shift out, which also rearms the OCCs.
+Ports while scan_en is high
+---------------------------
+
+While ``test_mode`` and ``scan_en`` are high, each register on a chain takes
+the value of the one before it at every rising clk_shift edge and keeps it
+while clk_shift is stopped. The functional outputs are driven by such
+registers, so their values follow the chain contents and are not defined. A
+``scan_in`` bit that toggles at every edge makes every register of its chain
+toggle at every edge, once as many edges have passed as the chain has
+registers. The ports behave as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Ports
+     - While test_mode and scan_en are high
+   * - scan_out
+     - The last register of each chain, as given in section 9.2.
+   * - cor_data, cor_valid, acq_bus_out, ahb_hrdata, ahb_hreadyout, ahb_hresp
+     - Not defined. They change only at rising clk_shift edges.
+   * - smp_data, smp_valid, err_data, err_valid, acq_bus_in, AHB-Lite inputs
+     - Not taken.
+   * - rst_smp_n, rst_acq_n, rst_fab_n
+     - No effect, because the scan flops have no asynchronous reset and take
+       their chain input.
+
+After a shift every register holds chain contents, including the active
+coefficient sets, ``CTRL`` and the sequencer state. A pipeline is defined
+again only after it has been reset and refilled with ``scan_en`` low.
+
+Ports while scan_en is low
+--------------------------
+
+With ``test_mode`` high and ``scan_en`` low the registers keep their function,
+and every port value that this section defines for test mode is taken so. Each
+capture pulse is one edge of its domain clock. A word sampled at one smp pulse
+is driven on ``cor_data`` from the 11th smp pulse after it, and a word sampled
+on ``acq_bus_in`` at one acq pulse appears on ``acq_bus_out`` at the next acq
+pulse. A reset pin held low across the pulses of one capture (rst_smp_n,
+rst_acq_n) or across a clk_shift edge (rst_fab_n) clears the registers that
+have a reset, and the active set is then all zero.
+
+Checks in test mode
+-------------------
+
+Every test-mode check that judges the value of a functional output is made
+with ``scan_en`` low. With ``scan_en`` high only the times at which the
+outputs change are judged. The checks and the state in which each is made are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - State of scan_en and the domain
+   * - AHB-Lite read of ``ID``, rst_fab_n without synchronizer
+     - Low from the rise of ``test_mode``, before any shift. A transfer is
+       taken at a rising clk_shift edge and answered at the next one, and
+       rst_fab_n clears ``ahb_hrdata`` at the next clk_shift edge.
+   * - smp pulse count, launch delay and spacing at ``cor_data``
+     - Low, in a capture after one capture with rst_smp_n low and at least six
+       more, so that every stage holds an input word.
+   * - acq pulse count, spacing and order at ``acq_bus_out``
+     - Low, in a capture after one capture with rst_acq_n low and at least
+       one more.
+   * - Port movement during shift
+     - High. Each change must fall on a rising clk_shift edge, and the
+       outputs must move at every edge once every chain holds the toggling
+       pattern of ``scan_in``.
+   * - Resets before the return to functional mode
+     - Low, with clk_shift running and every reset pin low before
+       ``test_mode`` falls.
