@@ -10,53 +10,74 @@ if {$interface_clock(fab) ne $interface_clock(smp)} {
   set fab_side [get_clocks $interface_clock(fab)]
   set smp_side [get_clocks $interface_clock(smp)]
 
+  # Handshake registers that launch into the other side
+  set fab_launch [get_cells {u_cdc.request_q* u_cdc.fab_ready_q* u_cdc.held_write* u_cdc.held_addr*
+                             u_cdc.held_wdata*}]
+  set smp_launch [get_cells {u_cdc.ack_q* u_cdc.smp_ready_q* u_cdc.held_rdata* u_cdc.held_error*}]
+
+  # Registers of each side. Ports are left out because in capture mode scan_out
+  # is timed on clk_shift too, and a chain tail keeps its scan bound.
+  set fab_registers [all_registers -cells -clock $fab_side]
+  set smp_registers [all_registers -cells -clock $smp_side]
+
   # Request and fab reset state pass two-flop synchronizers, and the held
   # address, write flag and data are read only after the synchronized request
   # edge. One clk_smp period on every path keeps the held data at least one
-  # synchronizer stage ahead of its qualifier.
-  set_max_delay $smp_period -ignore_clock_latency -from $fab_side -to $smp_side
+  # synchronizer stage ahead of its qualifier. The bound starts at these
+  # registers alone, so that scan paths on clk_shift keep their own bounds in
+  # capture mode.
+  set_max_delay $smp_period -ignore_clock_latency -from $fab_launch -to $smp_registers
 
   # The two domain clocks are asynchronous, so there is no hold relation
-  set_false_path -hold -from $fab_side -to $smp_side
+  set_false_path -hold -from $fab_launch -to $smp_registers
 
   # Acknowledge and smp reset state pass two-flop synchronizers, and the held
   # read data and error flag are read only after the synchronized acknowledge.
-  # The same bound of one clk_smp period applies.
-  set_max_delay $smp_period -ignore_clock_latency -from $smp_side -to $fab_side
+  # The same bound of one clk_smp period applies, from these registers alone.
+  set_max_delay $smp_period -ignore_clock_latency -from $smp_launch -to $fab_registers
 
   # The two domain clocks are asynchronous, so there is no hold relation
-  set_false_path -hold -from $smp_side -to $fab_side
+  set_false_path -hold -from $smp_launch -to $fab_registers
 }
 
 # ----------------------------------------------------------------------------
 # OCC sequence, smp to acq
 # ----------------------------------------------------------------------------
+# Done flag of the smp OCC and the first synchronizer stage that takes it
+set occ_done  [get_cells u_occ_smp.done_q*]
+set occ_start [get_cells u_occ_acq.u_start_sync.first_stage*]
+
 # The smp OCC passes its done flag to the acq OCC through a two-flop
-# synchronizer on clk_acq. One clk_smp period bounds it.
-set_max_delay $smp_period -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_acq]
+# synchronizer on clk_acq. One clk_smp period bounds that one path. The flag is
+# held low in functional mode, where the bound selects no path.
+set_max_delay $smp_period -ignore_clock_latency -from $occ_done -to $occ_start
 
 # clk_smp and clk_acq are asynchronous, so there is no hold relation
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_acq]
+set_false_path -hold -from $occ_done -to $occ_start
 
 # ----------------------------------------------------------------------------
 # Reset pins
 # ----------------------------------------------------------------------------
 # In functional mode a reset pin reaches only the two-flop synchronizer of its
-# domain. In test mode it bypasses the synchronizer, and the tester drives it
-# like a scan input, at most the scan budget after a clk_shift edge.
+# domain. In test mode it bypasses the synchronizer and is the synchronous reset
+# of every register of its domain that has one. The tester then drives it like
+# a scan input, at most the scan budget after a clk_shift edge.
 if {$mode eq "func"} {
-  array set reset_bound [list rst_smp_n $smp_period rst_acq_n $acq_period rst_fab_n $fab_period]
+  array set reset_bound [list smp $smp_period acq $acq_period fab $fab_period]
 } else {
   set test_bound [expr {$shift_period - $scan_budget}]
-  array set reset_bound [list rst_smp_n $test_bound rst_acq_n $test_bound rst_fab_n $test_bound]
+  array set reset_bound [list smp $test_bound acq $test_bound fab $test_bound]
 }
 
-foreach reset_pin {rst_smp_n rst_acq_n rst_fab_n} {
+foreach domain {smp acq fab} {
+  set reset_pin   [get_ports rst_${domain}_n]
+  set reset_clock [get_clocks $interface_clock($domain)]
+
   # A reset pin is asynchronous. It settles within one period of its domain
   # clock in functional mode, and within the rest of the clk_shift period in
-  # test mode.
-  set_max_delay $reset_bound($reset_pin) -ignore_clock_latency -from [get_ports $reset_pin]
+  # test mode. The bound ends at the registers of its own domain.
+  set_max_delay $reset_bound($domain) -ignore_clock_latency -from $reset_pin -to $reset_clock
 
   # A reset pin has no clock, so there is no hold relation
-  set_false_path -hold -from [get_ports $reset_pin]
+  set_false_path -hold -from $reset_pin -to $reset_clock
 }

@@ -41,15 +41,18 @@ if {[llength $chain_clocks]} {
 # Scan enable in capture
 # ----------------------------------------------------------------------------
 if {$mode eq "capture"} {
-  set pll_domains [get_clocks {clk_smp clk_acq clk_smp_occ clk_acq_occ}]
+  # Scan enables of the PLL domains, and the OCC synchronizers of scan_en
+  set pll_registers [all_registers -cells -clock [get_clocks {clk_smp_occ clk_acq_occ}]]
+  set scan_en_loads [concat [get_pins -of_objects $pll_registers -filter "name == SE"] \
+                            [get_pins u_occ_*.u_scan_en_sync.first_stage*/D]]
 
   # scan_en reaches the scan enables of the PLL domains and the OCC
   # synchronizers. After it falls, each OCC waits for the synchronizer and eight
   # more PLL cycles, so its launch pulse comes at least ten PLL cycles after the
   # fall reaches the pin. The bound is the tester budget plus two clk_smp periods.
-  set_max_delay [expr {$scan_budget + 2 * $smp_period}] -ignore_clock_latency -from [get_ports scan_en] -to $pll_domains
+  set_max_delay [expr {$scan_budget + 2 * $smp_period}] -ignore_clock_latency -from [get_ports scan_en] -to $scan_en_loads
 
   # scan_en changes only while the OCCs keep the PLL legs closed, so it has no
   # hold relation to the PLL clocks
-  set_false_path -hold -from [get_ports scan_en] -to $pll_domains
+  set_false_path -hold -from [get_ports scan_en] -to $scan_en_loads
 }
