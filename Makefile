@@ -188,12 +188,15 @@ ci:
 # the other BRANCHES values, the project's own checks and their failure cases,
 # the equivalence proof, and the hand-off views with their checks.
 # SIGNOFF_OPTIONS takes --record or --release.
+# SIGNOFF_JOBS sets the cores of the sign-off command alone, since the layout
+# repeats exactly only at a fixed NUM.
 SIGNOFF_OUT     ?= build/signoff/nlc
 SIGNOFF_OPTIONS ?=
+SIGNOFF_JOBS    ?= $(NUM)
 
 signoff: eco
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/nlc.toml -j $(NUM) --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	signoff run signoff/nlc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	  test "$${PIPESTATUS[0]}" -eq 0
 	@# Only a pass is signed off: an open verdict also exits 0
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || { echo "make signoff: the verdict is not SIGNOFF PASS"; exit 1; }
