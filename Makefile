@@ -153,6 +153,7 @@ picture: $(BUILD)/place.png
 include flow/backend.mk
 include flow/views.mk
 include signoff/variants.mk
+include constraints/constraints.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of the last netlist and the RTL
