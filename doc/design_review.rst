@@ -36,8 +36,8 @@ The findings are listed below.
        of the specification, section 5.4.
      - model tests of repeated passes and of two branches in one pass, bench
        ``+test=adapt`` (four closed-loop iterations, state and residual
-       against the model). The bench runs at BRANCHES = 1 in sign-off, and
-       was built once outside it at 2.
+       against the model). The bench runs at BRANCHES = 1, 2 and 3 in
+       sign-off (runs 08 and 10).
    * - DR-2
      - With a 40-cycle round trip programmed as 40 valid cycles and
        ``smp_valid`` low for 10 cycles from cycle 10, input word n is paired
@@ -137,8 +137,9 @@ The findings are listed below.
      - serious
      - One swap decision for all branches, taken only when every shadow is
        ready.
-     - bench ``+test=swap_window`` (one whole set in every block); only a
-       build at BRANCHES = 2, made once outside sign-off, has two sets to mix
+     - bench ``+test=swap_window`` (one whole set in every block), which has
+       two and three sets to mix in the sign-off bench runs at BRANCHES = 2
+       and 3 (runs 08 and 10)
    * - SR-3
      - A calibration load or state write during a capture makes the next pass
        apply the error measured with the old set to the new set.

@@ -18,9 +18,10 @@ the input with a 4-tap FIR and passes the filtered input through a 9-segment
 evaluator. ``BRANCHES`` is the sizing parameter of the top module ``nlc``
 (planned 2, accepted range 1 to 3). Throughput is 8 samples per cycle and the
 latency is 12 cycles for every value. The block is built with BRANCHES = 1,
-which synthesizes to 64,228 cells and 25 macros, the value nearest the planned
-size of 80,000 cells that the sign-off command fits in one level on ASAP7
-(about 110,000 cells). BRANCHES = 2 gives 117,497 cells (run 01).
+which synthesizes to 62,668 cells and 25 macros (run 10), the value nearest
+the planned size of 80,000 cells that the sign-off command fits in one level on
+ASAP7 (about 110,000 cells). BRANCHES = 2 gives 116,391 cells and 3 gives
+172,695 (run 08).
 
 The coefficients are adapted in the block. A capture unit records 1,024 words
 (8,192 samples) of input and of the error stream that the band combiner
@@ -754,7 +755,7 @@ netlist at BRANCHES = 1, in which every flop is counted at the area of its scan
 twin. Placement repair, the clock trees and the hold buffers added 11% to the
 standard cell area in the first routed layout (run 03), so the cell area is
 grown by 1.11 before the division. The figures below are those of the
-floorplan report of the signed-off layout (run 05).
+floorplan report of the signed-off layout (run 10).
 
 .. list-table:: Outline inputs
    :header-rows: 1
@@ -763,7 +764,7 @@ floorplan report of the signed-off layout (run 05).
    * - Quantity
      - Value
    * - Standard cells after synthesis, flops as scan flops
-     - 9,906.1 um2
+     - 9,767.9 um2
    * - Macros, 24 x fakeram7_256x32 (8.36 x 42.0 um) and 1 x
        fakeram_256x128 (16.72 x 84.0 um)
      - 8,426.9 + 1,404.5 = 9,831.4 um2
@@ -777,17 +778,17 @@ height is solved first and then rounded to whole rows and sites.
 
 ::
 
-    core area  = (9,906.1 * 1.11 + 9,831.4) / 0.63   = 33,059 um2
-    die height = 145.50 um, core 143.34 um, rounded to 531 rows of 0.27 um
-    core       = 531 * 0.27 um                       = 143.370 um high
-    die        = 143.370 + 2 * 1.08                  = 145.530 um high
-    die width  = 1.6 * 145.530 = 232.848 um, core 230.688 um = 4,272 sites
-    core       = 230.688 x 143.370 um                = 33,073.7 um2
-    die        = 232.848 x 145.530 um                = 33,886.4 um2
+    core area  = (9,767.9 * 1.11 + 9,831.4) / 0.63   = 32,816 um2
+    die height = 144.97 um, core 142.81 um, rounded to 529 rows of 0.27 um
+    core       = 529 * 0.27 um                       = 142.830 um high
+    die        = 142.830 + 2 * 1.08                  = 144.990 um high
+    die width  = 1.6 * 144.990 = 231.984 um, core 229.824 um = 4,256 sites
+    core       = 229.824 x 142.830 um                = 32,825.8 um2
+    die        = 231.984 x 144.990 um                = 33,635.4 um2
 
 At the floorplan the outline holds 59.7% (cells before growth). After the
-ECO stage the cell area is 10,917.2 um2 by the sign-off command's count, a
-growth of 1.10, and the flow reports 63.3% with taps (run 05). The locked
+ECO stage the cell area is 10,707.0 um2 by the sign-off command's count, a
+growth of 1.10, and the utilization is 63.1% (run 10). The locked
 outline goal is a die of at most 34,000 um2.
 
 Placement
@@ -805,7 +806,7 @@ column would split every lane and cost a transport stage.
 East of the column the input-capture macros form a row along the north edge
 and the error-capture macros a row along the south edge. Each row holds six
 back-to-back pairs (orientations N and FN), and the pins of neighbouring pairs
-face a shared channel. The 42 um rows leave a lane band 59.2 um high between
+face a shared channel. The 42 um rows leave a lane band 58.7 um high between
 them, in which the lanes run from west to east, ordered by lane index from
 south to north. The calibration SRAM and the adaptation engine sit in the
 east third, the correction and output registers along the east edge, and the
@@ -819,11 +820,11 @@ and an east strip of at least 12 um for the output registers are taken out.
 
 ::
 
-    free width = 231.768 - 12.0 - 50.0 - (12 * 8.36 + 16.72 + 6 * 0.108)
-               = 52.08 um over 6 channels = 8.68 um, capped at 8.0 um
+    free width = 230.904 - 12.0 - 50.0 - (12 * 8.36 + 16.72 + 6 * 0.108)
+               = 51.22 um over 6 channels = 8.54 um, capped at 8.0 um
 
 The table below gives the use of the outline in the signed-off layout (floorplan
-report of run 05).
+report of run 10).
 
 .. list-table:: Use of the outline
    :header-rows: 1
@@ -842,10 +843,10 @@ report of run 05).
    * - fakeram_256x128
      - 16.72 x 84.0 um
      - x from 199.0 to 215.8 um along the north edge, one channel east of the
-       input row, leaving an east strip of 16.0 um
+       input row, leaving an east strip of 15.1 um
    * - Lane band
-     - 59.2 um high
-     - y from 43.1 to 102.3 um between the capture rows, about 10,000 um2
+     - 58.7 um high
+     - y from 43.1 to 101.8 um between the capture rows, about 9,900 um2
        east of the column
 
 Pins
@@ -922,9 +923,9 @@ M5 straps connect to the macro supply pins on M4. The static IR drop
 must be at most 3% of the supply on each of VDD and VSS, assuming 5 mW per
 256x128 and 2 mW per 256x32. The sign-off command takes the power of the
 workload at the typical corner and the typical supply of 0.7 V, so the limit
-is 21 mV. Run 05 measured 19.1 mV (2.73%). The same drop would be 3.03% of
-the 0.63 V supply of the slow corner, where the current is lower, and the
-drop at that corner was not computed.
+is 21 mV. Run 10 measured 19.4 mV (2.78%) on VDD and 17.1 mV on VSS. The
+same drop would be 3.08% of the 0.63 V supply of the slow corner, where the
+current is lower, and the drop at that corner was not computed.
 
 The grid is sized for 200 mW, which is the estimated 160 mW (58 mW for 26
 macros and about 100 mW of standard cells) with a margin of 25%. The
