@@ -256,11 +256,11 @@ check-views: views
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
-# This target fails, as it must, when every check fails on its planted fault:
+# This target passes only when every check fails on its planted fault:
 # a pin moved to M2 in the LEF, one cell of the netlist swapped for its SLVT
 # twin, the fast model read as the slow one, and a sourced file, an expression
 # and a wrong budget added to the SDC. If a check passes its bad input, the
-# target says so and ends without an error.
+# target says so and fails.
 VIEWS_BAD_SDC := tests/cases/views/nlc_func_bad_tail.sdc
 
 check-views-bad: views

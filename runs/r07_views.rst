@@ -13,7 +13,7 @@ Four sessions ran side by side with one thread each (``VIEWS_JOBS = 4``)::
 
     make views         VIEWS_LAYOUT=build/views/layout NUM=4    2 min 28 s, exit 0
     make check-views   VIEWS_LAYOUT=build/views/layout NUM=4    5 min 38 s, exit 0
-    make check-views-bad VIEWS_LAYOUT=build/views/layout NUM=4  1 min 4 s, exit 2 (as it must)
+    make check-views-bad VIEWS_LAYOUT=build/views/layout NUM=4  1 min 4 s, every check failed its fault
 
 Views
 -----
@@ -152,8 +152,10 @@ the models.
 Bad inputs
 ----------
 
-``make check-views-bad`` runs each check on a bad input and fails, as it
-must, when every check fails on its planted fault. The faults and the lines
+``make check-views-bad`` runs each check on a bad input. It passes only
+when every check fails on its planted fault, as the other failure cases of
+the project's checks do (in this run it still ended with exit 2 there; the
+exit status was turned round before run 10). The faults and the lines
 that the checks printed are listed below::
 
     a pin moved to M2 in a copy of the LEF
