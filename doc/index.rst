@@ -9,7 +9,7 @@ the band-edge distortion formed by up to three filtered branches, and delivers
 eight 16-bit corrected samples a fixed 12 cycles later. The coefficients adapt
 in the block by gradient descent over captured input and error blocks, and 64
 calibration sets per branch are kept in SRAM. Configuration is AHB-Lite. The
-block is one flat level on ASAP7 with 26 SRAM macros, and it also carries a
+block is one flat level on ASAP7 with 25 SRAM macros at BRANCHES = 1, and it also carries a
 neighbour's 544-bit acquisition bus from its south edge to its north edge.
 
 .. toctree::
@@ -19,3 +19,4 @@ neighbour's 544-bit acquisition bus from its south edge to its north edge.
    interface
    integration
    design_review
+   release_notes
