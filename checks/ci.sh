@@ -36,12 +36,19 @@ step_fails() {
 mkdir -p build/signoff build/ci
 
 # The full-size layout flow runs beside the model and the function checks,
-# which read only the sources. Placement ends first, so that the early
-# sign-off of the placed design runs beside the rest of the flow.
+# which read only the sources. Placement ends first, and the early sign-off of
+# the placed design then runs beside the rest of the flow.
 rm -f build/ci/placed
 ( make place NUM="$NUM" > build/ci/place.log 2>&1 && touch build/ci/placed && \
   make eco NUM="$NUM" > build/ci/flow.log 2>&1 ) &
 flow_pid=$!
+
+( until [ -f build/ci/placed ] || ! kill -0 "$flow_pid" 2> /dev/null; do
+    sleep 10
+  done
+  signoff run signoff/nlc.toml -j 4 --early build/flow/place/nlc.def \
+    --out build/signoff/ci_early > build/ci/early.log 2>&1 ) &
+early_pid=$!
 
 # Reference model
 step model python3 -m pytest -q model/test_model.py
@@ -52,13 +59,6 @@ step signoff-function signoff run signoff/nlc.toml -j "${FUNCTION_CORES:-6}" \
 
 # The bench at the other BRANCHES values
 step branches-bench make branches-bench BRANCHES_CORES=4
-
-# Constraints and taps on the placed design, beside the rest of the flow
-until [ -f build/ci/placed ] || ! kill -0 "$flow_pid" 2> /dev/null; do
-  sleep 10
-done
-step signoff-early signoff run signoff/nlc.toml -j 3 --early build/flow/place/nlc.def \
-  --out build/signoff/ci_early
 
 # Layout flow result
 step flow wait "$flow_pid"
@@ -81,6 +81,10 @@ step occ-netlist-bad make -f checks/checks.mk check-occ-netlist-and-gate
 
 step equivalence wait "$equivalence_pid"
 tail -n 12 build/ci/equivalence.log
+
+# Constraints and taps on the placed design
+step signoff-early wait "$early_pid"
+cat build/ci/early.log
 
 for name in "${failures[@]}"; do
   echo "failed step: $name"
