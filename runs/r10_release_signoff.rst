@@ -121,6 +121,25 @@ run 05 because synthesis reads the narrowed functional constraints (run 09).
      - 29 of 30, 18 of 20
      - 29 of 30, 18 of 20
 
+CI time
+-------
+
+The last landing's CI took 2,148 s on a clean clone, over the 30-minute aim.
+Its step timings showed the early sign-off of the placed design (594 s) and
+the equivalence proof (216 s) run one after the other once the flow
+(1,069 s, beside the function checks) had ended. CI now starts the early
+sign-off in the background as soon as placement ends and runs the
+equivalence proof beside the netlist checks. A rehearsal of ``.ci/run`` on a
+clean clone with no HOME, made while the release run was still going, took
+2,084 s: there the early run still waited for the function checks and the new
+BRANCHES bench (206 s), and took 1,154 s at three cores on the loaded machine.
+The early run was then moved to the background from the start.
+A second rehearsal with that change, on a clean clone with no HOME and
+nothing else running, passed all 12 steps in 1,152 s (19 minutes): model
+10 s, function checks 435 s, BRANCHES bench 205 s, the rest of the flow
+305 s after them, then the netlist checks and the equivalence proof (121 s),
+with the early sign-off already done in the background.
+
 Not checked
 -----------
 
