@@ -153,6 +153,7 @@ picture: $(BUILD)/place.png
 include flow/backend.mk
 include flow/views.mk
 include signoff/variants.mk
+include signoff/paths.mk
 include constraints/constraints.mk
 
 # ----------------------------------------------------------------------------
@@ -185,8 +186,8 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The layout from a clean checkout, the sign-off command on it, the bench at
-# the other BRANCHES values, the project's own checks and their failure cases,
+# The layout from a clean checkout, the sign-off command on it, the table of
+# its worst paths, the bench at the other BRANCHES values, the project's own checks and their failure cases,
 # the equivalence proof, and the hand-off views with their checks.
 # SIGNOFF_OPTIONS takes --record or --release.
 # SIGNOFF_JOBS sets the cores of the sign-off command alone, since the layout
@@ -201,7 +202,8 @@ signoff: eco
 	  test "$${PIPESTATUS[0]}" -eq 0
 	@# Only a pass is signed off: an open verdict also exits 0
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || { echo "make signoff: the verdict is not SIGNOFF PASS"; exit 1; }
-	$(MAKE) branches-bench
+	$(MAKE) worst-paths worst-paths-bad PATHS_RUN=$(SIGNOFF_OUT)
+	$(MAKE) check-variants check-variants-bad branches-bench
 	$(MAKE) -f checks/checks.mk checks checks-bad
 	$(MAKE) equivalence NUM=$(NUM)
 	$(MAKE) views check-views check-views-bad NUM=$(NUM)
