@@ -152,6 +152,7 @@ picture: $(BUILD)/place.png
 # ----------------------------------------------------------------------------
 include flow/backend.mk
 include flow/views.mk
+include flow/reach.mk
 include signoff/variants.mk
 include signoff/paths.mk
 include constraints/constraints.mk
@@ -206,7 +207,7 @@ signoff: eco
 	$(MAKE) check-variants check-variants-bad branches-bench
 	$(MAKE) -f checks/checks.mk checks checks-bad
 	$(MAKE) equivalence NUM=$(NUM)
-	$(MAKE) views check-views check-views-bad NUM=$(NUM)
+	$(MAKE) views check-views check-views-bad views-reach views-reach-bad NUM=$(NUM)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/trial $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/place.png
