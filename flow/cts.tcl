@@ -13,6 +13,9 @@ set trunk_layers       M6-M7
 set trunk_rule_layers  M6:M7
 set setup_margin       5
 set hold_margin        15
+# The macro clock pin loads 25 fF. The RTL's ICGx2 took 90 ps at SS to drive
+# it, where the leaf buffer that the gate replaces takes about 35 ps.
+set sram_gate_cell     ICGx8DC_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
 # Libraries, modes and scenes
@@ -51,21 +54,32 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clocks off the tree
 # ----------------------------------------------------------------------------
 # The tree builder puts the SRAMs on a macro tree of their own, which clocks
-# them well ahead of the registers that read them. Their clock pins are taken
-# off before the tree and hung on register leaves after it.
+# them well ahead of the registers that read them. Each SRAM is clocked through
+# its own clock gate, whose clock pin is taken off before the tree and hung on
+# a register leaf after it.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
-    lappend sram_clock_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set gate ""
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "cts.tcl: [$inst getName] is not clocked through a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend sram_clock_pins [list $gate_clock [$gate_clock getNet] $iterm]
+    $gate_clock disconnect
   }
 }
-puts "cts.tcl: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+puts "cts.tcl: [llength $sram_clock_pins] SRAM clock gates taken off the tree"
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -79,9 +93,10 @@ report_cts -out_file $stage_dir/cts.rpt
 # ----------------------------------------------------------------------------
 # SRAM clocks on the register tree
 # ----------------------------------------------------------------------------
-# Each clock pin joins the parent of the nearest register leaf below its old
-# clock net, through a buffer of the leaf's own cell placed at the pin, so
-# that the SRAM is clocked with the registers and no leaf takes its load.
+# Each clock gate moves to its SRAM's clock pin and joins the parent of the
+# nearest register leaf below its old clock net. The gate takes the place of
+# that leaf's buffer, so that the SRAM is clocked with the registers and no
+# leaf takes its load.
 proc leaf_drivers_below {net} {
   set leaves {}
   set pending [list $net]
@@ -114,12 +129,12 @@ set leaves_of {}
 set report [open $stage_dir/sram_clocks.rpt w]
 puts $report [format "%-60s %-28s %-22s %8s" sram leaf cell distance_um]
 foreach entry $sram_clock_pins {
-  lassign $entry iterm old_net
+  lassign $entry gate_clock old_net sram_pin
   set key [$old_net getName]
   if {![dict exists $leaves_of $key]} {
     dict set leaves_of $key [leaf_drivers_below $old_net]
   }
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [$sram_pin getAvgXY] found pin_x pin_y
   set best ""
   foreach leaf [dict get $leaves_of $key] {
     set box [$leaf getBBox]
@@ -130,7 +145,7 @@ foreach entry $sram_clock_pins {
     }
   }
   if {$best eq ""} {
-    error "cts.tcl: no register leaf below $key for [[$iterm getInst] getName]"
+    error "cts.tcl: no register leaf below $key for [[$sram_pin getInst] getName]"
   }
   set parent ""
   foreach input [$best getITerms] {
@@ -138,15 +153,18 @@ foreach entry $sram_clock_pins {
       set parent [$input getNet]
     }
   }
-  $iterm connect $parent
-  set sram [[$iterm getInst] getName]
-  set cell [[$best getMaster] getName]
-  insert_buffer -buffer_cell $cell -load_pins [get_pins $sram/[[$iterm getMTerm] getName]] \
-    -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
-    -buffer_name sram_clock_buffer -net_name sram_clock
-  puts $report [format "%-60s %-28s %-22s %8.1f" $sram [$best getName] $cell [expr {$best_distance / double($dbu)}]]
+  set gate [$gate_clock getInst]
+  $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+  $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $gate setPlacementStatus PLACED
+  $gate_clock connect $parent
+  puts $report [format "%-60s %-28s %-22s %8.1f" [[$sram_pin getInst] getName] [$best getName] \
+    [[$best getMaster] getName] [expr {$best_distance / double($dbu)}]]
 }
 close $report
+
+# The gates were moved onto their SRAMs' pins
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trunk rule
