@@ -166,3 +166,97 @@ The findings are listed below.
        not reset and change only when a new request or response is loaded.
      - bench ``+test=resets``, rst_smp_n in each cycle of a read handshake
        (OKAY only with the correct data)
+
+Macro clock gates and grid
+==========================
+
+Release 1.0 drew 3.07 % static drop on VDD at SS, over the 3 % limit. The plan
+was changed so that each SRAM is clocked through its own clock gate and the
+M8 and M9 supply mesh is drawn at half its pitch. The changed plan was
+reviewed before the layout runs by a reader who had only the requirements and
+the plan. The findings are GR-1 to GR-9, listed below, and each was fixed in
+*Seremban-NLC Specification*. Runs 11 and 12 are the layout trials of the
+change and the release sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - The drop estimate used the standard cell density only, so it did not
+       show that the new mesh lowers the drop of the capture rows, where a
+       clocked 256x32 draws 27.3 uA/um2 with or without the gate.
+     - serious
+     - Macro currents with the access share of the workload, an estimate for
+       both releases calibrated on the map of release 1.0, and the static
+       analysis of gating alone and of gating with the new mesh before the
+       release, with straps over the capture rows held back for a drop still
+       above 12.6 mV.
+     - run 11 (drop per rail and per region for each step), run 12
+   * - GR-2
+     - The M8 row fell from 1.9 to 0.5 mV with the same cuts and spans, so
+       the total of 11.3 mV could not be traced.
+     - moderate
+     - The table was redone level by level for both releases from
+       j r L^2 / 8 with the spans of each mesh, with vias left out and
+       stated.
+     - specification, section on the grid and drop; run 11
+   * - GR-3
+     - The density of 8.7 uA/um2 was that of 0.7 V; at 0.63 V it is
+       9.67 uA/um2.
+     - moderate
+     - The table was redone at 9.67 uA/um2, and 19.3 uA/um2 for the rails
+       and M5.
+     - specification, section on the grid and drop
+   * - GR-4
+     - The block's 2.0 % share was not read from any run, and the corner of
+       the sign-off drop was not stated.
+     - moderate
+     - The locked limits name SS for power and drop. The share is read per
+       rail from the sign-off command's drop at SS, which no own script
+       repeats.
+     - run 12, integration notes on static drop
+   * - GR-5
+     - The gate's delay was not budgeted, so the macro clock could lag the
+       registers that exchange data with it and take hold margin at the
+       macro inputs.
+     - moderate
+     - The gate takes the place of the leaf buffer at the macro clock pin and
+       is sized in the layout for the pin's 25 fF. ICGx2 took 90 ps and put
+       the macro clocks 50 ps after the registers (run 11, first trial);
+       ICGx8DC takes about 33 ps.
+     - run 11 (arrivals at the macro clock pins and their registers), hold
+       at the macro inputs in every mode in the sign-off timing of run 12
+   * - GR-6
+     - The 200 mW sizing left out the clock pin energy and counted 26
+       macros.
+     - minor
+     - The sizing counts 25 macros and 4.04 mW for each of the 7 that can be
+       clocked at once, 181 mW at the gated peak, a margin of 10 %.
+     - specification, section on the grid and drop
+   * - GR-7
+     - Data and address pin energy was left out of the macro currents.
+     - minor
+     - It is stated (at most about 0.4 mW per macro) and counted by the
+       workload. No hold logic was added at the closed banks.
+     - power of runs 11 and 12
+   * - GR-8
+     - The 25 gate test enables are new scan_en endpoints in capture mode,
+       outside the bound that covers the scan enables.
+     - minor
+     - The capture-mode bound on scan_en and its hold exception now name the
+       gates' test enables, with the reason that their clock is stopped
+       from the last shift pulse to the launch pulse.
+     - sign-off checks of constraints and exceptions in run 12, bench
+       assertion of the OCC wait
+   * - GR-9
+     - The text gave 22 supply pins per net and did not locate the worst
+       point.
+     - minor
+     - The pin count is read from the layout and the worst point is located.
+     - integration notes, supply and grid

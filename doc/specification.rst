@@ -537,6 +537,19 @@ w[9:8] at address w[7:0], and slice j of the bank holds word bits
 [32j+31 : 32j]. Error capture is organized the same way. The macros are single
 port, and the sequencer keeps capture writes, pass reads and AHB reads apart.
 
+Each wrapper clocks its macro through an integrated clock gate (``nlc_icg``),
+whose enable is the macro's access enable and whose test enable is
+``scan_en``. The macro's Liberty gives its clock pin 1.345 pJ on every clock
+edge, whether ``ce_in`` is high or not, which is 4.04 mW at 1.5 GHz, so an
+idle macro must take no edge. The access enables are registers, and reach the
+gate's latch in the cycle before the access, as they reach ``ce_in``, which
+stays connected. At most one input bank and one error bank are accessed in a
+cycle, so at most 6 of the 24 capture macros are clocked at once. With
+``scan_en`` high the gate passes every edge, so shift mode clocks the macros as
+before. The gate sits at the macro's clock pin and takes the place of a leaf
+buffer of the register tree, so the macro is clocked with the registers that
+it exchanges data with.
+
 Each calibration SRAM holds 64 sets of its branch. Set r occupies addresses
 4r to 4r+3, with the words below. Unused bits are written 0.
 
@@ -908,6 +921,12 @@ derate. It is budgeted as shown below.
    * - total with 5% derate
      - 378 ps, against 380 ps
 
+Each SRAM's clock gate takes the place of the leaf buffer that would drive the
+macro's clock pin, so the gate's delay stands in the leaf level of this budget
+and the macro is clocked with the registers of its leaf. The arrival at the
+macro clock pins against the registers that exchange data with them is given
+in the run record of the layout.
+
 The first clock tree run confirms these figures, or the floorplan changes.
 Skew is at most 60 ps within clk_smp and within clk_acq. Port delays count
 from the mean clock arrival at the port registers, and the integration notes
@@ -919,65 +938,145 @@ Power grid and IR drop
 The grid consists of M1 and M2 follow-pin rails, straps on M5, M6 and M7 above
 via stacks through M3 and M4, and an M8 and M9 mesh that carries the supply
 pins. M3 and M4 carry no straps, to leave them to signals. Over the macros the
-M5 straps connect to the macro supply pins on M4. The static IR drop
-must be at most 3% of the supply on each of VDD and VSS, assuming 5 mW per
-256x128 and 2 mW per 256x32. The sign-off command takes the power of the
-workload at the typical corner and the typical supply of 0.7 V, so the limit
-is 21 mV. Run 10 measured 19.4 mV (2.78%) on VDD and 17.1 mV on VSS. The
-same drop would be 3.08% of the 0.63 V supply of the slow corner, where the
-current is lower, and the drop at that corner was not computed.
+M5 straps connect to the macro supply pins on M4.
 
-The grid is sized for 200 mW, which is the estimated 160 mW (58 mW for 26
-macros and about 100 mW of standard cells) with a margin of 25%. The
-standard cell figure is an estimate from about 25,000 flip-flops at 1.5 GHz,
-at about 2.5 uW each with their share of the clock tree, plus logic at 15%
-activity and leakage. At 0.63 V the current is 317 mA, or 8.7 uA/um2 over the
-core. The lower levels are sized for twice that density, to cover the lane
-band. The grid and its estimated drop per level are listed below, with the
-drop of a segment fed from both ends taken as j r L^2 / 8.
+The static IR drop must be at most 3% of the supply on each of VDD and VSS at
+the slow corner (SS, 0.63 V, 100 C), assuming 5 mW per 256x128 and 2 mW per
+256x32. The sign-off command takes power and drop at SS, as the limits name
+it, and reports the worse rail as ir_drop_pct. The 3% is shared between the
+levels. The block's own drop is planned at 2.0% (12.6 mV) per rail at most,
+which leaves 1.0% (6.3 mV) for the chip grid that feeds the eight instances.
+The 2.0% is this block's plan, read from the command's figure at SS for each
+rail, and the limit that sign-off applies stays 3%.
+
+The sign-off command takes the power of each macro as the energy of its
+Liberty on the workload's activity plus the assumed figure above. The drop is
+therefore taken on more macro current than the statement of work assumes,
+since the 2 mW and 5 mW are counted on top of the clock pin's energy.
+
+Macro currents
+--------------
+
+The macro currents at 0.63 V follow from the Liberty's 1.345 pJ per clock edge
+and the assumed figures, as listed below. The access share a is the fraction
+of cycles in which the macro's clock gate is open. Address and data pins add
+0.013 pJ per transition, at most about 0.4 mW per macro. They are counted by
+the workload and left out of the table. The write data and the read address
+of a slice reach all four banks of a row, so closed macros see them too.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 14 16 34
+   :widths: 30 22 24 24
+
+   * - Macros
+     - Clocked every cycle
+     - Gated, peak
+     - Gated, access share a
+   * - One 256x32
+     - 6.04 mW, 9.6 mA
+     - 6.04 mW, 9.6 mA
+     - 2.0 + 4.04 a mW
+   * - A capture row of 12
+     - 72.5 mW, 115 mA
+     - 36.1 mW, 57 mA (3 clocked)
+     - 24.0 + 48.5 a mW
+   * - One 256x128
+     - 9.04 mW, 14.4 mA
+     - 9.04 mW, 14.4 mA
+     - 5.0 + 4.04 a mW
+
+A 256x32 covers about 351 um2, so a macro clocked in every cycle draws
+27.3 uA/um2, nearly three times the core's mean density. The static analysis
+takes the workload's mean power, in which a capture macro draws
+(2.0 + 4.04 a) mW, or 10.9 uA/um2 at a = 0.1. A bank that is open for a whole
+capture draws the peak only for the 256 cycles of its quarter.
+
+Grid and drop
+-------------
+
+The layout of release 1.0 clocked every macro in every cycle. Its drop at SS
+was 19.3 mV (3.07%) on VDD. The map showed 12 to 17 mV across both capture
+rows, with the worst point among the cells between the north capture row and
+the north edge, about 6 mV in the lane band and 4 to 5 mV at the east edge, so
+the capture rows' current set the drop. Each rail was fed from M9 straps
+21.6 um apart per net, and the current reached the macros through M8 straps
+21.6 um apart and M7 straps that ran 21.6 um between M8 crossings. Most of the
+current was carried in M8 and M7.
+
+The grid is sized for 200 mW at 0.63 V, which is 317 mA or 9.67 uA/um2 over
+the core. The lower levels are sized for twice that density, to cover the lane
+band. The estimate of 200 mW counts about 100 mW of standard cells (about
+25,000 flip-flops at 1.5 GHz at 2.5 uW each with their share of the clock
+tree, plus logic at 15% activity and leakage) and 81 mW of macros at the gated
+peak (53 mW assumed for 25 macros plus 4.04 mW for each of the 7 that can be
+clocked at once), a margin of 10%. Clocked in every cycle the macros drew
+154 mW, which exceeds the sizing.
+
+The table below estimates the drop of each strap level, taken as j r L^2 / 8
+for a strap fed from both ends, where j is the current per unit length (the
+density times the pitch per net), r the resistance per um and L the span
+between feeds. The M8 and M9 layers are taken at 0.4 ohm per square. Vias are
+not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 14 14 18 18
 
    * - Level
      - Width
      - Pitch per net
-     - Estimated drop
-     - Basis
-   * - M1 and M2 rails, via stack to M5
+     - Span
+     - Release 1.0
+     - Release 1.1
+   * - M1 and M2 rails
      - 0.018 um
      - 0.54 um
-     - 2.1 mV
-     - 27.9 ohm/um, 5.4 um spans, stack of two cuts per via level
-   * - M5 straps and V5
+     - 5.4 um
+     - 1.06 mV
+     - 1.06 mV
+   * - M5 straps
      - 0.12 um
      - 5.4 um
-     - 2.8 mV
-     - 3.9 ohm/um, 5.4 um spans, four cuts
-   * - M6 straps and V6
+     - 5.4 um
+     - 1.48 mV
+     - 1.48 mV
+   * - M6 straps
      - 0.288 um
      - 5.4 um
-     - 2.8 mV
-     - 1.3 ohm/um, 10.8 um spans, eight cuts
-   * - M7 straps and V7
+     - 10.8 um
+     - 0.99 mV
+     - 0.99 mV
+   * - M7 straps
      - 0.544 um
      - 10.8 um
-     - 3.1 mV
-     - 0.74 ohm/um, 10.8 um spans, sixteen cuts
-   * - M8 and V8 to the M9 pins
-     - 1.0 um
-     - 10.8 um
-     - 1.9 mV
-     - M7 sheet resistance assumed, sixteen cuts
-   * - Total
+     - 21.6 um, then 10.8 um
+     - 4.50 mV
+     - 1.13 mV
+   * - M8 straps
+     - 1.6 um
+     - 21.6 um, then 10.8 um
+     - 21.6 um, then 10.8 um
+     - 3.05 mV
+     - 0.38 mV
+   * - Total at 9.67 uA/um2
      -
      -
-     - 12.7 mV
-     - against 18.9 mV
+     -
+     - 11.1 mV
+     - 5.0 mV
 
-The M9 stripes are 1.0 um wide at 10.8 um per net and form the supply pins.
-The drop is counted from them, because the chip grid feeds them along their
-length. All figures are estimates until the static IR analysis of the
-routed block measures them with the workload activity. The 3% applies to this
-block alone, and the chip grid above it has its own share.
+Against the map of release 1.0 the estimate is high by a factor of about 1.8
+in both regions (11.1 mV against 6 mV in the lane band, and 31 mV at
+27.3 uA/um2 against 17 mV in the capture rows), because current spreads over
+parallel straps. Scaled by that factor, release 1.1 is expected at about
+2.7 mV in the lane band and about 3 mV in the capture rows at a = 0.1. The M7
+and M8 spans set most of the drop, so the M8 and M9 pitch is halved, and the
+M5 and M6 straps, which take signal tracks, are kept. If the measured drop of
+a capture row still exceeds 12.6 mV, M5 and M6 straps are added over the
+capture rows.
+
+The M8 and M9 straps are 1.6 um wide at 10.8 um per net, half the pitch of
+release 1.0, and the M9 straps form the supply pins. They lie above the top
+signal layer, so they take no signal track. The drop is counted from the M9
+pins, because the chip grid feeds them along their length. The measured
+figures are given in *Seremban-NLC Integration Notes*.
