@@ -72,7 +72,7 @@ if {$side eq "flat"} {
 # ----------------------------------------------------------------------------
 # The port delays of the mode give way to those of the samples. The model
 # stands for every inner constraint, so only the commands on ports, port
-# clocks and derates are kept for it.
+# clocks and derates are kept for it. The derates then act as the chip's own.
 set commands [sdc_commands $::env(VIEWS_CHECK_SDC)]
 
 # Generated clocks by master
@@ -100,6 +100,13 @@ foreach command $commands {
   uplevel #0 $command
 }
 set_propagated_clock [all_clocks]
+
+# The model's arcs hold the block's derates, so the chip exempts its instance
+# from its own, as the integration notes tell
+if {$side eq "model"} {
+  set_timing_derate -early 1.0 -cell_delay [get_cells u_model]
+  set_timing_derate -late  1.0 -cell_delay [get_cells u_model]
+}
 
 # ----------------------------------------------------------------------------
 # Samples

@@ -32,7 +32,7 @@ VIEWS_LIBS_TT := $(subst _SS_nldm_,_TT_nldm_,$(CELL_LIBS)) $(MACRO_LIBS)
 VIEWS_LIBS_FF := $(FAST_LIB_FILES)
 
 VIEWS_MODES  := func shift capture
-VIEWS_MODELS := func_SS func_TT func_FF capture_SS capture_FF
+VIEWS_MODELS := func_SS func_TT func_FF capture_SS capture_FF shift_SS shift_FF
 
 # $(call mode_sdc,MODE)
 mode_sdc = $(lastword $(subst =, ,$(filter $(1)=%,$(MODE_SDCS))))
@@ -152,20 +152,23 @@ $(foreach mode,$(VIEWS_MODES),$(eval $(call sdc_rules,$(mode))))
 # Timing models, one session each
 # ----------------------------------------------------------------------------
 # A session with several corners would give every model the slow corner's
-# clock-to-output
+# clock-to-output. The model as the router writes it, without the derates in
+# its delay arcs, stays in the run folder for the failure case.
 # $(call liberty_rules,MODE,CORNER)
 define liberty_rules
 $(VIEWS_RUN)/liberty_$(1)_$(2)/inputs.sha256: FORCE $(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_RUN)/$(TOP)_$(1)_undriven.sdc
 	$$(call stamp,"view liberty $(1) $(2)" "tools $$(TOOL_VERSIONS)",$(VIEWS_DB) $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_RUN)/$(TOP)_$(1)_undriven.sdc $(VIEWS_LIBS_$(2)) flow/views_liberty.tcl $(VIEWS_TOOL_FILES))
 
-$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEWS_RUN)/liberty_$(1)_$(2)/inputs.sha256
-	@rm -f $$@
-	@echo "$(1) timing model at $(2) in $$@"
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(VIEWS_RUN)/liberty_$(1)_$(2)/$(TOP)_$(1)_$(2)_underated.lib &: $(VIEWS_RUN)/liberty_$(1)_$(2)/inputs.sha256
+	@rm -f $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(VIEWS_RUN)/liberty_$(1)_$(2)/$(TOP)_$(1)_$(2)_underated.lib
+	@echo "$(1) timing model at $(2) in $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib"
 	@export VIEWS_LIBS="$(VIEWS_LIBS_$(2))" VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$(2).spef \
-	        VIEWS_MODE_SDC=$(VIEWS_RUN)/$(TOP)_$(1)_undriven.sdc VIEWS_LIBRARY=$(TOP)_$(1)_$(2) VIEWS_OUT=$$@; \
+	        VIEWS_MODE_SDC=$(VIEWS_RUN)/$(TOP)_$(1)_undriven.sdc VIEWS_LIBRARY=$(TOP)_$(1)_$(2) \
+	        VIEWS_UNDERATED=$(VIEWS_RUN)/liberty_$(1)_$(2)/$(TOP)_$(1)_$(2)_underated.lib VIEWS_OUT=$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib; \
 	  ( $$(call timed,$(VIEWS_RUN)/liberty_$(1)_$(2),$$(call run_views,flow/views_liberty.tcl,$(VIEWS_RUN)/liberty_$(1)_$(2)/liberty.log)) ) || \
 	  { tail -20 $(VIEWS_RUN)/liberty_$(1)_$(2)/liberty.log; exit 1; }
-	@test -f $$@ || { tail -20 $(VIEWS_RUN)/liberty_$(1)_$(2)/liberty.log; exit 1; }
+	@test -f $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib || { tail -20 $(VIEWS_RUN)/liberty_$(1)_$(2)/liberty.log; exit 1; }
+	@grep 'views_liberty.tcl:' $(VIEWS_RUN)/liberty_$(1)_$(2)/liberty.log
 endef
 
 $(foreach model,$(VIEWS_MODELS),$(eval $(call liberty_rules,$(word 1,$(subst _, ,$(model))),$(word 2,$(subst _, ,$(model))))))
@@ -186,10 +189,17 @@ VIEWS_SAMPLES_func    := $(VIEWS_SAMPLES_COMMON) \
 VIEWS_SAMPLES_capture := $(VIEWS_SAMPLES_COMMON) \
                          input clk_shift ahb_hsel input clk_shift ahb_haddr[0] input clk_shift ahb_hwdata[31] \
                          output clk_shift ahb_hrdata[0] output clk_shift ahb_hreadyout
+# Scan shift, one chain of each domain (acq 0, fab 25, smp 31)
+VIEWS_SAMPLES_shift   := input clk_shift scan_in[0] input clk_shift scan_in[25] input clk_shift scan_in[31] \
+                         output clk_shift scan_out[0] output clk_shift scan_out[25] output clk_shift scan_out[31]
 # Two figures for each sample
 view_sample_rows = $(shell echo $$(( $(words $(VIEWS_SAMPLES_$(1))) / 3 * 2 )))
 
-VIEWS_TOLERANCE_PS := 1
+# The router's delay calculation reads long output wires up to 0.16 % slower
+# than the sign-off timer (scan_out[0] in shift at SS, 1.1 ps of 691 ps), so
+# the tolerance grows with the figure.
+VIEWS_TOLERANCE_PS  := 1
+VIEWS_TOLERANCE_PCT := 0.2
 
 # $(call views_table,SIDE,MODE,CORNER,MODEL,TABLE)
 define views_table
@@ -213,6 +223,10 @@ $(VIEWS_CHECK)/liberty_$(1)_$(2)/flat.txt: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(
 $(VIEWS_CHECK)/liberty_$(1)_$(2)/model.txt: $(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib $(VIEWS_DIR)/$(TOP).v \
     $(VIEWS_RUN)/$(TOP)_$(1)_undriven.sdc checks/views_liberty.tcl flow/views.mk
 	$$(call views_table,model,$(1),$(2),$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib,$$@)
+
+$(VIEWS_CHECK)/liberty_$(1)_$(2)_underated/model.txt: $(VIEWS_RUN)/liberty_$(1)_$(2)/$(TOP)_$(1)_$(2)_underated.lib $(VIEWS_DIR)/$(TOP).v \
+    $(VIEWS_RUN)/$(TOP)_$(1)_undriven.sdc checks/views_liberty.tcl flow/views.mk
+	$$(call views_table,model,$(1),$(2),$(VIEWS_RUN)/liberty_$(1)_$(2)/$(TOP)_$(1)_$(2)_underated.lib,$$@)
 endef
 
 $(foreach model,$(VIEWS_MODELS),$(eval $(call table_rules,$(word 1,$(subst _, ,$(model))),$(word 2,$(subst _, ,$(model))))))
@@ -226,9 +240,13 @@ VIEWS_TABLES := $(foreach model,$(VIEWS_MODELS),$(VIEWS_CHECK)/liberty_$(model)/
 
 check-views-tables: $(VIEWS_TABLES)
 
-# $(call liberty_check,NAME,MODE,FLAT,MODEL)
+# $(call liberty_check,NAME,MODE,FLAT,MODEL,SUMMARY)
 liberty_check = $(PYTHON) checks/views_liberty.py --name '$(1)' --flat $(3) --model $(4) \
-                  --tolerance-ps $(VIEWS_TOLERANCE_PS) --samples $(call view_sample_rows,$(2))
+                  --tolerance-ps $(VIEWS_TOLERANCE_PS) --tolerance-pct $(VIEWS_TOLERANCE_PCT) --samples $(call view_sample_rows,$(2)) --summary $(5)
+
+# $(call liberty_summary,SUMMARY)
+liberty_summary = { echo "largest difference of model and flat block (ps), tolerance $(VIEWS_TOLERANCE_PS) ps or $(VIEWS_TOLERANCE_PCT) %"; \
+                    printf '%-34s %7s %9s %9s %15s  %s\n' model figures setup hold clock-to-output result; } > $(1)
 
 # $(call lef_check,LEF)
 lef_check = $(PYTHON) checks/views_lef.py --lef $(1) --def $(VIEWS_DEF) --macro $(TOP)
@@ -243,6 +261,7 @@ netlist_check = $(PYTHON) checks/views_netlist.py --def $(VIEWS_DEF) --netlist $
 
 check-views: views
 	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) check-views-tables
+	@$(call liberty_summary,$(VIEWS_CHECK)/liberty.rpt)
 	@failed=0; \
 	$(call lef_check,$(VIEWS_DIR)/$(TOP).lef) || failed=$$((failed + 1)); \
 	$(call netlist_check,$(VIEWS_DIR)/$(TOP).v) || failed=$$((failed + 1)); \
@@ -250,7 +269,9 @@ check-views: views
 	  $(call sdc_check,$$mode,$(VIEWS_DIR)/$(TOP)_$$mode.sdc) || failed=$$((failed + 1)); \
 	done; \
 	$(foreach model,$(VIEWS_MODELS),$(call liberty_check,views liberty $(model),$(firstword $(subst _, ,$(model))),\
-	  $(VIEWS_CHECK)/liberty_$(model)/flat.txt,$(VIEWS_CHECK)/liberty_$(model)/model.txt) || failed=$$((failed + 1));) \
+	  $(VIEWS_CHECK)/liberty_$(model)/flat.txt,$(VIEWS_CHECK)/liberty_$(model)/model.txt,$(VIEWS_CHECK)/liberty.rpt) \
+	  || failed=$$((failed + 1));) \
+	cat $(VIEWS_CHECK)/liberty.rpt; \
 	test $$failed = 0 || { echo "check-views: $$failed checks failed"; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -258,19 +279,31 @@ check-views: views
 # ----------------------------------------------------------------------------
 # This target passes only when every check fails on its planted fault:
 # a pin moved to M2 in the LEF, one cell of the netlist swapped for its SLVT
-# twin, the fast model read as the slow one, and a sourced file, an expression
-# and a wrong budget added to the SDC. If a check passes its bad input, the
-# target says so and fails.
+# twin, the fast model read as the slow one, each model as the router wrote
+# it (no derate in its delay arcs), and a sourced file, an expression and a
+# wrong budget added to the SDC. If a check passes its bad input, the target
+# says so and fails.
 VIEWS_BAD_SDC := tests/cases/views/nlc_func_bad_tail.sdc
 
+# Output whose clock-to-output each underated model must get wrong
+VIEWS_FAULT_PORT_func    := cor_valid
+VIEWS_FAULT_PORT_capture := cor_valid
+VIEWS_FAULT_PORT_shift   := scan_out\[0\]
+
+VIEWS_FAULTS := 4 + $(words $(VIEWS_MODELS))
+VIEWS_FAULT_TABLES := $(VIEWS_CHECK)/liberty_func_SS/flat.txt $(VIEWS_CHECK)/liberty_bad/model.txt \
+                      $(foreach model,$(VIEWS_MODELS),$(VIEWS_CHECK)/liberty_$(model)/flat.txt \
+                        $(VIEWS_CHECK)/liberty_$(model)_underated/model.txt)
+
 check-views-bad: views
-	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_CHECK)/liberty_func_SS/flat.txt $(VIEWS_CHECK)/liberty_bad/model.txt
+	@$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_FAULT_TABLES)
 	@mkdir -p $(VIEWS_CHECK)/bad
 	@awk '/^ *PIN smp_valid$$/ { pin = 1 } pin && /LAYER M[0-9]+/ { sub(/LAYER M[0-9]+/, "LAYER M2"); pin = 0 } { print }' \
 	  $(VIEWS_DIR)/$(TOP).lef > $(VIEWS_CHECK)/bad/$(TOP).lef
 	@awk '!done && /^ [A-Za-z0-9]+_ASAP7_75t_R / { sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL "); done = 1 } { print }' \
 	  $(VIEWS_DIR)/$(TOP).v > $(VIEWS_CHECK)/bad/$(TOP).v
 	@cat $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_BAD_SDC) > $(VIEWS_CHECK)/bad/$(TOP)_func.sdc
+	@$(call liberty_summary,$(VIEWS_CHECK)/bad/liberty.rpt)
 	@caught=0; \
 	$(call lef_check,$(VIEWS_CHECK)/bad/$(TOP).lef) > $(VIEWS_CHECK)/bad/lef.txt 2>&1; \
 	grep FAIL $(VIEWS_CHECK)/bad/lef.txt; \
@@ -278,17 +311,26 @@ check-views-bad: views
 	$(call netlist_check,$(VIEWS_CHECK)/bad/$(TOP).v) > $(VIEWS_CHECK)/bad/netlist.txt 2>&1; \
 	grep FAIL $(VIEWS_CHECK)/bad/netlist.txt; \
 	grep -q 'FAIL views netlist: the plain netlist: 1 instances have another cell' $(VIEWS_CHECK)/bad/netlist.txt && caught=$$((caught + 1)); \
-	$(call liberty_check,views liberty func_FF as func_SS,func,$(VIEWS_CHECK)/liberty_func_SS/flat.txt,$(VIEWS_CHECK)/liberty_bad/model.txt) \
+	$(call liberty_check,views liberty func_FF as func_SS,func,$(VIEWS_CHECK)/liberty_func_SS/flat.txt,$(VIEWS_CHECK)/liberty_bad/model.txt,$(VIEWS_CHECK)/bad/liberty.rpt) \
 	  > $(VIEWS_CHECK)/bad/liberty.txt 2>&1; \
 	grep FAIL $(VIEWS_CHECK)/bad/liberty.txt | head -4; \
 	grep -q 'FAIL views liberty func_FF as func_SS: smp_data\[0\] setup' $(VIEWS_CHECK)/bad/liberty.txt && caught=$$((caught + 1)); \
+	$(foreach model,$(VIEWS_MODELS),\
+	  $(call liberty_check,views liberty $(model) underated,$(firstword $(subst _, ,$(model))),\
+	    $(VIEWS_CHECK)/liberty_$(model)/flat.txt,$(VIEWS_CHECK)/liberty_$(model)_underated/model.txt,$(VIEWS_CHECK)/bad/liberty.rpt) \
+	    > $(VIEWS_CHECK)/bad/liberty_$(model)_underated.txt 2>&1; \
+	  grep FAIL $(VIEWS_CHECK)/bad/liberty_$(model)_underated.txt | head -2; \
+	  grep -q 'FAIL views liberty $(model) underated: $(VIEWS_FAULT_PORT_$(firstword $(subst _, ,$(model)))) late' \
+	    $(VIEWS_CHECK)/bad/liberty_$(model)_underated.txt && caught=$$((caught + 1));) \
 	$(call sdc_check,func,$(VIEWS_CHECK)/bad/$(TOP)_func.sdc) > $(VIEWS_CHECK)/bad/sdc.txt 2>&1; \
 	grep FAIL $(VIEWS_CHECK)/bad/sdc.txt; \
 	grep -q 'sources constraints/ports.tcl' $(VIEWS_CHECK)/bad/sdc.txt && \
 	grep -q 'budget .* of smp_valid is not a number' $(VIEWS_CHECK)/bad/sdc.txt && \
 	grep -q 'cor_valid: output max delays 300, 310 ps' $(VIEWS_CHECK)/bad/sdc.txt && caught=$$((caught + 1)); \
-	if [ $$caught = 4 ]; then echo "check-views-bad: each of the 4 checks failed on its planted fault, as it must"; exit 0; fi; \
-	echo "check-views-bad: ERROR, only $$caught of 4 checks failed on their planted faults"; exit 1
+	cat $(VIEWS_CHECK)/bad/liberty.rpt; \
+	expected=$$(( $(VIEWS_FAULTS) )); \
+	if [ $$caught = $$expected ]; then echo "check-views-bad: each of the $$expected checks failed on its planted fault, as it must"; exit 0; fi; \
+	echo "check-views-bad: ERROR, only $$caught of $$expected checks failed on their planted faults"; exit 1
 
 clean-views:
 	rm -rf $(VIEWS_DIR)

@@ -17,4 +17,120 @@ if {[info exists ::env(VIEWS_TIMER_COMMANDS)]} {
 # into every arc of the model.
 read_sdc $::env(VIEWS_MODE_SDC)
 
-write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name nlc $::env(VIEWS_OUT)
+# ----------------------------------------------------------------------------
+# Derates of the constraints
+# ----------------------------------------------------------------------------
+# The router puts the derates into the setup and hold checks of the model but
+# not into its delay arcs, so those are scaled below by one early and one late
+# factor. That is exact only where cells and nets share the factor and no
+# clock-to-output path passes a cell with a derate of its own.
+set channel [open $::env(VIEWS_MODE_SDC)]
+set sdc_lines [split [string map [list "\\\n" " "] [read $channel]] "\n"]
+close $channel
+
+set factor {cell_delay {early 1.0 late 1.0} net_delay {early 1.0 late 1.0}}
+set own_derate {}
+foreach line $sdc_lines {
+  if {![regexp {^\s*set_timing_derate\s} $line]} continue
+  if {[regexp {get_lib_cells\s+\{?([^\]\}]+)} $line -> names]} {
+    lappend own_derate {*}$names
+    continue
+  }
+  if {[regexp {\[} $line] || [regexp -- {-(rise|fall|clock|data)\M} $line]} {
+    error "views_liberty.tcl: no single factor for this derate: $line"
+  }
+  set words [regexp -all -inline {\S+} $line]
+  set when  [expr {"-early" in $words ? "early" : "late"}]
+  set types [lmap word $words { if {$word in {-cell_delay -net_delay}} { string range $word 1 end } else continue }]
+  if {"-cell_check" in $words && ![llength $types]} continue
+  if {![llength $types]} {
+    set types {cell_delay net_delay}
+  }
+  foreach type $types {
+    dict set factor $type $when [lindex $words end]
+  }
+}
+foreach when {early late} {
+  if {[dict get $factor cell_delay $when] != [dict get $factor net_delay $when]} {
+    error "views_liberty.tcl: $when derates of cells and nets differ"
+  }
+}
+set early [format %g [dict get $factor cell_delay early]]
+set late  [format %g [dict get $factor cell_delay late]]
+
+# No output may be reached through a cell with a derate of its own
+set own_cells {}
+foreach lib_cell [get_lib_cells -quiet [lsort -unique $own_derate]] {
+  lappend own_cells {*}[get_cells -quiet -filter "ref_name == [get_name $lib_cell]" *]
+}
+if {[llength $own_cells]} {
+  set own_pins [get_pins -of_objects $own_cells -filter "direction == output"]
+  set paths [find_timing_paths -through $own_pins -to [all_outputs] -path_delay max -unconstrained \
+               -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths]} {
+    error "views_liberty.tcl: an output is reached through a cell with its own derate"
+  }
+}
+puts "views_liberty.tcl: $::env(VIEWS_LIBRARY): delay arcs scaled by $early early and $late late, [llength $own_cells] cells with their own derate reach no output"
+
+# ----------------------------------------------------------------------------
+# Model as the router writes it
+# ----------------------------------------------------------------------------
+write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name nlc $::env(VIEWS_UNDERATED)
+
+# ----------------------------------------------------------------------------
+# Derates into the delay arcs
+# ----------------------------------------------------------------------------
+# The router gives each delay arc as two timing groups, the early one marked
+# by an sdf_cond. Transition tables stay as they are.
+set source [open $::env(VIEWS_UNDERATED)]
+set target [open $::env(VIEWS_OUT) w]
+set note "Every arc holds the block's OCV derates (delays x$early early and x$late late, checks as in sign-off). The chip must not derate the arcs of this cell again."
+set scaled {early 0 late 0}
+set scale 0
+set group_type ""
+set group_early 0
+set group_tables 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^\s*comment\s*:} $line]} {
+    regsub {:.*$} $line ": \"$note\";" line
+    puts $target "  /* $note */"
+  } elseif {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+    set group_type ""
+    set group_early 0
+    set group_tables 0
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> group_type]} {
+  } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+    if {$group_tables} {
+      error "views_liberty.tcl: sdf_cond after a delay table"
+    }
+    set group_early 1
+  } elseif {[regexp {^\s*cell_(rise|fall)\s*\(} $line]} {
+    switch $group_type {
+      min_clock_tree_path { set when early }
+      max_clock_tree_path { set when late }
+      default             { set when [expr {$group_early ? "early" : "late"}] }
+    }
+    set scale [set $when]
+    dict incr scaled $when
+    incr group_tables
+  } elseif {$scale && [regexp {^\s*\}} $line]} {
+    set scale 0
+  } elseif {$scale} {
+    if {![regexp {^([^"]*")([^"]*)(".*)$} $line -> head values tail]} {
+      error "views_liberty.tcl: unparsed table line '$line'"
+    }
+    set values [lmap value [split $values ,] { format %.3f [expr {$value * $scale}] }]
+    set line "$head[join $values ,]$tail"
+  }
+  puts $target $line
+}
+close $source
+close $target
+
+# Each early table has its late twin
+if {[dict get $scaled early] != [dict get $scaled late] || [dict get $scaled late] == 0} {
+  file delete $::env(VIEWS_OUT)
+  error "views_liberty.tcl: [dict get $scaled early] early and [dict get $scaled late] late delay tables"
+}
+puts "views_liberty.tcl: $::env(VIEWS_LIBRARY): [dict get $scaled early] early and [dict get $scaled late] late delay tables scaled"
