@@ -177,6 +177,15 @@ doc-picture: $(ECO_DIR)/$(TOP).def
 doc-pin-map: $(ECO_DIR)/$(TOP).def
 	python3 flow/pin_map.py --def $< --output doc/pin_map.rst
 
+# Static drop maps of a sign-off run at the slow corner's 0.63 V
+IR_MAP_RUN  ?= $(SIGNOFF_OUT)
+IR_MAP_NAME ?= release
+
+.PHONY: doc-ir-map
+doc-ir-map:
+	python3 flow/ir_map.py --voltage $(IR_MAP_RUN)/ir/VDD.voltage.csv --supply 0.63 --output runs/ir_$(IR_MAP_NAME)_VDD.png
+	python3 flow/ir_map.py --voltage $(IR_MAP_RUN)/ir/VSS.voltage.csv --supply 0 --ground --output runs/ir_$(IR_MAP_NAME)_VSS.png
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
