@@ -177,14 +177,15 @@ doc-picture: $(ECO_DIR)/$(TOP).def
 doc-pin-map: $(ECO_DIR)/$(TOP).def
 	python3 flow/pin_map.py --def $< --output doc/pin_map.rst
 
-# Static drop maps of a sign-off run at the slow corner's 0.63 V
+# Static drop maps of a sign-off run at the slow corner's 0.63 V, red at the
+# block's share of 12.6 mV
 IR_MAP_RUN  ?= $(SIGNOFF_OUT)
 IR_MAP_NAME ?= release
 
 .PHONY: doc-ir-map
 doc-ir-map:
-	python3 flow/ir_map.py --voltage $(IR_MAP_RUN)/ir/VDD.voltage.csv --supply 0.63 --output runs/ir_$(IR_MAP_NAME)_VDD.png
-	python3 flow/ir_map.py --voltage $(IR_MAP_RUN)/ir/VSS.voltage.csv --supply 0 --ground --output runs/ir_$(IR_MAP_NAME)_VSS.png
+	python3 flow/ir_map.py --voltage $(IR_MAP_RUN)/ir/VDD.voltage.csv --supply 0.63 --scale-mv 12.6 --output runs/ir_$(IR_MAP_NAME)_VDD.png
+	python3 flow/ir_map.py --voltage $(IR_MAP_RUN)/ir/VSS.voltage.csv --supply 0 --ground --scale-mv 12.6 --output runs/ir_$(IR_MAP_NAME)_VSS.png
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -217,6 +218,15 @@ signoff: eco
 	$(MAKE) -f checks/checks.mk checks checks-bad
 	$(MAKE) equivalence NUM=$(NUM)
 	$(MAKE) views check-views check-views-bad views-reach views-reach-bad NUM=$(NUM)
+
+# Power and static drop of the ECO layout on the adapt run, which captures
+# and passes, where the workload run leaves the capture macros idle
+ADAPT_POWER_OUT ?= build/signoff/adapt
+
+.PHONY: signoff-adapt-power
+signoff-adapt-power: eco
+	@mkdir -p $(dir $(ADAPT_POWER_OUT))
+	signoff run signoff/nlc_adapt_power.toml --only power,ir -j $(SIGNOFF_JOBS) --out $(ADAPT_POWER_OUT)
 
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/trial $(FLOORPLAN_DIR) $(PLACE_DIR) $(BUILD)/place.png

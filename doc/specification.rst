@@ -1076,7 +1076,7 @@ a capture row still exceeds 12.6 mV, M5 and M6 straps are added over the
 capture rows.
 
 The M8 and M9 straps are 1.6 um wide at 10.8 um per net, half the pitch of
-release 1.0, and the M9 straps form the supply pins. They lie above the top
-signal layer, so they take no signal track. The drop is counted from the M9
-pins, because the chip grid feeds them along their length. The measured
+release 1.0, and the M9 straps form the supply pins, 21 per net. They lie
+above the top signal layer, so they take no signal track. The drop is counted
+from the M9 pins, because the chip grid feeds them along their length. The measured
 figures are given in *Seremban-NLC Integration Notes*.

@@ -12,3 +12,7 @@ r07,views,1,,,,,,,,hand-off views of the run 05 layout; LEF netlist SPEF SDC and
 r08,bench,2,,,,,,116391,,bench at BRANCHES 2 and 3 through a sign-off variant; design and bench pass at both; 3 gives 172695 cells
 r09,constraints,1,,,,,,,,four exceptions narrowed to the pins their reasons name; excepted endpoints 70280 to 48700
 r10,signoff,1,19.7,0,12.6,0,0,73294,63.15,make signoff on a clean checkout; SIGNOFF PASS 28 checks; own checks equivalence views and BRANCHES bench pass
+r11a,signoff power ir,1,,,,,,,,release 1.0 layout at SS under the new lock; 203.05 mW; VDD 19.35 mV 3.07 % fails; VSS 17.15 mV
+r11b,eco,1,18.8,0,12.5,0,0,,,SRAM clock gates alone at NUM=6; 102.4 mW; VDD 10.29 mV 1.63 %; VSS 9.78 mV
+r11c,eco,1,11.5,0,14.0,0,0,,,gates with ICGx2 and the 10.8 um M8 M9 mesh; macro clocks 50 ps after their registers; sign-off slack 54 of 54
+r11d,eco,1,16.2,0,13.4,0,0,,63,gates sized to ICGx8DC and the mesh; 104.0 mW; VDD 8.92 mV 1.42 %; VSS 7.88 mV; adapt run 106.6 mW VDD 9.00 mV
