@@ -100,10 +100,28 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# The timer passes no edge through a clock gate whose test enable is held at 1,
+# as scan_en holds the SRAM gates in shift mode. Their test enables are set to
+# 0 here, which leaves the gate's clock arc, and so the macro's arrival, as it is.
+set sram_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  foreach load [$gated getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set_case_analysis 0 [get_pins [$inst getName]/SE]
+      incr sram_gates
+      break
+    }
+  }
+}
+
 # The timing graph is built before the first arrival is asked for, which
 # otherwise crashes the timer once a SPEF has been read
 report_worst_slack -max > /dev/null
 puts "$label: [file tail $::env(CHECK_DEF)] from [file dirname $::env(CHECK_DEF)], parasitics $parasitics"
+puts "$label: test enable set to 0 at $sram_gates SRAM clock gates"
 
 # ----------------------------------------------------------------------------
 # Clock trees
