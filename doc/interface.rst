@@ -658,7 +658,8 @@ the chains are stitched after placement.
 
 The stitching follows placement, so the bits of each domain and the chain
 lengths can change with the layout. The table below gives them for the ECO
-layout of run 05. The layout of run 10 gives the same bits and lengths.
+layout of run 12. Chains 26 and 27 changed domains against the layouts of
+runs 05 and 10, where bit 26 was smp and bit 27 fab.
 
 .. list-table::
    :header-rows: 1
@@ -672,11 +673,11 @@ layout of run 05. The layout of run 10 gives the same bits and lengths.
      - acq
      - 3
      - 363 to 364
-   * - 3 to 24, 26, 29 to 31
+   * - 3 to 24, 27, 29 to 31
      - smp
      - 26
      - 412 to 413
-   * - 25, 27, 28
+   * - 25, 26, 28
      - fab
      - 3
      - 37 to 38

@@ -18,7 +18,7 @@ the input with a 4-tap FIR and passes the filtered input through a 9-segment
 evaluator. ``BRANCHES`` is the sizing parameter of the top module ``nlc``
 (planned 2, accepted range 1 to 3). Throughput is 8 samples per cycle and the
 latency is 12 cycles for every value. The block is built with BRANCHES = 1,
-which synthesizes to 62,668 cells and 25 macros (run 10), the value nearest
+which synthesizes to 62,839 cells and 25 macros (run 12), the value nearest
 the planned size of 80,000 cells that the sign-off command fits in one level on
 ASAP7 (about 110,000 cells). BRANCHES = 2 gives 116,391 cells and 3 gives
 172,695 (run 08).
@@ -768,7 +768,7 @@ netlist at BRANCHES = 1, in which every flop is counted at the area of its scan
 twin. Placement repair, the clock trees and the hold buffers added 11% to the
 standard cell area in the first routed layout (run 03), so the cell area is
 grown by 1.11 before the division. The figures below are those of the
-floorplan report of the signed-off layout (run 10).
+floorplan report of the signed-off layout (run 12).
 
 .. list-table:: Outline inputs
    :header-rows: 1
@@ -777,7 +777,7 @@ floorplan report of the signed-off layout (run 10).
    * - Quantity
      - Value
    * - Standard cells after synthesis, flops as scan flops
-     - 9,767.9 um2
+     - 9,784.1 um2
    * - Macros, 24 x fakeram7_256x32 (8.36 x 42.0 um) and 1 x
        fakeram_256x128 (16.72 x 84.0 um)
      - 8,426.9 + 1,404.5 = 9,831.4 um2
@@ -791,17 +791,17 @@ height is solved first and then rounded to whole rows and sites.
 
 ::
 
-    core area  = (9,767.9 * 1.11 + 9,831.4) / 0.63   = 32,816 um2
-    die height = 144.97 um, core 142.81 um, rounded to 529 rows of 0.27 um
+    core area  = (9,784.1 * 1.11 + 9,831.4) / 0.63   = 32,844 um2
+    die height = 145.03 um, core 142.87 um, rounded to 529 rows of 0.27 um
     core       = 529 * 0.27 um                       = 142.830 um high
     die        = 142.830 + 2 * 1.08                  = 144.990 um high
     die width  = 1.6 * 144.990 = 231.984 um, core 229.824 um = 4,256 sites
     core       = 229.824 x 142.830 um                = 32,825.8 um2
     die        = 231.984 x 144.990 um                = 33,635.4 um2
 
-At the floorplan the outline holds 59.7% (cells before growth). After the
-ECO stage the cell area is 10,707.0 um2 by the sign-off command's count, a
-growth of 1.10, and the utilization is 63.1% (run 10). The locked
+At the floorplan the outline holds 59.8% (cells before growth). After the
+ECO stage the cell area is 10,861.5 um2 by the sign-off command's count, a
+growth of 1.11, and the utilization is 63.6 % (run 12). The locked
 outline goal is a die of at most 34,000 um2.
 
 Placement
@@ -837,7 +837,7 @@ and an east strip of at least 12 um for the output registers are taken out.
                = 51.22 um over 6 channels = 8.54 um, capped at 8.0 um
 
 The table below gives the use of the outline in the signed-off layout (floorplan
-report of run 10).
+report of run 12).
 
 .. list-table:: Use of the outline
    :header-rows: 1
