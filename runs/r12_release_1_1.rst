@@ -82,6 +82,15 @@ was. The steps after it were run by hand on the same build and commit::
     PASS views reach: 1582 of 1582 pins reached, 0 violations, 0 wiring faults, route 0.4 s
     views-reach-bad: the check failed on smp_valid, as it must
 
+CI
+--
+
+A rehearsal of ``.ci/run`` on a clean clone of 12b5ac0 with an empty
+``HOME``, beside the release run, passed 12 of 12 steps in 1,324 s (the early
+sign-off of the placed design, the function checks with coverage and mutants,
+the BRANCHES bench, the flow through the ECO stage, the layout, floorplan and
+OCC netlist checks with their failure cases, and the equivalence proof).
+
 Worst paths
 -----------
 
