@@ -158,9 +158,15 @@ include signoff/paths.mk
 include constraints/constraints.mk
 
 # ----------------------------------------------------------------------------
+# ECO 1 on the layout of release 1.1
+# ----------------------------------------------------------------------------
+include eco/eco1.mk
+
+# ----------------------------------------------------------------------------
 # Equivalence of the last netlist and the RTL
 # ----------------------------------------------------------------------------
 include tools/equivalence.mk
+
 
 .PHONY: equivalence
 equivalence: $(EQUIVALENCE_CHECKS)

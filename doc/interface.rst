@@ -649,7 +649,8 @@ Scan chains
 
 In the delivered design every register of the three domains is a scan flop
 with ``scan_en`` as its scan enable, except the OCC control registers, which
-are clocked by the clk_smp and clk_acq pins. Each chain lies in one
+are clocked by the clk_smp and clk_acq pins, and the calibration store's arm
+register of each branch (ECO 1), which test mode holds at 0. Each chain lies in one
 domain, starts at its ``scan_in`` bit and ends at the same bit of
 ``scan_out``. A bit reaches ``scan_out`` after as many rising clk_shift edges
 as the chain has registers, inverted once for each QN output and inverter on
@@ -725,6 +726,44 @@ pulse. A reset pin held low across the pulses of one capture (rst_smp_n,
 rst_acq_n) or across a clk_shift edge (rst_fab_n) clears the registers that
 have a reset, and the active set is then all zero.
 
+Calibration store through a test (ECO 1)
+----------------------------------------
+
+The calibration sets are kept through scan test. No calibration macro is
+clocked or enabled from the rise of ``test_mode`` until the first smp-domain
+reset after its fall, so no pattern, capture or command in test mode changes a
+stored set. The capture SRAMs are clocked in shift as before and hold no
+defined data after a test. The ports and commands behave as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - Behaviour
+   * - Rise of ``test_mode``
+     - Allowed only after every reset pin has been low for 80 ns. The host
+       waits for ``STATUS[4]`` low before the test, because a reset cuts a
+       running STORE.
+   * - STORE in test mode
+     - Runs its sequence and writes nothing.
+   * - LOAD, or a MEM_DATA read of calibration space, in test mode
+     - Returns undefined data.
+   * - Fall of ``test_mode`` with the resets low
+     - The macro stays closed until the reset has reached the smp domain,
+       then opens for accesses.
+   * - Fall of ``test_mode`` with rst_smp_n high
+     - The macro stays closed until rst_smp_n has been low, and the store
+       returns undefined data meanwhile.
+
+Test mode is left as before. With all three resets low, lower ``test_mode``,
+then hold the resets low for at least 80 ns with clk_smp, clk_acq and clk_fab
+running, and release them. The host must then treat every register as reset,
+write ``CTRL`` and the other configuration again, and issue LOAD for the set
+of the present vertical range. The block then corrects with that set at the
+latency and throughput of section 3. Stored sets can be read back through the
+memory window to confirm them.
+
 Checks in test mode
 -------------------
 
@@ -756,3 +795,6 @@ listed below.
    * - Resets before the return to functional mode
      - Low, with clk_shift running and every reset pin low before
        ``test_mode`` falls.
+   * - Calibration sets after a test (ECO 1)
+     - Low, after test mode has been left as section 9.5 gives. Every stored
+       word reads back unchanged, and the block corrects with a loaded set.

@@ -545,8 +545,9 @@ idle macro must take no edge. The access enables are registers, and reach the
 gate's latch in the cycle before the access, as they reach ``ce_in``, which
 stays connected. At most one input bank and one error bank are accessed in a
 cycle, so at most 6 of the 24 capture macros are clocked at once. With
-``scan_en`` high the gate passes every edge, so shift mode clocks the macros as
-before. The gate sits at the macro's clock pin and takes the place of a leaf
+``scan_en`` high a capture macro's gate passes every edge, so shift mode clocks
+the capture macros as before. The calibration macros are closed in test mode
+instead (ECO 1, below). The gate sits at the macro's clock pin and takes the place of a leaf
 buffer of the register tree, so the macro is clocked with the registers that
 it exchanges data with.
 
@@ -576,6 +577,16 @@ Each calibration SRAM holds 64 sets of its branch. Set r occupies addresses
 Loading and converting a set uses the same path as adaptation. Each active set
 therefore comes from the converter, and the canonical state describes it. A
 STORE after a LOAD writes back the loaded set bit for bit.
+
+The calibration sets are built over time, one for each vertical range, and the
+chip runs scan tests in the field, so they must survive a test (ECO 1). While
+``test_mode`` is high, in shift and in capture, the calibration macro of every
+branch is neither clocked nor enabled. Its ``ce_in`` and its gate's enable are
+the store's access enable ANDed with an arm register (``cal_armed``) and with
+the inverse of ``test_mode``, and the gate's test enable is tied low. The arm
+register, and its use after a test, are described in section Modes and test.
+The capture macros keep the behaviour above, since every capture rewrites
+them.
 
 Clocks and crossings
 ====================
@@ -754,6 +765,38 @@ clk_smp_occ and clk_acq_occ. The fab domain is clocked by clk_shift through
 Scan uses 32 chains, each inside one domain, with 26 for smp, 3 for acq and 3
 for fab. They are stitched by placement. ASAP7 scan flops have only a QN output,
 so a chain may invert.
+
+Calibration store through a test (ECO 1)
+----------------------------------------
+
+After a shift the registers that drive the calibration macro hold chain data,
+and they hold it until the domain reset clears them. The arm register keeps
+the macro closed over that time. It is a plain flop on the store's clock,
+kept off the scan chains, and takes ``~test_mode & (cal_armed | ~rst_n)`` at
+every edge, where ``rst_n`` is the store's synchronized reset. Test mode clears
+it at the first edge. After ``test_mode`` falls it stays clear until an edge
+at which the domain reset is asserted, and that edge also clears the store's
+enable and write registers. From the next edge accesses open the macro again.
+The macro is therefore closed from the rise of ``test_mode`` until the first
+domain reset after its fall, whatever the chains held, and no stored set
+changes over a test.
+
+The sequence that leaves test mode is the usual one: with the three resets
+low, lower ``test_mode``, then hold the resets low for at least 80 ns with the
+clocks running and release them. If ``test_mode`` falls with the resets high,
+the macro stays closed until the next reset. The store can then neither read
+nor write, but no set changes. The entry rule also applies. ``test_mode`` rises
+only after the resets have been low for 80 ns, so the store's enable is low
+and the rise cuts no access and no gated clock pulse. A reset cuts a running
+STORE, so the host must wait until ``STATUS`` shows the sequencer idle before
+a test starts.
+
+In test mode a STORE writes nothing, and a LOAD or a calibration read through
+the memory window returns undefined data. After a test the active and shadow
+sets and the configuration are reset. The host writes the configuration
+again and issues LOAD for the set of the present vertical range, and the block
+then corrects with it at the normal latency and throughput. Power-up is
+covered by the same rule, since the block is reset before use.
 
 Floorplan
 =========

@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# eco1.mk : ECO 1 sources, synthesis and layout
+# ----------------------------------------------------------------------------
+# ECO 1 keeps the calibration store through scan test. rtl/ and tb/ stay as
+# release 1.1 froze them: the change is a pair of patches, applied here to
+# copies under build/eco1, and the layout change is a scripted stage on the
+# rebuilt routed database of release 1.1 (build/flow/eco).
+
+ECO1_SOURCES   ?= build/eco1
+ECO1_RTL       := $(ECO1_SOURCES)/rtl
+ECO1_TB        := $(ECO1_SOURCES)/tb
+ECO1_PATCHES   := eco/eco1_rtl.patch eco/eco1_tb.patch
+ECO1_RUNS      := scan_keep
+ECO1_BRANCHES  := 1 2 3
+
+.PHONY: eco1-sources eco1-synth eco1-layout eco1
+
+# ----------------------------------------------------------------------------
+# Patched copies and their design descriptions
+# ----------------------------------------------------------------------------
+# design.json at BRANCHES 1 to 3, and design_frozen.json: the frozen RTL with
+# the patched bench, on which the new run must fail.
+ECO1_FROZEN_INPUTS := $(wildcard rtl/* tb/*.sv tb/models/*) design.json eco/eco_design.py
+
+$(ECO1_SOURCES)/inputs.sha256: FORCE
+	$(call stamp,"eco1 sources" "runs $(ECO1_RUNS)",$(ECO1_FROZEN_INPUTS) $(ECO1_PATCHES))
+
+$(ECO1_SOURCES)/design.json: $(ECO1_SOURCES)/inputs.sha256
+	@rm -rf $(ECO1_RTL) $(ECO1_TB) $(ECO1_SOURCES)/design*.json
+	@cp -r rtl $(ECO1_RTL)
+	@cp -r tb $(ECO1_TB)
+	@patch -s -p1 -d $(ECO1_RTL) < eco/eco1_rtl.patch
+	@patch -s -p1 -d $(ECO1_TB) < eco/eco1_tb.patch
+	@sed -i 's:^rtl/:$(ECO1_RTL)/:' $(ECO1_RTL)/files.f
+	@$(PYTHON_EXE) eco/eco_design.py design.json --rtl rtl --tb $(ECO1_TB) $(addprefix --run ,$(ECO1_RUNS)) \
+	  --output $(ECO1_SOURCES)/design_frozen.json
+	@for count in $(filter-out 1,$(ECO1_BRANCHES)); do \
+	  $(PYTHON_EXE) eco/eco_design.py design.json --rtl $(ECO1_RTL) --tb $(ECO1_TB) $(addprefix --run ,$(ECO1_RUNS)) \
+	    --branches $$count --output $(ECO1_SOURCES)/design$$count.json || exit 1; \
+	done
+	$(PYTHON_EXE) eco/eco_design.py design.json --rtl $(ECO1_RTL) --tb $(ECO1_TB) $(addprefix --run ,$(ECO1_RUNS)) \
+	  --output $@
+
+eco1-sources: $(ECO1_SOURCES)/design.json
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+# The same script and settings as release 1.1. Its netlist is the reference of
+# the equivalence proof and of sign-off (files.synth). The layout takes only
+# the change, by the scripted stage below.
+ECO1_BUILD      := $(BUILD)/eco1
+ECO1_SYNTH_DIR  := $(ECO1_BUILD)/synth
+ECO1_RTL_LIST   := $(ECO1_RTL)/files.f
+ECO1_RTL_FILES   = $(shell sed -e 's://.*::' $(ECO1_RTL_LIST) 2>/dev/null)
+
+$(ECO1_SYNTH_DIR)/inputs.sha256: FORCE $(ECO1_SOURCES)/design.json
+	$(call stamp,"top $(TOP)" "branches $(BRANCHES)" "effort $(SYNTH_EFFORT)" "dont_use $(SYNTH_DONT_USE)" "tools $(TOOL_VERSIONS)",$(ECO1_RTL_LIST) $(ECO1_RTL_FILES) $(SDC_FILES) $(LIB_FILES) $(SYNTH_TOOL_FILES))
+
+$(ECO1_SYNTH_DIR)/$(TOP).v: RTL_LIST := $(ECO1_RTL_LIST)
+$(ECO1_SYNTH_DIR)/$(TOP).v: $(ECO1_SYNTH_DIR)/inputs.sha256
+	@rm -f $@
+	@echo "synthesis of the ECO 1 RTL, BRANCHES=$(BRANCHES), in $(ECO1_SYNTH_DIR)"
+	@$(call timed,$(ECO1_SYNTH_DIR),$(call run_synthesis,$(ECO1_SYNTH_DIR),BRANCHES=$(BRANCHES)))
+	@cat $(ECO1_SYNTH_DIR)/counts.rpt
+
+eco1-synth: $(ECO1_SYNTH_DIR)/$(TOP).v
+
+# ----------------------------------------------------------------------------
+# Layout: the scripted stage on release 1.1's routed database
+# ----------------------------------------------------------------------------
+ECO1_LAYOUT_DIR := $(ECO1_BUILD)/layout
+ECO1_SCRIPTS    := flow/settings.tcl flow/eco1.tcl flow/gds_merge.py
+ECO1_SECONDS    ?= 3600
+
+$(ECO1_LAYOUT_DIR)/inputs.sha256: FORCE $(ECO_DIR)/$(TOP).odb
+	$(call stamp,"top $(TOP)" "modes $(MODE_SDCS)" "tools $(TOOL_VERSIONS)",$(ECO_DIR)/$(TOP).odb $(MODE_SDC_FILES) $(ECO1_SCRIPTS) $(LAYOUT_VIEWS) $(LEF_FILES) $(GDS_FILES) $(LAYER_TECH))
+
+$(ECO1_LAYOUT_DIR)/$(TOP).odb $(ECO1_LAYOUT_DIR)/$(TOP).def $(ECO1_LAYOUT_DIR)/$(TOP).v $(ECO1_LAYOUT_DIR)/$(TOP).gds &: $(ECO1_LAYOUT_DIR)/inputs.sha256 $(ECO_DIR)/$(TOP).odb
+	@rm -f $(ECO1_LAYOUT_DIR)/$(TOP).odb $(ECO1_LAYOUT_DIR)/$(TOP).def $(ECO1_LAYOUT_DIR)/$(TOP).v $(ECO1_LAYOUT_DIR)/$(TOP).gds
+	@echo "ECO 1 in $(ECO1_LAYOUT_DIR)"
+	@export STAGE_DIR=$(ECO1_LAYOUT_DIR) ECO1_START=$(ECO_DIR)/$(TOP).odb; \
+	  ( $(call timed,$(ECO1_LAYOUT_DIR),$(call run_backend,flow/eco1.tcl,$(ECO1_LAYOUT_DIR)/eco1.log,$(ECO1_SECONDS))) ) || \
+	  { tail -20 $(ECO1_LAYOUT_DIR)/eco1.log; exit 1; }
+	@test -f $(ECO1_LAYOUT_DIR)/$(TOP).def || { tail -20 $(ECO1_LAYOUT_DIR)/eco1.log; exit 1; }
+	@$(call merge_gds,$(ECO1_LAYOUT_DIR)) || { tail -5 $(ECO1_LAYOUT_DIR)/gds.log; exit 1; }
+	@cat $(ECO1_LAYOUT_DIR)/eco1.rpt $(ECO1_LAYOUT_DIR)/touched_start.rpt $(ECO1_LAYOUT_DIR)/touched.rpt
+
+eco1-layout: $(ECO1_LAYOUT_DIR)/$(TOP).gds
+
+# Both halves of ECO 1: the reference netlist and the changed layout
+eco1: eco1-synth eco1-layout
