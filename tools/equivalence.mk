@@ -83,3 +83,27 @@ eqcheck-bad: $(EQCHECK_NETLIST) $(EQCHECK_REFERENCE)
 	$(call eqcheck_run,$(EQCHECK_DIR)/bad_netlist,--change-driver-of '$(EQCHECK_BAD_NET)')
 	@test "$$(cat $(EQCHECK_DIR)/bad_netlist/exit_code.txt)" = 1 || \
 	  { echo "the check missed the changed cell at $(EQCHECK_BAD_NET)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# ECO 1
+# ----------------------------------------------------------------------------
+# The ECO netlist against the patched RTL, and against the frozen RTL, where
+# the changed enable must show as a difference (exit 1). The hints are those
+# of release 1.1's synthesis, from which the ECO netlist descends.
+.PHONY: eco1-equivalence eco1-eqcheck eco1-eqcheck-frozen eqcheck-differs
+
+eco1-equivalence: eco1-eqcheck eco1-eqcheck-frozen
+
+eco1-eqcheck: $(ECO1_LAYOUT_DIR)/$(TOP).v $(ECO1_SOURCES)/design.json
+	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(ECO1_LAYOUT_DIR)/$(TOP).v \
+	  EQCHECK_DIR=$(ECO1_BUILD)/eqcheck RTL_LIST=$(ECO1_RTL_LIST) EQCHECK_STAGES=$(SYNTH_DIR)/stages
+
+eco1-eqcheck-frozen: $(ECO1_LAYOUT_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory eqcheck-differs EQCHECK_NETLIST=$(ECO1_LAYOUT_DIR)/$(TOP).v \
+	  EQCHECK_DIR=$(ECO1_BUILD)/eqcheck_frozen EQCHECK_STAGES=$(SYNTH_DIR)/stages
+
+# Passes only on a found difference (exit 1), not on an undecided answer
+eqcheck-differs: $(EQCHECK_NETLIST) $(EQCHECK_REFERENCE)
+	$(call eqcheck_run,$(EQCHECK_DIR)/netlist,)
+	@test "$$(cat $(EQCHECK_DIR)/netlist/exit_code.txt)" = 1 || \
+	  { echo "no difference found between $(EQCHECK_NETLIST) and the RTL"; exit 1; }
