@@ -190,8 +190,10 @@ IR_MAP_NAME ?= release
 
 .PHONY: doc-ir-map
 doc-ir-map:
-	python3 flow/ir_map.py --voltage $(IR_MAP_RUN)/ir/VDD.voltage.csv --supply 0.63 --scale-mv 12.6 --output runs/ir_$(IR_MAP_NAME)_VDD.png
-	python3 flow/ir_map.py --voltage $(IR_MAP_RUN)/ir/VSS.voltage.csv --supply 0 --ground --scale-mv 12.6 --output runs/ir_$(IR_MAP_NAME)_VSS.png
+	python3 flow/ir_map.py --voltage $(IR_MAP_RUN)/ir/VDD.voltage.csv --supply 0.63 --scale-mv 12.6 \
+	  --run "$(IR_MAP_NAME)" --output runs/ir_$(IR_MAP_NAME)_VDD.png
+	python3 flow/ir_map.py --voltage $(IR_MAP_RUN)/ir/VSS.voltage.csv --supply 0 --ground --nominal-v 0.63 \
+	  --scale-mv 12.6 --run "$(IR_MAP_NAME)" --output runs/ir_$(IR_MAP_NAME)_VSS.png
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -203,27 +205,34 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The layout from a clean checkout, the sign-off command on it, the table of
-# its worst paths, the bench at the other BRANCHES values, the project's own checks and their failure cases,
-# the equivalence proof, and the hand-off views with their checks.
-# SIGNOFF_OPTIONS takes --record or --release.
-# SIGNOFF_JOBS sets the cores of the sign-off command alone, since the layout
-# repeats exactly only at a fixed NUM.
-SIGNOFF_OUT     ?= build/signoff/nlc
+# Release 1.2 is ECO 1 on the rebuilt layout of release 1.1. The target
+# rebuilds that layout from a clean checkout and checks it against run 12,
+# applies the ECO, runs the sign-off command on the ECO configuration, and
+# then the table of its worst paths, the patched bench at the other BRANCHES
+# values and on the frozen RTL, the project's own checks on the ECO layout
+# with their failure cases, the equivalence proofs, and the hand-off views of
+# the ECO layout with their checks. SIGNOFF_OPTIONS takes --record or
+# --release. SIGNOFF_JOBS sets the cores of the sign-off command alone, since
+# the layout repeats exactly only at a fixed NUM.
+SIGNOFF_CONFIG  ?= signoff/nlc_eco1.toml
+SIGNOFF_OUT     ?= build/signoff/nlc-eco1
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS    ?= $(NUM)
 
-signoff: eco
+signoff: eco1
+	$(MAKE) eco1-start eco1-start-bad
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run signoff/nlc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) 2>&1 | tee $(SIGNOFF_OUT).log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	  test "$${PIPESTATUS[0]}" -eq 0
 	@# Only a pass is signed off: an open verdict also exits 0
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || { echo "make signoff: the verdict is not SIGNOFF PASS"; exit 1; }
 	$(MAKE) worst-paths worst-paths-bad PATHS_RUN=$(SIGNOFF_OUT)
-	$(MAKE) check-variants check-variants-bad branches-bench
-	$(MAKE) -f checks/checks.mk checks checks-bad
-	$(MAKE) equivalence NUM=$(NUM)
-	$(MAKE) views check-views check-views-bad views-reach views-reach-bad NUM=$(NUM)
+	$(MAKE) check-variants check-variants-bad eco1-branches-bench eco1-bench-frozen
+	$(MAKE) eco1-checks
+	$(MAKE) eco1-equivalence NUM=$(NUM)
+	$(MAKE) eqcheck-bad EQCHECK_NETLIST=$(ECO1_LAYOUT_DIR)/$(TOP).v EQCHECK_DIR=$(ECO1_BUILD)/eqcheck \
+	  EQCHECK_RTL_LIST=$(ECO1_RTL_LIST) EQCHECK_STAGES=$(SYNTH_DIR)/stages NUM=$(NUM)
+	$(MAKE) views check-views check-views-bad views-reach views-reach-bad VIEWS_LAYOUT=$(ECO1_LAYOUT_DIR) NUM=$(NUM)
 
 # Power and static drop of the ECO layout on the adapt run, which captures
 # and passes, where the workload run leaves the capture macros idle

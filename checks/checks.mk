@@ -8,7 +8,9 @@ SHELL := /bin/bash
 CHECK_STAGE   ?= eco
 FLOW_BUILD    ?= build/flow
 # The routed stages leave their extracted wires beside the DEF
-CHECK_SPEF    ?= $(if $(filter final eco,$(CHECK_STAGE)),$(FLOW_BUILD)/$(CHECK_STAGE)/nlc.spef)
+CHECK_SPEF    ?= $(if $(filter final eco eco1/layout,$(CHECK_STAGE)),$(FLOW_BUILD)/$(CHECK_STAGE)/nlc.spef)
+# Stage name in file names
+CHECK_TAG     := $(subst /,_,$(CHECK_STAGE))
 CHECK_BUILD   ?= build/checks
 CHECK_THREADS ?= 4
 OPENROAD      ?= openroad
@@ -97,15 +99,15 @@ $(CHECK_BUILD)/cells/SL_%.v: $(CHECK_PLATFORM)/verilog/stdcell/%.v
 	@sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
 # Scan netlist of the layout, since chains are stitched in placement
-CHECK_LAYOUT_NETLIST := $(CHECK_BUILD)/netlist/nlc_$(CHECK_STAGE).v
+CHECK_LAYOUT_NETLIST := $(CHECK_BUILD)/netlist/nlc_$(CHECK_TAG).v
 
 $(CHECK_LAYOUT_NETLIST): $(CHECK_LAYOUT_DEF)
 	@mkdir -p $(@D)
 	@{ $(foreach lef,$(CHECK_LEF_FILES),echo "read_lef $(lef)";) \
 	   echo "read_def $<"; \
-	   echo "write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@"; } > $(@D)/write_$(CHECK_STAGE).tcl
-	@$(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit $(@D)/write_$(CHECK_STAGE).tcl \
-	  > $(@D)/write_$(CHECK_STAGE).log 2>&1 || { tail -5 $(@D)/write_$(CHECK_STAGE).log; rm -f $@; exit 1; }
+	   echo "write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@"; } > $(@D)/write_$(CHECK_TAG).tcl
+	@$(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit $(@D)/write_$(CHECK_TAG).tcl \
+	  > $(@D)/write_$(CHECK_TAG).log 2>&1 || { tail -5 $(@D)/write_$(CHECK_TAG).log; rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain

@@ -90,3 +90,80 @@ eco1-layout: $(ECO1_LAYOUT_DIR)/$(TOP).gds
 
 # Both halves of ECO 1: the reference netlist and the changed layout
 eco1: eco1-synth eco1-layout
+
+# ----------------------------------------------------------------------------
+# Start of the ECO
+# ----------------------------------------------------------------------------
+# The rebuilt database of release 1.1 must be the signed-off one. Its DEF and
+# netlist are compared with the sums of run 12's build (eco/release_1_1.sha256,
+# written by sha256sum there). The failure case alters one row of a copy.
+ECO1_START_SUMS := eco/release_1_1.sha256
+
+.PHONY: eco1-start eco1-start-bad
+
+# $(call check_start,DIR)
+check_start = cd $(1) && sha256sum --check --strict $(CURDIR)/$(ECO1_START_SUMS) && \
+                echo "PASS eco1-start: the layout of release 1.1 in $(1) is run 12's" || \
+                { echo "FAIL eco1-start: the layout of release 1.1 in $(1) differs from run 12's"; exit 1; }
+
+eco1-start: $(ECO_DIR)/$(TOP).def
+	@$(call check_start,$(ECO_DIR))
+
+eco1-start-bad: $(ECO_DIR)/$(TOP).def
+	@rm -rf $(ECO1_BUILD)/start_bad && mkdir -p $(ECO1_BUILD)/start_bad
+	@sed '7s/ROW_1_1/ROW_1_X/' $(ECO_DIR)/$(TOP).def > $(ECO1_BUILD)/start_bad/$(TOP).def
+	@cp $(ECO_DIR)/$(TOP).v $(ECO1_BUILD)/start_bad/
+	@if ( $(call check_start,$(ECO1_BUILD)/start_bad) ) > $(ECO1_BUILD)/start_bad/check.log 2>&1; then \
+	  echo "FAIL eco1-start-bad: a changed DEF passed"; exit 1; \
+	fi; \
+	grep -e '^FAIL' -e 'FAILED' $(ECO1_BUILD)/start_bad/check.log; \
+	echo "PASS eco1-start-bad: the check fails the changed DEF, as it must"
+
+# ----------------------------------------------------------------------------
+# Bench of the patched copy
+# ----------------------------------------------------------------------------
+ECO1_BENCH_CORES ?= 4
+ECO1_BENCH_OUT   ?= build/signoff/eco1_bench
+
+.PHONY: eco1-branches-bench eco1-bench-frozen
+
+# Design and bench checks at BRANCHES 2 and 3. A check that fails on a pending
+# row still exits 0, so both lines must read PASS as well.
+eco1-branches-bench: $(ECO1_SOURCES)/design.json
+	@mkdir -p $(dir $(ECO1_BENCH_OUT))
+	@for count in $(filter-out 1,$(ECO1_BRANCHES)); do \
+	  out=$(ECO1_BENCH_OUT)_$$count; \
+	  echo "patched bench at BRANCHES=$$count, in $$out"; \
+	  signoff run signoff/nlc_eco1.toml -D branches=$$count --only design,bench -j $(ECO1_BENCH_CORES) \
+	    --out $$out > $$out.log 2>&1; status=$$?; \
+	  cat $$out.log; \
+	  test $$status -eq 0 && grep -q '^PASS  design' $$out.log && grep -q '^PASS  bench' $$out.log || exit 1; \
+	done
+
+# The frozen RTL with the patched bench: the design check passes, and the
+# bench fails on the new run alone
+eco1-bench-frozen: $(ECO1_SOURCES)/design.json
+	@mkdir -p $(dir $(ECO1_BENCH_OUT))
+	@out=$(ECO1_BENCH_OUT)_frozen; \
+	signoff run signoff/nlc_eco1.toml -D branches=_frozen --only design,bench -j $(ECO1_BENCH_CORES) \
+	  --out $$out > $$out.log 2>&1; status=$$?; \
+	cat $$out.log; \
+	failed=$$(grep -c '^ *fail ' $$out.log); \
+	if [ $$status -ne 0 ] && grep -q '^PASS  design' $$out.log && grep -q '^FAIL  bench' $$out.log && \
+	   [ "$$failed" -eq 1 ] && grep '^ *fail ' $$out.log | grep -q '$(ECO1_RUNS)'; then \
+	  echo "PASS eco1-bench-frozen: the frozen RTL fails the new run alone, as it must"; \
+	else echo "FAIL eco1-bench-frozen: the frozen RTL must fail the new run and nothing else, see $$out.log"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO layout
+# ----------------------------------------------------------------------------
+# Scan shift, OCC pulses, reset X, clock tree, Vt and floorplan checks read
+# the ECO layout, its netlist and the patched RTL. The failure cases of the
+# RTL check keep the frozen list, whose file names they rewrite.
+ECO1_CHECK_SETTINGS := CHECK_STAGE=eco1/layout CHECK_BUILD=build/checks_eco1 \
+                       CHECK_SYNTH_NETLIST=$(ECO1_SYNTH_DIR)/$(TOP).v
+
+.PHONY: eco1-checks
+eco1-checks: $(ECO1_LAYOUT_DIR)/$(TOP).def $(ECO1_SYNTH_DIR)/$(TOP).v
+	$(MAKE) -f checks/checks.mk checks $(ECO1_CHECK_SETTINGS) CHECK_RTL_LIST=$(ECO1_RTL_LIST)
+	$(MAKE) -f checks/checks.mk checks-bad $(ECO1_CHECK_SETTINGS)

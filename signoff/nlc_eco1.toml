@@ -29,6 +29,8 @@ gds   = "build/flow/eco1/layout/nlc.gds"
 [frozen]
 start = "build/flow/eco/nlc.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["g_branch*.u_cal_store.cal_armed*"]
+reason = "each branch's arm flop is a new sink of the register tree, on the leaf net of the store's enable register; no tree cell is added, moved or resized"
 
 [[goal]]
 figure = "cells_added"
