@@ -27,15 +27,19 @@ EQCHECK_LIBERTY = $(subst $(space),$(comma)$(space),$(strip $(realpath $(LIB_FIL
 # ----------------------------------------------------------------------------
 # Reference from the RTL
 # ----------------------------------------------------------------------------
+# The RTL of the reference has its own list, so that a check of a patched
+# copy leaves the flow's synthesis alone
+EQCHECK_RTL_LIST  ?= $(RTL_LIST)
+EQCHECK_RTL_FILES := $(if $(filter $(RTL_LIST),$(EQCHECK_RTL_LIST)),$(RTL_FILES) $(RTL_INCLUDES),$(shell sed -e 's://.*::' $(EQCHECK_RTL_LIST) 2>/dev/null))
 EQCHECK_REFERENCE := $(EQCHECK_DIR)/reference/reference.v
 
-$(EQCHECK_REFERENCE): $(RTL_LIST) $(RTL_FILES) $(RTL_INCLUDES) $(LIB_FILES) tools/equivalence.mk
+$(EQCHECK_REFERENCE): $(EQCHECK_RTL_LIST) $(EQCHECK_RTL_FILES) $(LIB_FILES) tools/equivalence.mk
 	@rm -f $@ $@.boxes
 	@mkdir -p $(@D)
 	@echo "reference of the RTL, BRANCHES=$(BRANCHES), in $(@D)"
 	@$(GATESYN) ref --top $(TOP) -G BRANCHES=$(BRANCHES) $(addprefix --lib ,$(LIB_FILES)) \
 	  $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) --findings $(@D)/findings.txt \
-	  -o $@ -f $(RTL_LIST) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	  -o $@ -f $(EQCHECK_RTL_LIST) > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
 	@test -f $@.boxes || { echo "no box list $@.boxes"; exit 1; }
 	@! grep '^stop ' $(@D)/findings.txt
 
@@ -96,7 +100,7 @@ eco1-equivalence: eco1-eqcheck eco1-eqcheck-frozen
 
 eco1-eqcheck: $(ECO1_LAYOUT_DIR)/$(TOP).v $(ECO1_SOURCES)/design.json
 	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(ECO1_LAYOUT_DIR)/$(TOP).v \
-	  EQCHECK_DIR=$(ECO1_BUILD)/eqcheck RTL_LIST=$(ECO1_RTL_LIST) EQCHECK_STAGES=$(SYNTH_DIR)/stages
+	  EQCHECK_DIR=$(ECO1_BUILD)/eqcheck EQCHECK_RTL_LIST=$(ECO1_RTL_LIST) EQCHECK_STAGES=$(SYNTH_DIR)/stages
 
 eco1-eqcheck-frozen: $(ECO1_LAYOUT_DIR)/$(TOP).v
 	$(MAKE) --no-print-directory eqcheck-differs EQCHECK_NETLIST=$(ECO1_LAYOUT_DIR)/$(TOP).v \
