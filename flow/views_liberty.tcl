@@ -74,9 +74,136 @@ if {[llength $own_cells]} {
 puts "views_liberty.tcl: $::env(VIEWS_LIBRARY): delay arcs scaled by $early early and $late late, [llength $own_cells] cells with their own derate reach no output"
 
 # ----------------------------------------------------------------------------
+# Slews behind inputs held by the case settings
+# ----------------------------------------------------------------------------
+# OpenSTA, which times the flat block, counts the arcs from an input held
+# constant into the slew of the gate's output. The router's timer leaves them
+# out. At the fab clock mux, whose A2 sits on a 127 ps net, that made the
+# capture clock of the AHB registers 1.06 ps earlier in the model (SS). Each
+# such output and its loads therefore get the slews that the router finds
+# with the case settings lifted, which is how OpenSTA counts them.
+foreach line $sdc_lines {
+  if {[regexp {^\s*(set_input_transition|set_driving_cell|set_drive)\M} $line]} {
+    error "views_liberty.tcl: the model's tables set the port slews, not: $line"
+  }
+}
+set case_lines [lsearch -all -inline -regexp $sdc_lines {^\s*set_case_analysis\s}]
+
+set slew_kinds {slew_min_rise slew_max_rise slew_min_fall slew_max_fall}
+proc pin_slews {pins} {
+  set slews {}
+  foreach pin $pins {
+    dict set slews $pin [lmap kind $::slew_kinds { get_property $pin $kind }]
+  }
+  return $slews
+}
+
+# Outputs that switch while an input of their gate is held
+set drivers [get_pins -hierarchical -filter "direction == output"]
+set held_drivers {}
+foreach driver $drivers {
+  if {[sta::pin_sim_logic_value $driver] ne "X"} continue
+  foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+    if {[sta::pin_sim_logic_value $input] ne "X"} {
+      dict set held_drivers $driver [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
+      break
+    }
+  }
+}
+set router_slews [pin_slews [concat $drivers {*}[dict values $held_drivers]]]
+
+foreach line $case_lines {
+  uplevel #0 [regsub {^\s*set_case_analysis\s+\S+} $line unset_case_analysis]
+}
+set lifted_slews [pin_slews [concat $drivers {*}[dict values $held_drivers]]]
+foreach line $case_lines {
+  uplevel #0 $line
+}
+
+# Kinds in which the lifted slew is slower (max) or faster (min)
+set changed {}
+dict for {driver loads} $held_drivers {
+  set kinds {}
+  foreach kind $slew_kinds router [dict get $router_slews $driver] lifted [dict get $lifted_slews $driver] {
+    set change [expr {[string match *max* $kind] ? $lifted - $router : $router - $lifted}]
+    if {$change > 0.005} {
+      lappend kinds $kind
+    }
+  }
+  if {[llength $kinds]} {
+    dict set changed $driver $kinds
+  }
+}
+
+# A fixed slew is exact only while the held input's arc gives the slowest
+# slew at every port slew of the tables, up to the libraries' 320 ps
+set table_slew 320
+set_input_transition $table_slew [all_inputs]
+set steep_slews [pin_slews [dict keys $changed]]
+set_input_transition 0 [all_inputs]
+dict for {driver kinds} $changed {
+  foreach kind $slew_kinds steep [dict get $steep_slews $driver] lifted [dict get $lifted_slews $driver] {
+    if {$kind in $kinds && [string match *max* $kind] && $steep > $lifted + 0.005} {
+      error "views_liberty.tcl: [get_full_name $driver]: $kind [format %.2f $steep] ps at $table_slew ps port slews, over the [format %.2f $lifted] ps of its held input"
+    }
+  }
+}
+
+set largest 0.0
+set largest_pin none
+dict for {driver kinds} $changed {
+  foreach pin [concat [list $driver] [dict get $held_drivers $driver]] {
+    foreach kind $kinds {
+      regexp {slew_(min|max)_(rise|fall)} $kind -> bound edge
+      set index [lsearch $slew_kinds $kind]
+      set value [lindex [dict get $lifted_slews $pin] $index]
+      set_assigned_transition -$edge -$bound $value $pin
+      set change [expr {abs($value - [lindex [dict get $router_slews $pin] $index])}]
+      if {$change > $largest} {
+        set largest $change
+        set largest_pin "[get_full_name $pin] $kind"
+      }
+    }
+  }
+}
+
+# Every switching output now has its lifted slew
+set apart 0.0
+foreach driver $drivers {
+  if {[sta::pin_sim_logic_value $driver] ne "X"} continue
+  foreach kind $slew_kinds lifted [dict get $lifted_slews $driver] {
+    set apart [expr {max($apart, abs([get_property $driver $kind] - $lifted))}]
+  }
+}
+if {$apart > 0.05} {
+  error "views_liberty.tcl: slews still [format %.2f $apart] ps off those with the case settings lifted"
+}
+puts "views_liberty.tcl: $::env(VIEWS_LIBRARY): [dict size $changed] outputs behind held inputs take the slews of OpenSTA, largest change [format %.2f $largest] ps ($largest_pin), all within [format %.3f $apart] ps"
+
+# ----------------------------------------------------------------------------
 # Model as the router writes it
 # ----------------------------------------------------------------------------
 write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name nlc $::env(VIEWS_UNDERATED)
+
+# Slew axes within the port slews for which the fixed slews were proven
+set channel [open $::env(VIEWS_UNDERATED)]
+set model_text [read $channel]
+close $channel
+set axis_slew 0.0
+foreach {template body} [regexp -all -inline {lu_table_template\s*\([^\)]*\)\s*\{([^\}]*)\}} $model_text] {
+  foreach axis {1 2 3} {
+    if {[regexp "variable_$axis\\s*:\\s*(\\w+)" $body -> variable] && [string match *transition $variable]} {
+      if {![regexp "index_$axis\\s*\\(\\s*\"(\[^\"\]*)\"" $body -> values]} {
+        error "views_liberty.tcl: no index_$axis in $template"
+      }
+      set axis_slew [expr {max($axis_slew, [tcl::mathfunc::max {*}[split $values ,]])}]
+    }
+  }
+}
+if {$axis_slew == 0 || $axis_slew > $table_slew} {
+  file delete $::env(VIEWS_UNDERATED)
+  error "views_liberty.tcl: slew axes reach [format %.2f $axis_slew] ps, the fixed slews hold up to $table_slew ps"
+}
 
 # ----------------------------------------------------------------------------
 # Derates into the delay arcs
