@@ -167,3 +167,12 @@ ECO1_CHECK_SETTINGS := CHECK_STAGE=eco1/layout CHECK_BUILD=build/checks_eco1 \
 eco1-checks: $(ECO1_LAYOUT_DIR)/$(TOP).def $(ECO1_SYNTH_DIR)/$(TOP).v
 	$(MAKE) -f checks/checks.mk checks $(ECO1_CHECK_SETTINGS) CHECK_RTL_LIST=$(ECO1_RTL_LIST)
 	$(MAKE) -f checks/checks.mk checks-bad $(ECO1_CHECK_SETTINGS)
+
+# ----------------------------------------------------------------------------
+# Picture of the changed region (committed to runs/, made here)
+# ----------------------------------------------------------------------------
+ECO1_PICTURE ?= runs/r13_eco1_region.png
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_LAYOUT_DIR)/$(TOP).def
+	PYTHONPATH=flow $(PYTHON_EXE) flow/eco1_picture.py --def $< --lef $(LEF_FILES) --output $(ECO1_PICTURE)
