@@ -13,7 +13,7 @@ ECO1_PATCHES   := eco/eco1_rtl.patch eco/eco1_tb.patch
 ECO1_RUNS      := scan_keep
 ECO1_BRANCHES  := 1 2 3
 
-.PHONY: eco1-sources eco1-synth eco1-layout eco1
+.PHONY: eco1-sources eco1-synth eco1-netlist eco1-layout eco1
 
 # ----------------------------------------------------------------------------
 # Patched copies and their design descriptions
@@ -67,10 +67,33 @@ $(ECO1_SYNTH_DIR)/$(TOP).v: $(ECO1_SYNTH_DIR)/inputs.sha256
 eco1-synth: $(ECO1_SYNTH_DIR)/$(TOP).v
 
 # ----------------------------------------------------------------------------
+# Edited netlist of release 1.1's synthesis
+# ----------------------------------------------------------------------------
+# The resynthesis builds the segment evaluator's products in another form, so
+# the sign-off equivalence check leaves them undecided against the ECO
+# layout. Its reference is therefore release 1.1's synthesized netlist with
+# the edit that the layout takes. The resynthesis guides the proof of the ECO
+# netlist against the patched RTL.
+ECO1_NETLIST_DIR := $(ECO1_BUILD)/netlist
+ECO1_NETLIST_SCRIPTS := flow/eco1_edit.tcl flow/eco1_netlist.tcl
+
+$(ECO1_NETLIST_DIR)/inputs.sha256: FORCE $(SYNTH_DIR)/$(TOP).v
+	$(call stamp,"top $(TOP)" "tools $(TOOL_VERSIONS)",$(SYNTH_DIR)/$(TOP).v $(ECO1_NETLIST_SCRIPTS) $(LEF_FILES) $(LIB_FILES) $(LAYOUT_TOOL_FILES))
+
+$(ECO1_NETLIST_DIR)/$(TOP).v: $(ECO1_NETLIST_DIR)/inputs.sha256 $(SYNTH_DIR)/$(TOP).v
+	@rm -f $@
+	@export ECO1_NETLIST_IN=$(SYNTH_DIR)/$(TOP).v ECO1_NETLIST_OUT=$@; \
+	  $(call run_layout,flow/eco1_netlist.tcl,$(ECO1_NETLIST_DIR)/netlist.log)
+	@test -f $@ || { tail -20 $(ECO1_NETLIST_DIR)/netlist.log; exit 1; }
+	@grep 'eco1_netlist.tcl:' $(ECO1_NETLIST_DIR)/netlist.log
+
+eco1-netlist: $(ECO1_NETLIST_DIR)/$(TOP).v
+
+# ----------------------------------------------------------------------------
 # Layout: the scripted stage on release 1.1's routed database
 # ----------------------------------------------------------------------------
 ECO1_LAYOUT_DIR := $(ECO1_BUILD)/layout
-ECO1_SCRIPTS    := flow/settings.tcl flow/eco1.tcl flow/gds_merge.py
+ECO1_SCRIPTS    := flow/settings.tcl flow/eco1.tcl flow/eco1_edit.tcl flow/gds_merge.py
 ECO1_SECONDS    ?= 3600
 
 $(ECO1_LAYOUT_DIR)/inputs.sha256: FORCE $(ECO_DIR)/$(TOP).odb
@@ -89,7 +112,7 @@ $(ECO1_LAYOUT_DIR)/$(TOP).odb $(ECO1_LAYOUT_DIR)/$(TOP).def $(ECO1_LAYOUT_DIR)/$
 eco1-layout: $(ECO1_LAYOUT_DIR)/$(TOP).gds
 
 # Both halves of ECO 1: the reference netlist and the changed layout
-eco1: eco1-synth eco1-layout
+eco1: eco1-synth eco1-netlist eco1-layout
 
 # ----------------------------------------------------------------------------
 # Start of the ECO
@@ -176,3 +199,16 @@ ECO1_PICTURE ?= runs/r13_eco1_region.png
 .PHONY: eco1-picture
 eco1-picture: $(ECO1_LAYOUT_DIR)/$(TOP).def
 	PYTHONPATH=flow $(PYTHON_EXE) flow/eco1_picture.py --def $< --lef $(LEF_FILES) --output $(ECO1_PICTURE)
+
+# The sign-off rtl check of the ECO netlist against the frozen RTL, which
+# must fail and name the differing points
+.PHONY: eco1-rtl-frozen
+eco1-rtl-frozen: $(ECO1_SOURCES)/design.json $(ECO1_LAYOUT_DIR)/$(TOP).def
+	@mkdir -p $(dir $(ECO1_BENCH_OUT))
+	@out=build/signoff/eco1_rtl_frozen; \
+	signoff run signoff/nlc_eco1.toml -D branches=_frozen --only rtl -j $(ECO1_BENCH_CORES) \
+	  --out $$out > $$out.log 2>&1; status=$$?; \
+	grep -e '^PASS' -e '^FAIL' -e '^ERROR' -e '^ *fail ' $$out.log | cut -c1-300; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  rtl' $$out.log; then \
+	  echo "PASS eco1-rtl-frozen: the ECO netlist differs from the frozen RTL, as it must"; \
+	else echo "FAIL eco1-rtl-frozen: the rtl check did not fail against the frozen RTL, see $$out.log"; exit 1; fi

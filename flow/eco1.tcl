@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] eco1_edit.tcl]
 
 # ----------------------------------------------------------------------------
 # Stage settings
@@ -13,17 +14,6 @@ set top_layer         M7
 set extraction_rules  $platform_dir/rcx_patterns.rules
 set filler_masters    [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 set netlist_skip      [concat $filler_masters $tap_master]
-
-# New cells. The arm flop is a plain one, kept off the scan chains.
-set flop_master       DFFHQNx1_ASAP7_75t_R
-set next_master       AOI21x1_ASAP7_75t_R
-set open_master       NOR2x1_ASAP7_75t_R
-set inverter_master   INVx1_ASAP7_75t_R
-set and_master        AND2x2_ASAP7_75t_R
-set tie_master        TIELOx1_ASAP7_75t_R
-set gate_pattern      {g_branch\[*\].u_cal_store.u_ram.u_clock_gate.u_cell}
-set macro_pattern     {g_branch\[*\].u_cal_store.u_ram.u_macro}
-set reset_stage       {u_rst_smp.second_stage$_DFF_P_}
 
 # Rows searched around a new cell's target, each way
 set search_rows       40
@@ -107,15 +97,6 @@ proc timing_summary {file} {
   close $summary
 }
 
-# ITerm of an instance by pin name
-proc iterm_of {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "eco1.tcl: [$inst getName] has no pin $pin"
-  }
-  return $iterm
-}
-
 # STA pins of instance terminals, found through their nets, since the
 # instance names hold escaped brackets
 proc sta_pins {iterms} {
@@ -140,27 +121,11 @@ proc sta_pins {iterms} {
 # ----------------------------------------------------------------------------
 # Start: the cells to change and their paths
 # ----------------------------------------------------------------------------
-set gates  {}
-set macros {}
-foreach name [lsort [lmap inst [$block getInsts] { $inst getName }]] {
-  set plain [string map {\\ ""} $name]
-  if {[string match $gate_pattern $plain]} {
-    lappend gates [$block findInst $name]
-  } elseif {[string match $macro_pattern $plain]} {
-    lappend macros [$block findInst $name]
-  }
-}
-if {[llength $gates] == 0 || [llength $gates] != [llength $macros]} {
-  error "eco1.tcl: [llength $gates] calibration clock gates and [llength $macros] macros"
-}
+set gates  [eco1_cells $gate_pattern]
+set macros [eco1_cells $macro_pattern]
 set test_mode [$block findNet test_mode]
-set tie_net_of {}
 set endpoints {}
 foreach gate $gates macro $macros {
-  set enable [[iterm_of $gate ENA] getNet]
-  if {[[iterm_of $macro ce_in] getNet] ne $enable} {
-    error "eco1.tcl: [$gate getName] ENA and [$macro getName] ce_in are on different nets"
-  }
   lappend endpoints [iterm_of $gate ENA] [iterm_of $macro ce_in]
 }
 
@@ -257,102 +222,17 @@ proc place_in_fill {inst target_iterm} {
 # ----------------------------------------------------------------------------
 # Edit
 # ----------------------------------------------------------------------------
-# Each calibration macro's enable and its gate's enable become
-# enable & armed & ~test_mode, and the gate's test enable is tied low. The arm
-# flop takes ~test_mode & (armed | ~reset): test mode clears it, and the first
-# domain reset after test mode sets it. In functional mode the domain reset
-# is the synchronizer's second stage, which is therefore read directly.
+# The edit of flow/eco1_edit.tcl, with each new cell placed in the fill
 global_route -start_incremental
 
-proc new_cell {master name} {
-  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-  if {$inst eq "NULL"} {
-    error "eco1.tcl: cannot create $name"
-  }
-  return $inst
+set placements [eco1_edit $gates $macros $test_mode]
+foreach {inst target} $placements {
+  place_in_fill $inst [eco1_target $target]
 }
-
-proc new_net {name} {
-  odb::dbNet_create $::block $name
-}
-
-proc find_plain {plain} {
-  foreach inst [$::block getInsts] {
-    if {[string map {\\ ""} [$inst getName]] eq $plain} {
-      return $inst
-    }
-  }
-  error "eco1.tcl: no instance $plain"
-}
-
-set second_stage_low [[iterm_of [find_plain $reset_stage] QN] getNet]
-set second_stage [new_net eco1_reset_second_stage]
-set inverter [new_cell $inverter_master eco1_reset_inv]
-[iterm_of $inverter A] connect $second_stage_low
-[iterm_of $inverter Y] connect $second_stage
-
-set index 0
 set checked_pins {}
 foreach gate $gates macro $macros {
-  set store [string range [$gate getName] 0 [expr {[string first .u_ram. [$gate getName]] - 1}]]
-  set enable_flop [find_plain "[string map {\\ ""} $store].ram_enable\$_DFF_P_"]
-  set enable [[iterm_of $gate ENA] getNet]
-
-  # Arm flop on the enable register's clock
-  set flop [new_cell $flop_master "$store.cal_armed\$_DFF_P_"]
-  set armed_low [new_net eco1_cal_armed_n_$index]
-  set armed_next [new_net eco1_cal_armed_next_$index]
-  [iterm_of $flop CLK] connect [[iterm_of $enable_flop CLK] getNet]
-  [iterm_of $flop D] connect $armed_next
-  [iterm_of $flop QN] connect $armed_low
-
-  set next [new_cell $next_master eco1_cal_aoi_$index]
-  [iterm_of $next A1] connect $armed_low
-  [iterm_of $next A2] connect $second_stage
-  [iterm_of $next B] connect $test_mode
-  [iterm_of $next Y] connect $armed_next
-
-  # Enable of the macro and its gate
-  set open_net [new_net eco1_cal_open_$index]
-  set open [new_cell $open_master eco1_cal_nor_$index]
-  [iterm_of $open A] connect $armed_low
-  [iterm_of $open B] connect $test_mode
-  [iterm_of $open Y] connect $open_net
-
-  set access_net [new_net eco1_cal_access_$index]
-  set access [new_cell $and_master eco1_cal_and_$index]
-  [iterm_of $access A] connect $enable
-  [iterm_of $access B] connect $open_net
-  [iterm_of $access Y] connect $access_net
-  foreach iterm [list [iterm_of $gate ENA] [iterm_of $macro ce_in]] {
-    $iterm disconnect
-    $iterm connect $access_net
-  }
-
-  set tie_net [new_net eco1_cal_gate_low_$index]
-  set tie [new_cell $tie_master eco1_cal_tie_$index]
-  [iterm_of $tie L] connect $tie_net
-  [iterm_of $gate SE] disconnect
-  [iterm_of $gate SE] connect $tie_net
-
-  # The flop beside the enable register, on its clock leaf, and the AND gate
-  # beside the old enable driver, so the enable wire keeps its course
-  set driver {}
-  foreach iterm [$enable getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  place_in_fill $flop [iterm_of $enable_flop CLK]
-  place_in_fill $next [iterm_of $flop D]
-  place_in_fill $access $driver
-  place_in_fill $open [iterm_of $access B]
-  place_in_fill $tie [iterm_of $gate SE]
-  if {$index == 0} {
-    place_in_fill $inverter [iterm_of $next A2]
-  }
-  lappend checked_pins [iterm_of $gate ENA] [iterm_of $macro ce_in] [iterm_of $flop D]
-  incr index
+  set store [eco1_store $gate]
+  lappend checked_pins [iterm_of $gate ENA] [iterm_of $macro ce_in] [iterm_of [find_plain "$store.cal_armed\$_DFF_P_"] D]
 }
 global_connect
 

@@ -4,7 +4,10 @@
 # ECO 1 keeps the calibration sets through scan test. The layout starts from
 # release 1.1's routed database, rebuilt by make from the frozen RTL and
 # scripts. The design description is the patched copy that make writes under
-# build/eco1 (make eco1-sources), and files.synth is that RTL resynthesized.
+# build/eco1 (make eco1-sources). files.synth is release 1.1's synthesized
+# netlist with the ECO's edit (make eco1-netlist): against the full
+# resynthesis of the patched RTL, whose products take another form, the
+# equivalence check left 114 registers of the segment evaluator undecided.
 include  = "signoff/nlc.limits.toml"
 name     = "nlc-eco1"
 design   = "$eco_sources/design$branches.json"
@@ -17,7 +20,7 @@ branches    = ""
 eco_sources = "build/eco1"
 
 [files]
-synth = "build/flow/eco1/synth/nlc.v"
+synth = "build/flow/eco1/netlist/nlc.v"
 def   = "build/flow/eco1/layout/nlc.def"
 gds   = "build/flow/eco1/layout/nlc.gds"
 
