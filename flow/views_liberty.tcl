@@ -112,6 +112,17 @@ foreach driver $drivers {
 }
 set router_slews [pin_slews [concat $drivers {*}[dict values $held_drivers]]]
 
+# An output that no arrival reaches under the case settings, such as a clock
+# gate whose enable they hold low, is left alone: no arc of the model passes it
+proc unreached {pin} {
+  expr {[tcl::mathfunc::max {*}[dict get $::router_slews $pin]] == 0.0}
+}
+foreach driver [dict keys $held_drivers] {
+  if {[unreached $driver]} {
+    dict unset held_drivers $driver
+  }
+}
+
 foreach line $case_lines {
   uplevel #0 [regsub {^\s*set_case_analysis\s+\S+} $line unset_case_analysis]
 }
@@ -170,7 +181,7 @@ dict for {driver kinds} $changed {
 # Every switching output now has its lifted slew
 set apart 0.0
 foreach driver $drivers {
-  if {[sta::pin_sim_logic_value $driver] ne "X"} continue
+  if {[sta::pin_sim_logic_value $driver] ne "X" || [unreached $driver]} continue
   foreach kind $slew_kinds lifted [dict get $lifted_slews $driver] {
     set apart [expr {max($apart, abs([get_property $driver $kind] - $lifted))}]
   }
