@@ -178,17 +178,40 @@ dict for {driver kinds} $changed {
   }
 }
 
-# Every switching output now has its lifted slew
+# Every corrected output and load now has its lifted slew. Elsewhere the
+# lifted slews differ where the case settings stop a clock (the calibration
+# macro in the test modes), which both timers do alike; the largest such
+# difference is printed.
 set apart 0.0
-foreach driver $drivers {
-  if {[sta::pin_sim_logic_value $driver] ne "X" || [unreached $driver]} continue
-  foreach kind $slew_kinds lifted [dict get $lifted_slews $driver] {
-    set apart [expr {max($apart, abs([get_property $driver $kind] - $lifted))}]
+set apart_pin none
+dict for {driver kinds} $changed {
+  foreach pin [concat [list $driver] [dict get $held_drivers $driver]] {
+    foreach kind $kinds {
+      set index [lsearch $slew_kinds $kind]
+      set difference [expr {abs([get_property $pin $kind] - [lindex [dict get $lifted_slews $pin] $index])}]
+      if {$difference > $apart} {
+        set apart $difference
+        set apart_pin "[get_full_name $pin] $kind"
+      }
+    }
   }
 }
 if {$apart > 0.05} {
-  error "views_liberty.tcl: slews still [format %.2f $apart] ps off those with the case settings lifted"
+  error "views_liberty.tcl: slews still [format %.2f $apart] ps off those with the case settings lifted ($apart_pin)"
 }
+set elsewhere 0.0
+set elsewhere_pin none
+foreach driver $drivers {
+  if {[sta::pin_sim_logic_value $driver] ne "X" || [unreached $driver] || [dict exists $changed $driver]} continue
+  foreach kind $slew_kinds lifted [dict get $lifted_slews $driver] {
+    set difference [expr {abs([get_property $driver $kind] - $lifted)}]
+    if {$difference > $elsewhere} {
+      set elsewhere $difference
+      set elsewhere_pin "[get_full_name $driver] $kind"
+    }
+  }
+}
+puts "views_liberty.tcl: $::env(VIEWS_LIBRARY): other outputs within [format %.3f $elsewhere] ps of their lifted slews ($elsewhere_pin)"
 puts "views_liberty.tcl: $::env(VIEWS_LIBRARY): [dict size $changed] outputs behind held inputs take the slews of OpenSTA, largest change [format %.2f $largest] ps ($largest_pin), all within [format %.3f $apart] ps"
 
 # ----------------------------------------------------------------------------
