@@ -98,9 +98,16 @@ eqcheck-bad: $(EQCHECK_NETLIST) $(EQCHECK_REFERENCE)
 # trace (exit 1); both count as the expected failure, a pass (0) or a refused
 # job (3 to 5) as a fault. The sign-off rtl check on the frozen description
 # names the differing points (make eco1-rtl-frozen).
-.PHONY: eco1-equivalence eco1-eqcheck eco1-eqcheck-frozen eqcheck-fails
+.PHONY: eco1-equivalence eco1-equivalence-patched eco1-eqcheck eco1-eqcheck-frozen eco1-eqcheck-bad eqcheck-fails
 
-eco1-equivalence: eco1-eqcheck eco1-eqcheck-frozen
+eco1-equivalence: eco1-eqcheck eco1-eqcheck-bad eco1-eqcheck-frozen
+
+eco1-equivalence-patched: eco1-eqcheck
+
+# The planted fault of eqcheck-bad, on the ECO netlist against the patched RTL
+eco1-eqcheck-bad: $(ECO1_LAYOUT_DIR)/$(TOP).v $(ECO1_SOURCES)/design.json $(ECO1_SYNTH_DIR)/$(TOP).v
+	$(MAKE) --no-print-directory eqcheck-bad EQCHECK_NETLIST=$(ECO1_LAYOUT_DIR)/$(TOP).v \
+	  EQCHECK_DIR=$(ECO1_BUILD)/eqcheck EQCHECK_RTL_LIST=$(ECO1_RTL_LIST) EQCHECK_STAGES=$(ECO1_SYNTH_DIR)/stages
 
 eco1-eqcheck: $(ECO1_LAYOUT_DIR)/$(TOP).v $(ECO1_SOURCES)/design.json $(ECO1_SYNTH_DIR)/$(TOP).v
 	$(MAKE) --no-print-directory eqcheck EQCHECK_NETLIST=$(ECO1_LAYOUT_DIR)/$(TOP).v \
