@@ -229,9 +229,7 @@ signoff: eco1
 	$(MAKE) worst-paths worst-paths-bad PATHS_RUN=$(SIGNOFF_OUT)
 	$(MAKE) check-variants check-variants-bad eco1-branches-bench eco1-bench-frozen
 	$(MAKE) eco1-checks
-	$(MAKE) eco1-equivalence NUM=$(NUM)
-	$(MAKE) eqcheck-bad EQCHECK_NETLIST=$(ECO1_LAYOUT_DIR)/$(TOP).v EQCHECK_DIR=$(ECO1_BUILD)/eqcheck \
-	  EQCHECK_RTL_LIST=$(ECO1_RTL_LIST) EQCHECK_STAGES=$(SYNTH_DIR)/stages NUM=$(NUM)
+	$(MAKE) eco1-equivalence eco1-rtl-frozen NUM=$(NUM)
 	$(MAKE) views check-views check-views-bad views-reach views-reach-bad VIEWS_LAYOUT=$(ECO1_LAYOUT_DIR) NUM=$(NUM)
 
 # Power and static drop of the ECO layout on the adapt run, which captures

@@ -72,7 +72,7 @@ step_fails layout-gates-bad python3 checks/layout_gates.py tests/cases/layout_ga
   tests/cases/layout_gates/bad_route.rpt signoff/pending
 
 # Equivalence of the ECO netlist with the patched RTL, beside the netlist checks
-make eco1-eqcheck NUM=4 > build/ci/equivalence.log 2>&1 &
+make eco1-equivalence-patched NUM=4 > build/ci/equivalence.log 2>&1 &
 equivalence_pid=$!
 
 # Floorplan, scan and Vt targets
