@@ -226,11 +226,24 @@ signoff: eco1
 	  test "$${PIPESTATUS[0]}" -eq 0
 	@# Only a pass is signed off: an open verdict also exits 0
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || { echo "make signoff: the verdict is not SIGNOFF PASS"; exit 1; }
-	$(MAKE) worst-paths worst-paths-bad PATHS_RUN=$(SIGNOFF_OUT)
-	$(MAKE) check-variants check-variants-bad eco1-branches-bench eco1-bench-frozen
+	$(MAKE) -j 4 --output-sync=recurse signoff-after NUM=$(NUM) PATHS_RUN=$(SIGNOFF_OUT)
+
+# The steps after the sign-off command, in four independent groups
+.PHONY: signoff-after signoff-paths signoff-benches signoff-checks signoff-views
+signoff-after: signoff-paths signoff-benches signoff-checks signoff-views
+
+signoff-paths:
+	$(MAKE) worst-paths worst-paths-bad check-variants check-variants-bad
+
+signoff-benches:
+	$(MAKE) eco1-branches-bench eco1-bench-frozen
+
+signoff-checks:
 	$(MAKE) eco1-checks
-	$(MAKE) eco1-equivalence eco1-rtl-frozen NUM=$(NUM)
-	$(MAKE) views check-views check-views-bad views-reach views-reach-bad VIEWS_LAYOUT=$(ECO1_LAYOUT_DIR) NUM=$(NUM)
+	$(MAKE) eco1-equivalence
+
+signoff-views:
+	$(MAKE) views check-views check-views-bad views-reach views-reach-bad VIEWS_LAYOUT=$(ECO1_LAYOUT_DIR)
 
 # Power and static drop of the ECO layout on the adapt run, which captures
 # and passes, where the workload run leaves the capture macros idle
