@@ -50,12 +50,14 @@ include tools/tools.mk
 # Content stamps
 # ----------------------------------------------------------------------------
 # A stage runs again only when the sums of its inputs change: the stamp is
-# rewritten, and so made newer than the stage's outputs, only then.
+# rewritten, and so made newer than the stage's outputs, only then. The sums
+# go to a file of the shell's own, since makes that run side by side check
+# the same stamps.
 # $(call stamp,WORDS,FILES)
 define stamp
-@mkdir -p $(@D)
-@{ printf '%s\n' $(1); sha256sum $(2); } > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+@mkdir -p $(@D); new=$@.new.$$$$; \
+  { printf '%s\n' $(1); sha256sum $(2); } > $$new || { rm -f $$new; exit 1; }; \
+  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 # $(call timed,DIR,COMMAND)
