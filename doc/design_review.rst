@@ -260,3 +260,124 @@ change and the release sign-off.
      - minor
      - The pin count is read from the layout and the worst point is located.
      - integration notes, supply and grid
+
+Calibration store through scan test (ECO 1)
+===========================================
+
+Release 1.2 keeps the calibration sets through scan test, as an ECO on the
+layout of release 1.1. The changed plan (the RTL change, the specification
+text and the layout and test plan) was reviewed before the layout runs by a
+reader who had only the requirements and that plan. The findings are EC-1 to
+EC-12, listed below. The plan reviewed relied on a four-step exit from test
+mode, with a capture under reset to clear the store's registers. EC-1 and
+EC-3 changed it: the arm register now keeps the macro closed until the first
+domain reset after test mode, and the exit is the usual one. Run 13 is the
+ECO and its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - The sets survive only if the tester ends with a capture under reset.
+       A normal pattern end lowers ``test_mode`` with the registers that
+       drive the macro still holding chain data, and the first functional
+       edges can write with them.
+     - major
+     - An arm register, kept off the chains, closes the macro from the rise
+       of ``test_mode`` until the first edge at which the domain reset is
+       asserted after its fall. That edge also clears the store's enable
+       and write registers. The exit is the usual one.
+     - bench ``+test=scan_keep`` on the RTL and, through gate simulation,
+       on the resynthesized and ECO netlists (run 13)
+   * - EC-2
+     - A STORE running when ``test_mode`` rises is cut, and an asynchronous
+       rise could cut a gated clock pulse.
+     - major
+     - The entry rule is stated: ``test_mode`` rises only after the resets
+       have been low for 80 ns, so the enable is low, and the host waits for
+       the sequencer to be idle before a test.
+     - specification and interface text; no timed simulation of a
+       ``test_mode`` edge against the clock was run
+   * - EC-3
+     - The exit relied on the reset style, the reset path in test mode and
+       the OCC trigger, which the plan did not state.
+     - major
+     - With the arm register the store no longer depends on a capture under
+       reset. The reset style and the OCC are described in the
+       specification, sections Resets and Modes and test.
+     - scan shift check and OCC netlist check on the ECO netlist (run 13)
+   * - EC-4
+     - One clk_shift pulse in the exit cannot clear both stages of the fab
+       reset synchronizer.
+     - moderate
+     - The exit no longer gives that pulse. The fab domain is reset by the
+       80 ns of the bring-up, as before.
+     - not simulated with preloaded synchronizer stages
+   * - EC-5
+     - The test could pass without exercising the case, since the 1.1 RTL
+       fails from the shift alone, and it had no run without the capture
+       under reset.
+     - moderate
+     - The new run issues a STORE over AHB-Lite in test mode and leaves test
+       mode by the usual sequence. Cover points and half-fix mutants were not
+       added, because with the arm register a half fix changes only power.
+     - the new run fails on the frozen RTL and passes on the patched RTL and
+       netlists (run 13)
+   * - EC-6
+     - A proof with ``test_mode`` held at 0 would pass against the frozen
+       RTL too.
+     - moderate
+     - Both proofs hold only ``scan_en`` at 0. The proof against the frozen
+       RTL must find a difference.
+     - equivalence proofs of run 13
+   * - EC-7
+     - No structural test covers the new cells, the gate's enable or the
+       macro pins in test mode, so a fault that removes the protection
+       passes scan test.
+     - moderate
+     - None in this ECO. The macro and the protection are tested only by a
+       functional write and read-back.
+     - listed as a weakness in the release notes
+   * - EC-8
+     - The slack of the enable path and the limits on the new nets were not
+       quoted.
+     - moderate
+     - The ECO stage reports the slack to the gate's enable, the macro's
+       ``ce_in`` and the arm register before and after, and sign-off checks
+       slew, capacitance and fanout.
+     - run 13
+   * - EC-9
+     - Replaced fillers could be decaps, pin access could force more
+       rerouting, and a driver could be left without load.
+     - minor
+     - The fill holds no decap. The new cells take filler runs of exactly
+       their width, eleven nets are routed again, and no cell loses its last
+       load.
+     - ECO stage report and the [frozen] figures of run 13
+   * - EC-10
+     - The outcomes of STORE, LOAD and memory reads in test mode, and the
+       state after a test, were not stated.
+     - moderate
+     - They are given in *Seremban-NLC Interface*, section 9.5.
+     - interface text
+   * - EC-11
+     - The excerpt of the plan was garbled, and the exit sequence was given
+       twice.
+     - minor
+     - The sequence is given once, in *Seremban-NLC Interface*, section 9.5.
+     - documents
+   * - EC-12
+     - Scan flops on the gated clock, BRANCHES above 1, the identity of the
+       rebuilt 1.1 layout and the views were not covered.
+     - minor
+     - No flop sits on the gated clock. The ECO stage finds each branch by
+       name. The rebuilt DEF and netlist are checked against run 12's sums,
+       and the views are written from the ECO layout.
+     - scan shift check, ``make eco1-start``, view checks (run 13); the
+       layout at BRANCHES = 2 and 3 was not built
