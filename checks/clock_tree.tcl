@@ -33,9 +33,26 @@ proc plain {name} { string map {\\ {}} $name }
 
 proc is_register {master} { regexp {^(DFF|SDF|DHL|DLL|ASYNC)} [$master getName] }
 
+# A clock gate whose enable and test enable the mode's constants both hold at
+# 0 passes no edge, as the calibration macro's gate in the test modes. Its
+# sinks are no sinks of the mode's tree, and the gates are listed.
+set closed_gates {}
+proc held_closed {inst} {
+  foreach pin {ENA SE} {
+    if {[sta::pin_sim_logic_value [get_pins [pin_name [$inst findITerm $pin]]]] ne "0"} {
+      return 0
+    }
+  }
+  if {[plain [$inst getName]] ni $::closed_gates} {
+    lappend ::closed_gates [plain [$inst getName]]
+  }
+  return 1
+}
+
 # Clock network below a net: through buffers, inverters, gates and muxes, and
-# through a clock gate from its CLK pin only. Fills pins (every pin on the tree)
-# and returns the clock pins of registers and macros.
+# through a clock gate from its CLK pin only, unless the gate is held closed.
+# Fills pins (every pin on the tree) and returns the clock pins of registers
+# and macros.
 proc tree_sinks {root_net} {
   set sinks {}
   set nets [list $root_net]
@@ -53,7 +70,7 @@ proc tree_sinks {root_net} {
         lappend sinks [pin_name $iterm]
         continue
       }
-      if {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {[string match ICG* [$master getName]] && ([[$iterm getMTerm] getName] ne "CLK" || [held_closed $inst])} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
           lappend nets [$output getNet]
@@ -140,6 +157,8 @@ set domains [dict create \
   smp [tree_sinks [output_net u_occ_smp.u_clock_or.u_cell Y]] \
   acq [tree_sinks [output_net u_occ_acq.u_clock_or.u_cell Y]] \
   fab [tree_sinks [[$block findBTerm clk_fab] getNet]]]
+
+puts "$label: [llength $closed_gates] clock gates held closed by the mode's constants[expr {[llength $closed_gates] ? ": [join $closed_gates {, }]" : ""}]"
 
 # ----------------------------------------------------------------------------
 # Insertion delay and skew at the slow corner
