@@ -19,3 +19,23 @@ nlc,setup_slack_ns,0.026574
 nlc,synth_cells,62964
 nlc,timed_endpoints,89327
 nlc,wire_length_um,595596
+nlc-eco1,bench_busy_end_ns,3457
+nlc-eco1,bench_busy_start_ns,1163
+nlc-eco1,bench_latency_cycles,12
+nlc-eco1,bench_occ_acq_spacing_ns,0.8
+nlc-eco1,bench_occ_smp_launch_ns,7.349
+nlc-eco1,bench_occ_smp_spacing_ns,0.666
+nlc-eco1,bench_samples_per_cycle,8
+nlc-eco1,cell_area_um2,10862.2
+nlc-eco1,core_area_um2,32825.8
+nlc-eco1,die_area_um2,33635.4
+nlc-eco1,excepted_endpoints,48748
+nlc-eco1,exceptions,34
+nlc-eco1,hold_slack_ns,0.007094
+nlc-eco1,max_delays_ns,25.2998
+nlc-eco1,period_ns,0.6666
+nlc-eco1,power_mw,103.981
+nlc-eco1,setup_slack_ns,0.026574
+nlc-eco1,synth_cells,62970
+nlc-eco1,timed_endpoints,89049
+nlc-eco1,wire_length_um,595789
