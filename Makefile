@@ -230,22 +230,24 @@ signoff: eco1
 	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || { echo "make signoff: the verdict is not SIGNOFF PASS"; exit 1; }
 	$(MAKE) -j 4 --output-sync=recurse signoff-after NUM=$(NUM) PATHS_RUN=$(SIGNOFF_OUT)
 
-# The steps after the sign-off command, in four independent groups
+# The steps after the sign-off command, in four independent groups. Within a
+# group the steps run one after the other (-j1), since a check and its failure
+# case share their reference files.
 .PHONY: signoff-after signoff-paths signoff-benches signoff-checks signoff-views
 signoff-after: signoff-paths signoff-benches signoff-checks signoff-views
 
 signoff-paths:
-	$(MAKE) worst-paths worst-paths-bad check-variants check-variants-bad
+	$(MAKE) -j1 worst-paths worst-paths-bad check-variants check-variants-bad
 
 signoff-benches:
-	$(MAKE) eco1-branches-bench eco1-bench-frozen
+	$(MAKE) -j1 eco1-branches-bench eco1-bench-frozen
 
 signoff-checks:
-	$(MAKE) eco1-checks
-	$(MAKE) eco1-equivalence
+	$(MAKE) -j1 eco1-checks
+	$(MAKE) -j1 eco1-equivalence
 
 signoff-views:
-	$(MAKE) views check-views check-views-bad views-reach views-reach-bad VIEWS_LAYOUT=$(ECO1_LAYOUT_DIR)
+	$(MAKE) -j1 views check-views check-views-bad views-reach views-reach-bad VIEWS_LAYOUT=$(ECO1_LAYOUT_DIR)
 
 # Power and static drop of the ECO layout on the adapt run, which captures
 # and passes, where the workload run leaves the capture macros idle
