@@ -659,8 +659,9 @@ the chains are stitched after placement.
 
 The stitching follows placement, so the bits of each domain and the chain
 lengths can change with the layout. The table below gives them for the ECO
-layout of run 12. Chains 26 and 27 changed domains against the layouts of
-runs 05 and 10, where bit 26 was smp and bit 27 fab.
+layout of run 12, which ECO 1 (run 13) leaves as it is, since its arm
+registers are kept off the chains. Chains 26 and 27 changed domains against
+the layouts of runs 05 and 10, where bit 26 was smp and bit 27 fab.
 
 .. list-table::
    :header-rows: 1
@@ -756,9 +757,11 @@ defined data after a test. The ports and commands behave as listed below.
      - The macro stays closed until rst_smp_n has been low, and the store
        returns undefined data meanwhile.
 
-Test mode is left as before. With all three resets low, lower ``test_mode``,
-then hold the resets low for at least 80 ns with clk_smp, clk_acq and clk_fab
-running, and release them. The host must then treat every register as reset,
+Test mode is left as before. With ``scan_en`` and all three resets low, lower
+``test_mode``, then hold the resets low for at least 80 ns with clk_smp,
+clk_acq and clk_fab running, and release them. ``scan_en`` must fall first,
+since the reset that opens the macro again clears the store's registers only
+when they take their functional input. The host must then treat every register as reset,
 write ``CTRL`` and the other configuration again, and issue LOAD for the set
 of the present vertical range. The block then corrects with that set at the
 latency and throughput of section 3. Stored sets can be read back through the

@@ -4,6 +4,150 @@ Seremban-NLC Release Notes
 
 .. sectnum::
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with one functional change, ECO 1, made as an ECO
+on the routed layout of release 1.1: the calibration store keeps its 64 sets
+per branch through scan test. make rebuilds release 1.1's layout from the
+frozen RTL and scripts, checks it against run 12, and applies the change as a
+scripted stage. The RTL and bench changes are patches in ``eco/``. It is
+signed off under ``signoff/nlc_eco1.toml`` (run 13). Release 1.1 stays
+buildable from commit 99fc2ce.
+
+Changes from 1.1
+----------------
+
+The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and effect
+   * - ECO 1: the calibration macro is neither clocked nor enabled while
+       ``test_mode`` is high, and stays closed until the first smp-domain
+       reset after it, through an arm register kept off the chains
+     - In 1.1 a scan test wrote chain data over the stored sets. The sets now
+       survive any test, and test mode is left as before (*Seremban-NLC
+       Interface*, section 9.5). Six cells added in filler runs, no start
+       cell moved, 12 nets routed again.
+   * - The host waits for the sequencer to be idle before a test, and loads
+       the set of the present range after it
+     - The entry reset cuts a running STORE, and the active sets are reset
+       by a test.
+   * - Sign-off reference netlist (files.synth) is release 1.1's synthesis
+       with the ECO's edit
+     - The full resynthesis of the patched RTL builds the segment evaluator's
+       products in another form, which the sign-off equivalence check could
+       not decide (run 13). The equivalence tool proves the ECO netlist equal
+       to the patched RTL.
+   * - Timing models take the slews that the flat analysis gives behind
+       inputs held by case analysis
+     - The 1.1 miss of the model check (AHB input hold 1.07 ps below the flat
+       block at SS) is closed; every model lies within 0.8 ps (run 13).
+   * - Drop maps with a colour scale in mV and the block's share marked
+     - ``runs/ir_r13_VDD.png`` and ``runs/ir_r13_VSS.png``.
+   * - Content stamps written through a file of each shell
+     - makes that run side by side cannot start a stage again.
+
+Figures
+-------
+
+The figures come from run 13, ``make signoff`` on a clean checkout of commit
+76575ed with ``SIGNOFF_OPTIONS=--record`` (``runs/r13_eco1_release_1_2.rst``).
+Its verdict was SIGNOFF PASS for ``signoff/nlc_eco1.toml`` with 29 checks
+passed, frozen among them. The steps after it passed: the worst-path table,
+the variant check, the patched bench at BRANCHES = 2 and 3, the new run's
+failure on the frozen RTL, the own checks on the ECO layout with their failure
+cases, both equivalence proofs, and the views of the ECO layout with their
+checks and the pin reach route. The sign-off command with ``--release`` then
+ran on the same build at commit 5f1686e, which adds only the recorded figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Figure
+     - Limit, plan or goal
+     - Run 13
+   * - Cells added, removed, moved by ECO 1
+     - <= 10, 0, 0
+     - 6, 0, 0
+   * - Nets routed again
+     - <= 50
+     - 12
+   * - Setup slack, every mode, SS with 5% OCV
+     - >= 0
+     - +26.6 ps
+   * - Hold slack, every mode, FF
+     - >= 0
+     - +7.1 ps (the arm register; +12.3 ps elsewhere)
+   * - Static IR drop at SS, VDD
+     - 3 % (block share 2.0 %)
+     - 1.42 % (8.9 mV)
+   * - Power at the workload, SS
+     - none
+     - 104.0 mW, 56.2 mW of it in the macros
+   * - Die, utilization
+     - <= 34,000 um2, 63 %
+     - 33,635 um2, 63.6 %
+   * - Coverage of lines and branches, main bench alone
+     - 90 %
+     - 99.4 % and 99.0 %
+   * - Mutants caught, main bench alone, all and control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 18 of 20
+   * - Router and DRC violations
+     - 0
+     - 0 and 0
+
+Known weaknesses
+----------------
+
+Nothing is open in ``signoff/pending``, and no check is listed as missed.
+The weaknesses below stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Reason
+   * - Sign-off reference netlist
+     - files.synth is release 1.1's synthesized netlist with the ECO's edit,
+       not the full resynthesis of the patched RTL, against which 114
+       registers stayed undecided. The resynthesis guides the equivalence
+       tool's proof of the ECO netlist against the patched RTL.
+   * - Test of the protection
+     - In the test modes the new cells, the gate's enable and the macro pins
+       are constant, so no scan pattern tests them, and a fault that removes
+       the protection would pass scan test. Only a functional write and read
+       back shows it. No ATPG was run.
+   * - Bench run scan_keep
+     - At RTL it fails on 1.1 only through the STOREs it issues in test
+       mode, since the RTL has no chains. One STORE meets the capture pulses
+       only within a window of 8 to 12 shift edges, found by a sweep, and the
+       run does not check it. The bench now holds 12 runs, the most that
+       sign-off takes.
+   * - ``test_mode`` edges
+     - No timed simulation swept a ``test_mode`` edge across the clock. The
+       entry rule keeps the store's enable low at the rise.
+   * - Fab reset at the exit
+     - The second stage of the fab reset synchronizer may hold chain data for
+       one clk_fab edge after ``test_mode`` falls, as in 1.1. No simulation
+       preloaded it.
+   * - Hold of the arm register
+     - 7.1 ps at FF, the lowest of the block (the next is 12.3 ps).
+   * - Drop during a capture, two surviving mutants, per-branch ready and
+       busy, BRANCHES = 2 and 3 (design and bench only), LEF without antenna
+       data, bus column, scan_out in the bench, coverage exclusions
+     - As for release 1.1 below.
+   * - SLVT share and clock skew of 1.1
+     - Traced in run 13. A swap back to LVT would save 0.30 mW and was not
+       made.
+
 Release 1.1
 ===========
 

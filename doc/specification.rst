@@ -781,9 +781,12 @@ The macro is therefore closed from the rise of ``test_mode`` until the first
 domain reset after its fall, whatever the chains held, and no stored set
 changes over a test.
 
-The sequence that leaves test mode is the usual one: with the three resets
-low, lower ``test_mode``, then hold the resets low for at least 80 ns with the
-clocks running and release them. If ``test_mode`` falls with the resets high,
+The sequence that leaves test mode is the usual one: with ``scan_en`` and the
+three resets low, lower ``test_mode``, then hold the resets low for at least
+80 ns with the clocks running and release them. ``scan_en`` must be low first,
+because with it high the scan flops of the reset synchronizer and of the store
+keep taking chain data, and the reset that arms the register would not clear
+the store's registers. If ``test_mode`` falls with the resets high,
 the macro stays closed until the next reset. The store can then neither read
 nor write, but no set changes. The entry rule also applies. ``test_mode`` rises
 only after the resets have been low for 80 ns, so the store's enable is low

@@ -17,3 +17,5 @@ r11b,eco,1,18.8,0,12.5,0,0,,,SRAM clock gates alone at NUM=6; 102.4 mW; VDD 10.2
 r11c,eco,1,11.5,0,14.0,0,0,,,gates with ICGx2 and the 10.8 um M8 M9 mesh; macro clocks 50 ps after their registers; sign-off slack 54 of 54
 r11d,eco,1,16.2,0,13.4,0,0,,63,gates sized to ICGx8DC and the mesh; 104.0 mW; VDD 8.92 mV 1.42 %; VSS 7.88 mV; adapt run 106.6 mW VDD 9.00 mV
 r12,signoff,1,26.6,0,12.3,0,0,,63.62,make signoff on a clean checkout of 9155ce5; SIGNOFF PASS 28 checks; power 104.0 mW and drop 1.42 % VDD at SS; views check fails func_SS AHB hold by 1.07 ps (listed miss)
+r13a,signoff equiv,1,,,,,,64980,,ECO 1 layout against the full resynthesis of the patched RTL as files.synth; 114 registers of the segment evaluator's lane 1 undecided; rtl check passed
+r13,signoff,1,26.6,0,7.1,0,0,62970,63.62,make signoff on a clean checkout of 76575ed with --record; SIGNOFF PASS 29 checks for nlc_eco1; 6 cells added 12 nets rerouted; views step failed on a side-by-side race in make (fixed in 5de4579)
