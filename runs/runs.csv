@@ -19,3 +19,4 @@ r11d,eco,1,16.2,0,13.4,0,0,,63,gates sized to ICGx8DC and the mesh; 104.0 mW; VD
 r12,signoff,1,26.6,0,12.3,0,0,,63.62,make signoff on a clean checkout of 9155ce5; SIGNOFF PASS 28 checks; power 104.0 mW and drop 1.42 % VDD at SS; views check fails func_SS AHB hold by 1.07 ps (listed miss)
 r13a,signoff equiv,1,,,,,,64980,,ECO 1 layout against the full resynthesis of the patched RTL as files.synth; 114 registers of the segment evaluator's lane 1 undecided; rtl check passed
 r13,signoff,1,26.6,0,7.1,0,0,62970,63.62,make signoff on a clean checkout of 76575ed with --record; SIGNOFF PASS 29 checks for nlc_eco1; 6 cells added 12 nets rerouted; views step failed on a side-by-side race in make (fixed in 5de4579)
+r13b,signoff,1,26.6,0,7.1,0,0,62970,63.62,make signoff with --release on a clean checkout of 5de4579; the same layouts; SIGNOFF PASS 30 checks with the record
