@@ -286,7 +286,7 @@ configuration with the release bars, 30 checks passed, the record among them
     check-views-bad: each of the 11 checks failed on its planted fault, as it must
     PASS views reach: 1582 of 1582 pins reached, 0 violations, 0 wiring faults
 
-The worst-path, variant, bench and view groups passed after it. The own checks on ECO 1's layout and the equivalence proofs, the last group, were still running when this record was written; run 13 had passed them on the same layout.
+The worst-path, variant, bench and view groups passed after it. The own checks on ECO 1's layout with their failure cases and the equivalence proofs passed as in run 13, and ``make signoff`` ended after 116 minutes with no failed step (the exit status itself was not captured).
 
 CI
 --
