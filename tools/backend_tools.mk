@@ -8,6 +8,14 @@ OPENROAD ?= openroad
 # Without a skew limit it spends skew on data paths.
 export TREE_OPTIONS = -max_skew $(CLOCK_SKEW_PS)
 
+# Setup repair on global routes changes only cells of the paths inside its
+# margin. Without the option the layout tool's repair sizes every cell
+# together before detailed routing, which took 6,458 cells to SLVT on paths
+# with 40 ps to spare in release 1.1. After the tree, where paths fail, the
+# option changed 2 cells and left 222 ends failing, so that stage keeps the
+# full repair.
+export ROUTE_REPAIR_OPTIONS ?= -few_cells
+
 # $(call run_backend,SCRIPT,LOG,SECONDS)
 # Long steps end early once the time is up and the run then fails, so a stage
 # that does not converge stops. The hard limit behind it allows for the save.
