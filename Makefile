@@ -120,7 +120,7 @@ floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 # Placement: scan chains, global and detailed placement, placed timing
 # ----------------------------------------------------------------------------
 PLACE_DIR     := $(BUILD)/place
-PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl
 
 $(PLACE_DIR)/inputs.sha256: FORCE $(FLOORPLAN_DIR)/$(TOP).odb
 	$(call stamp,"top $(TOP)" "dont_use $(LAYOUT_DONT_USE)" "tools $(TOOL_VERSIONS)",$(FLOORPLAN_DIR)/$(TOP).odb $(SDC_FILES) $(PLACE_SCRIPTS) $(LIB_FILES) $(KIT_SCRIPTS) $(LAYOUT_TOOL_FILES))
@@ -158,11 +158,6 @@ include flow/reach.mk
 include signoff/variants.mk
 include signoff/paths.mk
 include constraints/constraints.mk
-
-# ----------------------------------------------------------------------------
-# ECO 1 on the layout of release 1.1
-# ----------------------------------------------------------------------------
-include eco/eco1.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of the last netlist and the RTL
@@ -207,22 +202,18 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Release 1.2 is ECO 1 on the rebuilt layout of release 1.1. The target
-# rebuilds that layout from a clean checkout and checks it against run 12,
-# applies the ECO, runs the sign-off command on the ECO configuration, and
-# then the table of its worst paths, the patched bench at the other BRANCHES
-# values and on the frozen RTL, the project's own checks on the ECO layout
-# with their failure cases, the equivalence proofs, and the hand-off views of
-# the ECO layout with their checks. SIGNOFF_OPTIONS takes --record or
+# The layout from a clean checkout, the sign-off command on it, and then the
+# table of its worst paths, the bench at the other BRANCHES values, the
+# project's own checks with their failure cases, the equivalence proof, and
+# the hand-off views with their checks. SIGNOFF_OPTIONS takes --record or
 # --release. SIGNOFF_JOBS sets the cores of the sign-off command alone, since
 # the layout repeats exactly only at a fixed NUM.
-SIGNOFF_CONFIG  ?= signoff/nlc_eco1.toml
-SIGNOFF_OUT     ?= build/signoff/nlc-eco1
+SIGNOFF_CONFIG  ?= signoff/nlc.toml
+SIGNOFF_OUT     ?= build/signoff/nlc
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS    ?= $(NUM)
 
-signoff: eco1
-	$(MAKE) eco1-start eco1-start-bad
+signoff: eco
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	  test "$${PIPESTATUS[0]}" -eq 0
@@ -240,14 +231,14 @@ signoff-paths:
 	$(MAKE) -j1 worst-paths worst-paths-bad check-variants check-variants-bad
 
 signoff-benches:
-	$(MAKE) -j1 eco1-branches-bench eco1-bench-frozen
+	$(MAKE) -j1 branches-bench
 
 signoff-checks:
-	$(MAKE) -j1 eco1-checks
-	$(MAKE) -j1 eco1-equivalence
+	$(MAKE) -j1 -f checks/checks.mk checks checks-bad
+	$(MAKE) -j1 equivalence NUM=4
 
 signoff-views:
-	$(MAKE) -j1 views check-views check-views-bad views-reach views-reach-bad VIEWS_LAYOUT=$(ECO1_LAYOUT_DIR)
+	$(MAKE) -j1 views check-views check-views-bad views-reach views-reach-bad
 
 # Power and static drop of the ECO layout on the adapt run, which captures
 # and passes, where the workload run leaves the capture macros idle

@@ -90,7 +90,8 @@
       "+test=resets",
       "+test=ahb",
       "+test=occ",
-      "+test=cancel"
+      "+test=cancel",
+      "+test=scan_keep"
     ],
     "timescale": "1ns/1ps"
   },

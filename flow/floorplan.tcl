@@ -36,18 +36,18 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
+# The chip places this outline since release 1.0, so it is fixed in rows and
+# sites. The outline that the utilization target would give for this netlist
+# is reported beside it.
 set core_area [expr {($cell_area * $layout_growth + $macro_area) / $core_utilization}]
-
-# The die keeps the edge ratio, so the core is found from the die height
 set margin $core_margin
 set b [expr {-(2.0 * $edge_ratio + 2.0) * $margin}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $edge_ratio * $c)) / (2.0 * $edge_ratio)}]
-set rows  [expr {int(round(($die_height - 2.0 * $margin) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
+set target_height [expr {(-$b + sqrt($b * $b - 4.0 * $edge_ratio * $c)) / (2.0 * $edge_ratio)}]
+
+set core_height [expr {$core_rows * $row_height}]
 set die_height  [expr {$core_height + 2.0 * $margin}]
-set sites [expr {int(round(($edge_ratio * $die_height - 2.0 * $margin) / $site_width))}]
-set core_width  [expr {$sites * $site_width}]
+set core_width  [expr {$core_sites * $site_width}]
 set die_width   [expr {$core_width + 2.0 * $margin}]
 
 initialize_floorplan \
@@ -66,6 +66,7 @@ puts $report [format "%-22s %10.2f %%" "utilization" [expr {100.0 * ($cell_area 
 puts $report [format "%-22s %10.3f x %.3f um" "die" $die_width $die_height]
 puts $report [format "%-22s %10.3f x %.3f um" "core" $core_width $core_height]
 puts $report [format "%-22s %10.4f" "edge ratio" [expr {$die_width / $die_height}]]
+puts $report [format "%-22s %10.3f um" "die height at target" $target_height]
 close $report
 
 # ----------------------------------------------------------------------------

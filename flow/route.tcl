@@ -113,10 +113,33 @@ if {$overflow > 0} {
   error "route.tcl: global route leaves $overflow gcell edges over capacity, see $stage_dir/congestion.rpt"
 }
 
+# Setup repair runs only where an end lies inside its margin, so that
+# paths that meet keep their cells and thresholds
+proc worst_setup_slack {} {
+  set worst ""
+  foreach mode $::modes {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay max -scenes [list ${mode}_slow ${mode}_fast] -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  set_mode [lindex $::modes 0]
+  return $worst
+}
+
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+set worst_setup [worst_setup_slack]
+if {$worst_setup < $setup_margin} {
+  puts "route.tcl: worst setup slack $worst_setup ps, under the margin of $setup_margin ps: setup repair"
+  repair_timing -setup -setup_margin $setup_margin {*}$::env(ROUTE_REPAIR_OPTIONS)
+} else {
+  puts "route.tcl: worst setup slack $worst_setup ps, at or above the margin of $setup_margin ps: no setup repair"
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
