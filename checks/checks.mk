@@ -8,7 +8,7 @@ SHELL := /bin/bash
 CHECK_STAGE   ?= eco
 FLOW_BUILD    ?= build/flow
 # The routed stages leave their extracted wires beside the DEF
-CHECK_SPEF    ?= $(if $(filter final eco eco1/layout,$(CHECK_STAGE)),$(FLOW_BUILD)/$(CHECK_STAGE)/nlc.spef)
+CHECK_SPEF    ?= $(if $(filter final eco,$(CHECK_STAGE)),$(FLOW_BUILD)/$(CHECK_STAGE)/nlc.spef)
 # Stage name in file names
 CHECK_TAG     := $(subst /,_,$(CHECK_STAGE))
 CHECK_BUILD   ?= build/checks
@@ -21,13 +21,15 @@ include tools/checks_tools.mk
 .PHONY: checks checks-bad check-scan-shift check-reset-x check-reset-x-synth check-reset-x-netlist \
         check-clock-tree check-vt-utilization check-floorplan-scan check-scan-shift-cut \
         check-reset-x-unreset check-clock-tree-late-sink check-vt-utilization-slvt \
-        check-floorplan-scan-moved-pin check-occ-netlist check-occ-netlist-and-gate
+        check-floorplan-scan-moved-pin check-occ-netlist check-occ-netlist-and-gate \
+        check-spares check-spares-missing check-spares-open-input
 
 checks: check-scan-shift check-reset-x check-reset-x-synth check-reset-x-netlist check-clock-tree \
-        check-vt-utilization check-floorplan-scan check-occ-netlist
+        check-vt-utilization check-floorplan-scan check-occ-netlist check-spares
 
 checks-bad: check-scan-shift-cut check-reset-x-unreset check-clock-tree-late-sink \
-            check-vt-utilization-slvt check-floorplan-scan-moved-pin check-occ-netlist-and-gate
+            check-vt-utilization-slvt check-floorplan-scan-moved-pin check-occ-netlist-and-gate \
+            check-spares-missing check-spares-open-input
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -37,6 +39,8 @@ CHECK_SYNTH_NETLIST := $(FLOW_BUILD)/synth/nlc.v
 CHECK_PLACED_DEF    := $(FLOW_BUILD)/place/nlc.def
 CHECK_LAYOUT_DEF    := $(FLOW_BUILD)/$(CHECK_STAGE)/nlc.def
 CHECK_FLOW_SETTINGS := flow/settings.tcl
+CHECK_SPARE_GROUPS  := $(FLOW_BUILD)/place/spares.rpt
+CHECK_SYNTH_COUNTS  := $(FLOW_BUILD)/synth/counts.rpt
 CHECK_RTL_LIST      := rtl/files.f
 
 CHECK_PLATFORM   ?= $(FLOW_HOME)/platforms/asap7
@@ -284,3 +288,35 @@ $(CHECK_BUILD)/bad/moved_pin.def: $(CHECK_PLACED_DEF)
 check-floorplan-scan-moved-pin: $(CHECK_BUILD)/bad/moved_pin.def
 	$(call expect_failure,floorplan_scan moved pin,$(CHECK_BUILD)/bad/floorplan_scan.log,cor_valid on edge west,\
 	  $(call floorplan_scan,$<))
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# $(call spares,DEF)
+spares = $(PYTHON) checks/spares.py --def $(1) --groups $(CHECK_SPARE_GROUPS) --counts $(CHECK_SYNTH_COUNTS) \
+           --lef $(CHECK_LEF_FILES)
+
+check-spares: $(CHECK_LAYOUT_DEF) $(CHECK_SPARE_GROUPS) $(CHECK_SYNTH_COUNTS)
+	$(call run_check,spares,$(CHECK_BUILD)/spares.log,$(call spares,$(CHECK_LAYOUT_DEF)))
+
+# The first group's second NAND2 taken out, and its pins off the nets
+$(CHECK_BUILD)/bad/spare_missing.def: $(CHECK_LAYOUT_DEF)
+	@mkdir -p $(@D)
+	@grep -q -e '^ *- spare_g000_nand2_1 ' $< || { echo "FAIL spares missing: no spare_g000_nand2_1 to take out"; exit 1; }
+	@perl -pe 's/^COMPONENTS (\d+)/"COMPONENTS " . ($$1 - 1)/e;' \
+	      -e '$$_ = "" if /^\s*- spare_g000_nand2_1 /;' \
+	      -e 's/\( spare_g000_nand2_1 \S+ \) ?//g' $< > $@
+
+check-spares-missing: $(CHECK_BUILD)/bad/spare_missing.def $(CHECK_SPARE_GROUPS) $(CHECK_SYNTH_COUNTS)
+	$(call expect_failure,spares missing cell,$(CHECK_BUILD)/bad/spares_missing.log,spare_g000_nand2_1 missing,\
+	  $(call spares,$<))
+
+# Input B of the first group's first NOR2 taken off its tie net
+$(CHECK_BUILD)/bad/spare_open_input.def: $(CHECK_LAYOUT_DEF)
+	@mkdir -p $(@D)
+	@perl -pe 's/\( spare_g000_nor2_0 B \) ?//' $< > $@
+	@! cmp -s $< $@ || { echo "FAIL spares open input: no tie on spare_g000_nor2_0 B"; exit 1; }
+
+check-spares-open-input: $(CHECK_BUILD)/bad/spare_open_input.def $(CHECK_SPARE_GROUPS) $(CHECK_SYNTH_COUNTS)
+	$(call expect_failure,spares open input,$(CHECK_BUILD)/bad/spares_open_input.log,spare_g000_nor2_0 B open,\
+	  $(call spares,$<))

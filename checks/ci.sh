@@ -35,14 +35,12 @@ step_fails() {
 
 mkdir -p build/signoff build/ci
 
-# The full-size layout flow of release 1.1 and ECO 1 on it run beside the
-# model and the function checks, which read only the sources. Placement ends
-# first, and the early sign-off of the placed design then runs beside the rest
-# of the flow.
-make eco1-sources > build/ci/sources.log 2>&1 || { cat build/ci/sources.log; exit 1; }
+# The full-size layout flow runs beside the model and the function checks,
+# which read only the sources. Placement ends first, and the early sign-off
+# of the placed design then runs beside the rest of the flow.
 rm -f build/ci/placed
 ( make place NUM="$NUM" > build/ci/place.log 2>&1 && touch build/ci/placed && \
-  make eco1 NUM="$NUM" > build/ci/flow.log 2>&1 ) &
+  make eco NUM="$NUM" > build/ci/flow.log 2>&1 ) &
 flow_pid=$!
 
 ( until [ -f build/ci/placed ] || ! kill -0 "$flow_pid" 2> /dev/null; do
@@ -55,34 +53,36 @@ early_pid=$!
 # Reference model
 step model python3 -m pytest -q model/test_model.py
 
-# Sign-off function checks of the ECO configuration, with the patched bench
-step signoff-function signoff run signoff/nlc_eco1.toml -j "${FUNCTION_CORES:-6}" \
+# Sign-off function checks
+step signoff-function signoff run signoff/nlc.toml -j "${FUNCTION_CORES:-6}" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-# The patched bench at the other BRANCHES values
-step branches-bench make eco1-branches-bench ECO1_BENCH_CORES=4
+# The bench at the other BRANCHES values
+step branches-bench make branches-bench
 
-# Layout flow result
+# Layout flow result: slack and router gates after detailed routing and after
+# the repair rounds
 step flow wait "$flow_pid"
 tail -n 40 build/ci/flow.log
-step layout-gates python3 checks/layout_gates.py build/flow/eco/timing.rpt build/flow/route/route.rpt signoff/pending
-step layout-gates-eco1 python3 checks/layout_gates.py build/flow/eco1/layout/timing.rpt build/flow/eco1/layout/route.rpt \
+step layout-gates-route python3 checks/layout_gates.py build/flow/route/timing.rpt build/flow/route/route.rpt \
   signoff/pending
+step layout-gates python3 checks/layout_gates.py build/flow/eco/timing.rpt build/flow/route/route.rpt signoff/pending
 step_fails layout-gates-bad python3 checks/layout_gates.py tests/cases/layout_gates/bad_timing.rpt \
   tests/cases/layout_gates/bad_route.rpt signoff/pending
 
-# Equivalence of the ECO netlist with the patched RTL, beside the netlist checks
-make eco1-equivalence-patched NUM=4 > build/ci/equivalence.log 2>&1 &
+# Equivalence of the last netlist with the RTL, beside the netlist checks
+make eqcheck NUM=4 > build/ci/equivalence.log 2>&1 &
 equivalence_pid=$!
 
-# Floorplan, scan and Vt targets
-eco1_checks="CHECK_STAGE=eco1/layout CHECK_BUILD=build/checks_eco1"
-step floorplan-scan make -f checks/checks.mk check-floorplan-scan check-vt-utilization $eco1_checks
-step floorplan-scan-bad make -f checks/checks.mk check-floorplan-scan-moved-pin $eco1_checks
+# Floorplan, scan, Vt and spare targets
+step floorplan-scan make -f checks/checks.mk check-floorplan-scan check-vt-utilization
+step floorplan-scan-bad make -f checks/checks.mk check-floorplan-scan-moved-pin
+step spares make -f checks/checks.mk check-spares
+step spares-bad make -f checks/checks.mk check-spares-missing check-spares-open-input
 
-# OCC pulses on the ECO netlist at the clock OR cells
-step occ-netlist make -f checks/checks.mk check-occ-netlist $eco1_checks
-step occ-netlist-bad make -f checks/checks.mk check-occ-netlist-and-gate $eco1_checks
+# OCC pulses on the layout netlist at the clock OR cells
+step occ-netlist make -f checks/checks.mk check-occ-netlist
+step occ-netlist-bad make -f checks/checks.mk check-occ-netlist-and-gate
 
 step equivalence wait "$equivalence_pid"
 tail -n 12 build/ci/equivalence.log

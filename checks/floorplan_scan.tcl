@@ -314,10 +314,17 @@ foreach {domain root} [list \
   }
 }
 
+# Spare flops stay off the chains by design (specification, section Spare
+# cells), and the spare check covers them
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 
@@ -385,7 +392,7 @@ foreach entry [lsort -integer -index 0 $scan_outs] {
     miss scan_chain "chain $index ends on a synchronizer first stage, $last"
   }
 }
-puts "chains $chains, scan flops $scan_flops, on chains [dict size $on_chain]"
+puts "chains $chains, scan flops $scan_flops, on chains [dict size $on_chain], spare scan flops off the chains $spare_flops"
 if {$chains > $scan_chain_limit} {
   miss scan_count "$chains chains, more than $scan_chain_limit"
 }

@@ -155,6 +155,10 @@ def matching_delays(patterns, responses, index, cycles):
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
+
+def is_spare(name):
+    return name.lstrip("\\").startswith("spare_")
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -176,7 +180,9 @@ def main():
     if missing:
         raise CheckError(f"no LEF view of {', '.join(missing[:5])}")
     chains, on_chains = trace_chains(cells, pins, assigns, outputs)
-    scan_flops = sum(1 for cell in cells.values() if cell.startswith("SDF"))
+    # Spare flops stay off the chains by design, and the spare check covers them
+    scan_flops = sum(1 for name, cell in cells.items() if cell.startswith("SDF") and not is_spare(name))
+    spare_flops = sum(1 for name, cell in cells.items() if cell.startswith("SDF") and is_spare(name))
 
     complete = [len(chain["flops"]) for chain in chains.values() if not chain["problem"]]
     cycles = max(complete + [scan_flops // SCAN_PAIRS]) + 2 * WINDOW
@@ -200,7 +206,8 @@ def main():
         failures += verdict != "ok"
         print(f"{index:>5} {length:>7} {str(inverted).lower():>8} {seen}  {verdict}")
 
-    print(f"scan flops {scan_flops}, on chains {on_chains}, shift cycles {cycles}")
+    print(f"scan flops {scan_flops}, on chains {on_chains}, spare scan flops off the chains {spare_flops}, "
+          f"shift cycles {cycles}")
     problems = []
     if failures:
         problems.append(f"{failures} of {SCAN_PAIRS} chains broken or not returning the pattern")

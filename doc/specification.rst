@@ -969,14 +969,187 @@ derate. It is budgeted as shown below.
 
 Each SRAM's clock gate takes the place of the leaf buffer that would drive the
 macro's clock pin, so the gate's delay stands in the leaf level of this budget
-and the macro is clocked with the registers of its leaf. The arrival at the
-macro clock pins against the registers that exchange data with them is given
-in the run record of the layout.
+and the macro is clocked with the registers of its leaf. The gates are taken
+off the clock before the tree is built. Each is then placed at its macro's
+clock pin and fed by a branch of its own, one buffer of the same cell as the
+parent of the nearest register leaf, driven from the net above that parent.
+So no register net carries the gate's 5.9 fF, and the gate's branch has as
+many levels as the registers' branch. In release 1.1 the gates hung on the
+register leaves' parent nets, three on some, which slowed the 3,086 registers
+below them by up to 29 ps. The arrival at the macro clock pins against the
+registers that exchange data with them is given in the run record of the
+layout.
 
 The first clock tree run confirms these figures, or the floorplan changes.
-Skew is at most 60 ps within clk_smp and within clk_acq. Port delays count
+Skew is at most 60 ps within clk_smp and within clk_acq. Layout revision B
+aims at most 30 ps within clk_smp in every mode, and at most 338.3 ps of
+insertion (release 1.2's worst), with the spare flops among the sinks. Port delays count
 from the mean clock arrival at the port registers, and the integration notes
 publish the insertion delay so that the chip's clock tree is balanced to it.
+
+Spare cells
+-----------
+
+Revision B carries spare cells so that a later change can be made in the
+metal layers alone. The spares stand in groups, and every group holds the same
+mix of cells, given in the table below. The logic cells are LVT, so that a
+changed path at 1.5 GHz gets the faster threshold. The flops are the scan
+twin of the domain's registers (SDFHx1 RVT). Every domain resets its registers
+synchronously from its synchronized reset (section Resets), so a spare flop
+needs no reset pin, and a reset is made from a spare NOR2 or AND-type gate on
+its D input.
+
+.. list-table:: Spare cells of one group
+   :header-rows: 1
+   :widths: 18 26 8 48
+
+   * - Name
+     - Cell
+     - Count
+     - Use
+   * - inv
+     - INVx2_ASAP7_75t_L
+     - 2
+     - inversion, select of the mux
+   * - buf
+     - BUFx2_ASAP7_75t_L
+     - 2
+     - delay or drive
+   * - nand2
+     - NAND2x1_ASAP7_75t_L
+     - 2
+     - compare trees, enables
+   * - nor2
+     - NOR2x1_ASAP7_75t_L
+     - 2
+     - compare trees, synchronous reset
+   * - aoi21
+     - AOI21x1_ASAP7_75t_L
+     - 1
+     - next-state logic
+   * - oai21
+     - OAI21x1_ASAP7_75t_L
+     - 1
+     - next-state logic
+   * - xor2
+     - XOR2x1_ASAP7_75t_L
+     - 2
+     - compare, parity, counter bit
+   * - xnor2
+     - XNOR2x1_ASAP7_75t_L
+     - 2
+     - compare
+   * - ao22
+     - AO22x1_ASAP7_75t_L
+     - 1
+     - 2:1 mux (with one inv on the select), hold mux of a flop
+   * - dff
+     - SDFHx1_ASAP7_75t_R
+     - 2
+     - state, of the domain of the registers nearest the group
+   * - tielo
+     - TIELOx1_ASAP7_75t_L
+     - 2
+     - ties every input of the group, 18 inputs each
+
+The groups are placed after global placement, from the placed cells. The core
+is divided into tiles of 30 x 30 um. A tile that holds at least 200 placed
+cells gets one group at the centre of its cells, and a tile with 2,000 cells or
+more gets two, at the centres of its west and east halves. Then every register
+that lies more than 25 um (Manhattan, between cell centres) from the nearest
+group gets a group of its own, the farthest first, until none is left. Tiles
+over the macro rows hold few cells and get no group, so the groups follow the
+logic. The lane band, which holds the FIR, the segment evaluators and the
+adaptation engine, gets most of them, the capture control and bus column get
+theirs along the macro rows and the column, and the AHB registers and the clock
+domain crossing get theirs at the south-east. Placement legalizes a group
+within a few micrometres of its point, so every register must lie within
+30 um of the centre of a group in the finished layout.
+
+Each group's two flops take the domain of the registers within 15 um of its
+point. Where a second domain has at least 5 registers there, one flop is of
+each domain. Otherwise both are of the first, or of the domain of the nearest
+register where no register lies within 15 um. The flop's clock pin is
+connected to its domain's clock root (the output of the domain's OCC, or of
+the fab clock mux) before the clock tree is built, so that every spare flop is
+a sink of its domain's tree. A change in metal then needs no new tree cell.
+The spare flops count in the insertion delay and skew figures.
+
+Every input of a spare, the flops' D, SI and SE included, is tied low
+through one of its group's TIELO cells, and every output is left open. Spare
+flops stay off the scan chains, so the 32 chains and their one domain each
+are unchanged. A change that uses a spare flop reconnects its D in metal. It
+can also join the flop to its domain's chain by moving SE to ``scan_en`` and
+SI into the chain. The spare logic cells, the tie cells and the tie nets are
+marked so that timing repair leaves them alone. The flops are left free,
+because the clock tree builder must connect them.
+
+Names follow ``spare_gNNN_KIND_N``, where NNN numbers the groups from the
+south-west, row by row, and KIND is a name from the table. A flop's name also
+carries its domain (for example ``spare_g017_dff_smp_0``), and the tie nets
+are ``spare_gNNN_tie_N``. A script finds every spare by this name.
+
+The count is held at 1 to 2 % of the logic cells. The synthesized netlist of
+revision B has 64,804 logic cells without buffers, and about 62 groups of 17
+spares give about 1,050 spares, or 1.6 %. The count follows the placement, so
+the layout's figure is given in its run record, and the spare check fails
+outside 1 to 2 %. Spares, with their ties, count in the utilization and in the
+leakage of the power figure.
+
+The set is sized for the changes below, in any domain. Each draws on the
+groups near the logic that it changes. In the lane band the groups lie about
+15 to 30 um apart, so five to eight groups lie within 40 um of any register
+there. In the channels between capture macros and in the bus column a
+register has one or two groups within reach, so a change there of more than
+one group's cells must take wires over the macros on M5 to M7. SDFHx1 has only
+an inverted output (QN), so the recipes below count the inverters that this
+takes.
+
+.. list-table:: Changes that the spares are sized for
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Spares used
+   * - A state machine bit, with reset
+     - one dff, one nor2 for the reset, one aoi21 or oai21 and one nand2
+       for the next state, and one inv where the true output is needed, from
+       one group
+   * - A 16-bit equality compare
+     - 16 xor2 or xnor2 and 15 nand2 or nor2 for the tree, from the four to
+       eight groups nearest the compared registers (lane band)
+   * - An enable gate on a signal or an output, in each domain
+     - one nand2 or ao22 and one inv, from the nearest group
+   * - A flop with a load enable
+     - one dff, one ao22 as the hold mux, one inv on the select and one inv
+       from QN back to the mux, from one group
+
+The set is not sized for an enable on a wide existing register, which needs
+a hold mux and two inverters for every bit (one bit per group), nor for a
+new clock gate, which would be a new cell of the clock tree. A new crossing
+between domains is not covered either, because a synchronizer needs two
+abutting flops of the receiving domain and the crossing checks of sign-off
+expect the synchronizer cell. Such changes need a new layout.
+
+A change that uses a spare flop must also join it to its domain's chain, by
+moving SE to ``scan_en`` and SI and the next flop's SI in metal, because an
+unscanned flop holds an uncontrolled value in capture. The chain then gains
+one inversion, so the scan patterns and the expected data of the shift
+simulation are made again, and the new chain links are timed for hold at FF.
+The change's equivalence proof must map each new RTL register to the spare
+flop that holds it. Unused spares drive nothing, so they add no compare
+point to an equivalence proof of the layout against the RTL.
+
+The placement stage writes the list of groups, with each group's point and
+flop domains. The project's spare check reads that list and the finished
+layout, and finds every spare of every listed group by name, with its cell.
+It checks that every input is tied to a TIELO output, that every output is
+open, that every flop's clock pin traces through the tree to the root of its
+named domain, and that every register lies within 30 um of a group's centre
+in the legalized layout. It also checks the count against 1 to 2 % of the
+logic cells of the synthesized netlist. Where the count leaves that band,
+the tile size is changed, not the mix. A later layout with a change in metal
+gives the check the list of the spares that the change used.
 
 Power grid and IR drop
 ======================

@@ -26,6 +26,10 @@ stitch_scan_chains
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# Spare cells
+source $flow_dir/spares.tcl
+insert_spare_cells
+
 # Port buffers
 # Every port that switches meets a buffer first, so the chip sees one known
 # load and drive on each pin, whatever the logic behind it.

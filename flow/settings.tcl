@@ -45,6 +45,9 @@ set core_utilization   0.63
 set layout_growth      1.11
 set edge_ratio         1.6
 set core_margin        1.08
+# Outline of every release since 1.0, 231.984 x 144.990 um
+set core_rows          529
+set core_sites         4256
 set row_site           asap7sc7p5t
 set site_width         0.054
 set row_height         0.27
@@ -118,3 +121,25 @@ set scan_out_port      scan_out
 # ----------------------------------------------------------------------------
 set place_density      0.72
 set place_seed         1
+
+# Spare cells, by group: name, cell, count
+set spare_mix {
+                inv    INVx2_ASAP7_75t_L    2
+                buf    BUFx2_ASAP7_75t_L    2
+                nand2  NAND2x1_ASAP7_75t_L  2
+                nor2   NOR2x1_ASAP7_75t_L   2
+                aoi21  AOI21x1_ASAP7_75t_L  1
+                oai21  OAI21x1_ASAP7_75t_L  1
+                xor2   XOR2x1_ASAP7_75t_L   2
+                xnor2  XNOR2x1_ASAP7_75t_L  2
+                ao22   AO22x1_ASAP7_75t_L   1
+                dff    SDFHx1_ASAP7_75t_R   2
+}
+set spare_tie_cell       TIELOx1_ASAP7_75t_L
+set spare_tie_fanout     18
+set spare_pitch          30.0
+set spare_tile_least     200
+set spare_tile_dense     2000
+set spare_reach          25.0
+set spare_domain_radius  15.0
+set spare_second_domain  5
