@@ -12,8 +12,12 @@ MODE_SDCS ?= func=$(SDC) shift=$(dir $(SDC))nlc_shift.sdc capture=$(dir $(SDC))n
 export LAYOUT_MODES := $(subst =, ,$(MODE_SDCS))
 MODE_SDC_FILES := $(SDC_FILES) $(foreach entry,$(MODE_SDCS),$(lastword $(subst =, ,$(entry))))
 
-# Skew limit within clk_smp and clk_acq (ps)
-CLOCK_SKEW_PS := 60
+# Skew aim of the tree builder within each clock (ps), its reserve for routing
+# included. The specification allows 60 ps, and revision B aims at 30 ps
+# within clk_smp in every mode. At 25 ps the builder balanced the acq domain
+# in shift mode 20 ps behind the smp domain once routed, which put the worst
+# insertion at 349 ps; 40 ps gave 15 ps of routed skew and 327 ps (run 14).
+CLOCK_SKEW_PS := 40
 
 # Wall time of each stage (s)
 CTS_SECONDS   ?= 3600

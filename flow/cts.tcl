@@ -54,13 +54,15 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ----------------------------------------------------------------------------
-# SRAM clocks off the tree
+# SRAM clock gates at their macros
 # ----------------------------------------------------------------------------
-# The tree builder puts the SRAMs on a macro tree of their own, which clocks
-# them well ahead of the registers that read them. Each SRAM is clocked through
-# its own clock gate, whose clock pin is taken off before the tree and hung on
-# a register leaf after it.
-set sram_clock_pins {}
+# Each SRAM is clocked through its own clock gate, which is moved onto the
+# macro's clock pin and sized for the pin's 25 fF before the tree is built.
+# The tree builder then takes the gate as a sink with its real load and
+# balances the macro pin behind it against the registers. In release 1.1 the
+# gates were hung on register leaves' parent nets after the tree, three on
+# some, which slowed the 3,086 registers below them by up to 29 ps.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -74,12 +76,15 @@ foreach inst [$block getInsts] {
     if {$gate eq ""} {
       error "cts.tcl: [$inst getName] is not clocked through a clock gate"
     }
-    set gate_clock [$gate findITerm CLK]
-    lappend sram_clock_pins [list $gate_clock [$gate_clock getNet] $iterm]
-    $gate_clock disconnect
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+    lappend sram_gates [$gate getName]
   }
 }
-puts "cts.tcl: [llength $sram_clock_pins] SRAM clock gates taken off the tree"
+detailed_placement
+puts "cts.tcl: [llength $sram_gates] SRAM clock gates placed at their macros"
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -89,82 +94,6 @@ puts "cts.tcl: [llength $sram_clock_pins] SRAM clock gates taken off the tree"
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $tree_root_cell {*}$::env(TREE_OPTIONS)
 report_cts -out_file $stage_dir/cts.rpt
-
-# ----------------------------------------------------------------------------
-# SRAM clocks on the register tree
-# ----------------------------------------------------------------------------
-# Each clock gate moves to its SRAM's clock pin and joins the parent of the
-# nearest register leaf below its old clock net. The gate takes the place of
-# that leaf's buffer, so that the SRAM is clocked with the registers and no
-# leaf takes its load.
-proc leaf_drivers_below {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        set reaches_register 0
-        foreach load [[$output getNet] getITerms] {
-          if {[$load isClocked] && ![[[$load getInst] getMaster] isBlock]} {
-            set reaches_register 1
-            break
-          }
-        }
-        if {$reaches_register} {
-          lappend leaves $inst
-        }
-        lappend pending [$output getNet]
-      }
-    }
-  }
-  return $leaves
-}
-
-set leaves_of {}
-set report [open $stage_dir/sram_clocks.rpt w]
-puts $report [format "%-60s %-28s %-22s %8s" sram leaf cell distance_um]
-foreach entry $sram_clock_pins {
-  lassign $entry gate_clock old_net sram_pin
-  set key [$old_net getName]
-  if {![dict exists $leaves_of $key]} {
-    dict set leaves_of $key [leaf_drivers_below $old_net]
-  }
-  lassign [$sram_pin getAvgXY] found pin_x pin_y
-  set best ""
-  foreach leaf [dict get $leaves_of $key] {
-    set box [$leaf getBBox]
-    set distance [expr {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts.tcl: no register leaf below $key for [[$sram_pin getInst] getName]"
-  }
-  set parent ""
-  foreach input [$best getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      set parent [$input getNet]
-    }
-  }
-  set gate [$gate_clock getInst]
-  $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
-  $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-  $gate setPlacementStatus PLACED
-  $gate_clock connect $parent
-  puts $report [format "%-60s %-28s %-22s %8.1f" [[$sram_pin getInst] getName] [$best getName] \
-    [[$best getMaster] getName] [expr {$best_distance / double($dbu)}]]
-}
-close $report
-
-# The gates were moved onto their SRAMs' pins
-detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trunk rule
