@@ -177,6 +177,15 @@ PYTHON_EXE ?= python3
 doc-picture: $(ECO_DIR)/$(TOP).def
 	$(PYTHON_EXE) flow/floorplan_picture.py --def $< --lef $(LEF_FILES) --output doc/nlc_layout.png --width 900
 
+# Spare groups over the last layout, for the run record
+SPARES_PICTURE_RUN ?= release
+SPARES_PICTURE     ?= runs/spares_$(SPARES_PICTURE_RUN).png
+
+.PHONY: doc-spares-picture
+doc-spares-picture: $(ECO_DIR)/$(TOP).def
+	$(PYTHON_EXE) flow/spares_picture.py --def $< --lef $(LEF_FILES) --groups $(PLACE_DIR)/spares.rpt \
+	  --run "$(SPARES_PICTURE_RUN)" --output $(SPARES_PICTURE) --width 1600
+
 doc-pin-map: $(ECO_DIR)/$(TOP).def
 	python3 flow/pin_map.py --def $< --output doc/pin_map.rst
 
