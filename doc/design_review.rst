@@ -381,3 +381,107 @@ ECO and its sign-off.
        and the views are written from the ECO layout.
      - scan shift check, ``make eco1-start``, view checks (run 13); the
        layout at BRANCHES = 2 and 3 was not built
+
+Spare cells (layout revision B)
+===============================
+
+Layout revision B carries spare cells for a later change in metal alone. The
+plan of the spares (specification, section Spare cells, with the floorplan
+it sits in) was reviewed before the layout runs by a reader who had only the
+requirements and that plan. The findings are SP-1 to SP-12, listed below.
+Run 14 is the development of revision B's layout, and run 15 its sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - SP-1
+     - The clock section still budgeted 378 ps of insertion and 60 ps of
+       skew, against revision B's aims of 338.3 ps and 30 ps, with 126
+       spare flop sinks added.
+     - major
+     - The clock section states the aims of revision B. The tree builder
+       is given 25 ps of skew with its routing reserve, and the SRAM gates
+       are placed before the tree so that it balances the macros.
+     - clock tree check in every mode, runs 14 and 15
+   * - SP-2
+     - An enable on a wide register needs a hold mux and inverters for every
+       bit, and the set has no spare clock gate.
+     - major
+     - Not covered, and stated so. A spare clock gate would be a new sink of
+       the tree in every group, and a metal change that moves clock pins
+       needs the tree to be timed again anyway.
+     - specification text
+   * - SP-3
+     - The load-enable recipe toggles, because SDFHx1 has only QN.
+     - moderate
+     - The recipes count the inverter from QN back to the mux, and the group
+       holds two inverters.
+     - specification text
+   * - SP-4
+     - The check could pass with a whole group missing, since the count and
+       the reach still hold, and a used spare would fail it later.
+     - moderate
+     - The placement stage writes the group list, and the check finds every
+       spare of every listed group by name. A later layout gives the check
+       the list of used spares.
+     - ``check-spares`` and its failure cases, run 15
+   * - SP-5
+     - The tile rule could put groups in the bus column, far from logic.
+     - moderate
+     - Tiles over the column hold too few cells for a group away from its
+       two bands. The groups in the column come from the bands (acq flops)
+       or from the reach rule, at registers that lie there.
+     - group list and picture of run 14
+   * - SP-6
+     - An unscanned spare flop holds an uncontrolled value in capture, and
+       joining it to a chain adds an inversion.
+     - moderate
+     - A change that uses a spare flop must join it to its domain's chain in
+       metal, make the patterns and the shift simulation's expected data
+       again, and time the new links for hold.
+     - specification text; the next change
+   * - SP-7
+     - The equivalence check had no rule for the spare flops.
+     - moderate
+     - Unused spares drive nothing and add no compare point. A change must
+       map each new register to its spare flop.
+     - equivalence proof of run 15
+   * - SP-8
+     - Five to eight groups within 40 um holds only in the lane band.
+     - moderate
+     - The reach is stated by area. Outside the lane band a wider change
+       takes wires over the macros.
+     - specification text
+   * - SP-9
+     - A new crossing needs two abutting flops of the receiving domain and
+       a synchronizer cell that the crossing checks expect.
+     - moderate
+     - Crossing changes are outside the set, and stated so.
+     - specification text
+   * - SP-10
+     - The 30 um reach rested on legalization moving a group a few um, and
+       the count had no cap.
+     - minor
+     - The check measures the reach in the legalized layout and holds the
+       count to 1 to 2 %. Outside that band the tile size changes.
+     - ``check-spares``, run 15
+   * - SP-11
+     - The utilization quoted for release 1.1 did not follow from the
+       areas given.
+     - minor
+     - Revision B's utilization is quoted from its own layout, spares and
+       ties included.
+     - vt_utilization check, run 15
+   * - SP-12
+     - The requirements count 26 macros, the floorplan 25.
+     - minor
+     - The block is built with BRANCHES = 1, which has 25 macros (24 capture
+       macros and one calibration macro). 26 is the count at the planned
+       BRANCHES = 2.
+     - none needed

@@ -967,16 +967,15 @@ derate. It is budgeted as shown below.
    * - total with 5% derate
      - 378 ps, against 380 ps
 
-Each SRAM's clock gate takes the place of the leaf buffer that would drive the
-macro's clock pin, so the gate's delay stands in the leaf level of this budget
-and the macro is clocked with the registers of its leaf. The gates are taken
-off the clock before the tree is built. Each is then placed at its macro's
-clock pin and fed by a branch of its own, one buffer of the same cell as the
-parent of the nearest register leaf, driven from the net above that parent.
-So no register net carries the gate's 5.9 fF, and the gate's branch has as
-many levels as the registers' branch. In release 1.1 the gates hung on the
-register leaves' parent nets, three on some, which slowed the 3,086 registers
-below them by up to 29 ps. The arrival at the macro clock pins against the
+Each SRAM is clocked through its own clock gate. Before the tree is built the
+gate is placed at the macro's clock pin and sized for the pin's 25 fF
+(ICGx8DC). The tree builder then takes the gate as a sink with its real load
+and balances the macro pin, behind the gate, against the registers. In
+release 1.1 the gates were hung after the tree on the parent nets of
+register leaves, three on some, which slowed the 3,086 registers below them
+by up to 29 ps. A branch of its own for each gate, built after the tree,
+clocked the macros up to 9 ps before every register and loaded the nets one
+level up instead (run 14). The arrival at the macro clock pins against the
 registers that exchange data with them is given in the run record of the
 layout.
 
