@@ -22,7 +22,8 @@ include tools/checks_tools.mk
         check-clock-tree check-vt-utilization check-floorplan-scan check-scan-shift-cut \
         check-reset-x-unreset check-clock-tree-late-sink check-vt-utilization-slvt \
         check-floorplan-scan-moved-pin check-occ-netlist check-occ-netlist-and-gate \
-        check-spares check-spares-missing check-spares-open-input
+        check-spares check-spares-missing check-spares-open-input \
+        check-integration check-integration-moved-pin
 
 checks: check-scan-shift check-reset-x check-reset-x-synth check-reset-x-netlist check-clock-tree \
         check-vt-utilization check-floorplan-scan check-occ-netlist check-spares
@@ -320,3 +321,35 @@ $(CHECK_BUILD)/bad/spare_open_input.def: $(CHECK_LAYOUT_DEF)
 check-spares-open-input: $(CHECK_BUILD)/bad/spare_open_input.def $(CHECK_SPARE_GROUPS) $(CHECK_SYNTH_COUNTS)
 	$(call expect_failure,spares open input,$(CHECK_BUILD)/bad/spares_open_input.log,spare_g000_nor2_0 B open,\
 	  $(call spares,$<))
+
+# ----------------------------------------------------------------------------
+# Integration of a release
+# ----------------------------------------------------------------------------
+# The release's layout DEF and LEF abstract have no default and are given on
+# the command line, INTEGRATION_REFERENCE_DEF=FILE INTEGRATION_REFERENCE_LEF=FILE
+VIEWS_DIR       ?= build/views
+INTEGRATION_LEF ?= $(VIEWS_DIR)/nlc.lef
+
+# $(call integration,DEF,ABSTRACT OPTIONS)
+integration = $(PYTHON) checks/same_integration.py --def $(1) --reference-def $(INTEGRATION_REFERENCE_DEF) $(2)
+
+# $(call need_reference,VARIABLES)
+need_reference = @$(foreach variable,$(1),[ -n "$($(variable))" ] || \
+                   { echo "FAIL integration: $(variable) is not set, give the release's file on the command line"; exit 1; };)
+
+check-integration: $(CHECK_LAYOUT_DEF)
+	$(call need_reference,INTEGRATION_REFERENCE_DEF INTEGRATION_REFERENCE_LEF)
+	$(call run_check,integration,$(CHECK_BUILD)/integration.log,\
+	  $(call integration,$(CHECK_LAYOUT_DEF),--lef $(INTEGRATION_LEF) --reference-lef $(INTEGRATION_REFERENCE_LEF)))
+
+# cor_valid moved up the east edge by one M4 track (48 nm)
+$(CHECK_BUILD)/bad/integration_moved_pin.def: $(CHECK_LAYOUT_DEF)
+	@mkdir -p $(@D)
+	@perl -pe '$$pins = 1 if /^PINS /; $$pins = 0 if /^END PINS/; $$pin = 1 if $$pins && /^\s*- cor_valid /;' \
+	      -e '$$pin = 0 if $$pin && s/\+ (FIXED|PLACED) \( (\d+) (\d+) \)/"+ $$1 ( $$2 " . ($$3 + 48) . " )"/e;' $< > $@
+	@! cmp -s $< $@ || { echo "FAIL integration moved pin: no cor_valid pin to move"; exit 1; }
+
+check-integration-moved-pin: $(CHECK_BUILD)/bad/integration_moved_pin.def
+	$(call need_reference,INTEGRATION_REFERENCE_DEF)
+	$(call expect_failure,integration moved pin,$(CHECK_BUILD)/bad/integration.log,pin cor_valid moved,\
+	  $(call integration,$<))
