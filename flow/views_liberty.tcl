@@ -147,17 +147,32 @@ dict for {driver loads} $held_drivers {
 }
 
 # A fixed slew is exact only while the held input's arc gives the slowest
-# slew at every port slew of the tables, up to the libraries' 320 ps
+# slew at every port slew of the tables, up to the libraries' 320 ps. Where
+# the free input's arc is slower there, the output and its loads take that
+# slower slew, which is pessimistic by at most the difference at ordinary
+# port slews. A difference over the limit stops the model.
 set table_slew 320
+set raise_limit 0.5
 set_input_transition $table_slew [all_inputs]
 set steep_slews [pin_slews [dict keys $changed]]
 set_input_transition 0 [all_inputs]
+set raised {}
 dict for {driver kinds} $changed {
   foreach kind $slew_kinds steep [dict get $steep_slews $driver] lifted [dict get $lifted_slews $driver] {
     if {$kind in $kinds && [string match *max* $kind] && $steep > $lifted + 0.005} {
-      error "views_liberty.tcl: [get_full_name $driver]: $kind [format %.2f $steep] ps at $table_slew ps port slews, over the [format %.2f $lifted] ps of its held input"
+      if {$steep > $lifted + $raise_limit} {
+        error "views_liberty.tcl: [get_full_name $driver]: $kind [format %.2f $steep] ps at $table_slew ps port slews, over the [format %.2f $lifted] ps of its held input"
+      }
+      dict set raised $driver $kind [expr {$steep - $lifted}]
+      puts "views_liberty.tcl: $::env(VIEWS_LIBRARY): [get_full_name $driver] $kind raised by [format %.2f [expr {$steep - $lifted}]] ps to its slew at $table_slew ps port slews"
     }
   }
+}
+proc raise_of {driver kind} {
+  if {[dict exists $::raised $driver $kind]} {
+    return [dict get $::raised $driver $kind]
+  }
+  return 0.0
 }
 
 set largest 0.0
@@ -167,7 +182,7 @@ dict for {driver kinds} $changed {
     foreach kind $kinds {
       regexp {slew_(min|max)_(rise|fall)} $kind -> bound edge
       set index [lsearch $slew_kinds $kind]
-      set value [lindex [dict get $lifted_slews $pin] $index]
+      set value [expr {[lindex [dict get $lifted_slews $pin] $index] + [raise_of $driver $kind]}]
       set_assigned_transition -$edge -$bound $value $pin
       set change [expr {abs($value - [lindex [dict get $router_slews $pin] $index])}]
       if {$change > $largest} {
@@ -188,7 +203,7 @@ dict for {driver kinds} $changed {
   foreach pin [concat [list $driver] [dict get $held_drivers $driver]] {
     foreach kind $kinds {
       set index [lsearch $slew_kinds $kind]
-      set difference [expr {abs([get_property $pin $kind] - [lindex [dict get $lifted_slews $pin] $index])}]
+      set difference [expr {abs([get_property $pin $kind] - [lindex [dict get $lifted_slews $pin] $index] - [raise_of $driver $kind])}]
       if {$difference > $apart} {
         set apart $difference
         set apart_pin "[get_full_name $pin] $kind"
