@@ -20,3 +20,7 @@ r12,signoff,1,26.6,0,12.3,0,0,,63.62,make signoff on a clean checkout of 9155ce5
 r13a,signoff equiv,1,,,,,,64980,,ECO 1 layout against the full resynthesis of the patched RTL as files.synth; 114 registers of the segment evaluator's lane 1 undecided; rtl check passed
 r13,signoff,1,26.6,0,7.1,0,0,62970,63.62,make signoff on a clean checkout of 76575ed with --record; SIGNOFF PASS 29 checks for nlc_eco1; 6 cells added 12 nets rerouted; views step failed on a side-by-side race in make (fixed in 5de4579)
 r13b,signoff,1,26.6,0,7.1,0,0,62970,63.62,make signoff with --release on a clean checkout of 5de4579; the same layouts; SIGNOFF PASS 30 checks with the record
+r14a,cts,1,-71.3,-2765.2,30.0,,,64980,,revision B; narrow setup repair after the tree changed 2 cells and left 222 ends failing
+r14b,eco,1,16.0,0,12.3,0,0,64980,64.22,revision B with spares; full repair after the tree; narrow route-stage repair changed 37 cells; SRAM gate branch after the tree; routed clk_smp skew 39.2 ps; SLVT 16.25 %
+r14c,route,1,12.9,0,10.0,0,0,64980,,SRAM gates placed before the tree; builder skew aim 25 ps; routed clk_smp skew 11.5 ps; acq insertion in shift 349.0 ps
+r14d,route,1,15.3,0,9.3,0,0,64980,,as r14c with a skew aim of 40 ps; skew 14.9 ps; worst insertion 327.4 ps (acq shift); route stage needed no setup repair
