@@ -263,7 +263,8 @@ def main():
             groups[group]["cells"].append(centre)
             if kind == "dff":
                 groups[group]["flops"][int(index)] = domain
-            spare_count += 1
+            if kind != "tielo":
+                spare_count += 1
             continue
 
         if PHYSICAL_CELLS.search(master):
@@ -381,7 +382,7 @@ def main():
     flop_count = sum(len(group["flops"]) for group in groups.values())
     title_y = die_y2 + 3.0 + 0.9 * TITLE_SIZE
     picture.text(texts, f"Spare cells, run {args.run}: {len(groups)} groups, {spare_count:,} spares "
-                 f"({flop_count} flops)", die_x1, title_y, TITLE_SIZE, valign=1)
+                 f"({flop_count} flops) and their tie cells", die_x1, title_y, TITLE_SIZE, valign=1)
 
     swatch = 3.2
     line = 6.5
