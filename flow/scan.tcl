@@ -123,6 +123,16 @@ proc swap_scan_flops {} {
       lappend kept [$inst getName]
       continue
     }
+    set excluded 0
+    foreach pattern $::scan_kept_cells {
+      if {[string match $pattern [$inst getName]]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} {
+      lappend kept [$inst getName]
+      continue
+    }
 
     set twin [[ord::get_db] findMaster $twin_name]
     if {$twin eq "NULL"} {
@@ -148,7 +158,7 @@ proc swap_scan_flops {} {
 
   set report [open $::stage_dir/scan_swap.rpt w]
   puts $report [format "%-28s %d" "flops swapped" $swapped]
-  puts $report [format "%-28s %d" "OCC control flops kept" [llength $kept]]
+  puts $report [format "%-28s %d" "plain flops kept" [llength $kept]]
   foreach name $kept {
     puts $report "  $name"
   }

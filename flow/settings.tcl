@@ -115,6 +115,9 @@ set scan_twins         {DFFHQNx SDFHx DFFLQNx SDFLx}
 set scan_enable_port   scan_en
 set scan_in_port       scan_in
 set scan_out_port      scan_out
+# The calibration store's arm register stays a plain flop off the chains, so
+# that shifting cannot arm the macro before the reset after a test
+set scan_kept_cells    {*u_cal_store.cal_armed*}
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -189,9 +189,13 @@ VIEWS_SAMPLES_func    := $(VIEWS_SAMPLES_COMMON) \
 VIEWS_SAMPLES_capture := $(VIEWS_SAMPLES_COMMON) \
                          input clk_shift ahb_hsel input clk_shift ahb_haddr[0] input clk_shift ahb_hwdata[31] \
                          output clk_shift ahb_hrdata[0] output clk_shift ahb_hreadyout
-# Scan shift, one chain of each domain (acq 0, fab 25, smp 31)
-VIEWS_SAMPLES_shift   := input clk_shift scan_in[0] input clk_shift scan_in[25] input clk_shift scan_in[31] \
-                         output clk_shift scan_out[0] output clk_shift scan_out[25] output clk_shift scan_out[31]
+# Scan shift, the first chain of each domain in the placement's chain report,
+# since stitching by location gives each layout its own order
+VIEWS_SCAN_CHAINS      = $(shell awk 'NR > 1 && !seen[$$2]++ { print $$1 }' $(PLACE_DIR)/scan_chains.rpt)
+VIEWS_SAMPLES_shift    = $(if $(filter 3,$(words $(VIEWS_SCAN_CHAINS))),\
+                           $(foreach chain,$(VIEWS_SCAN_CHAINS),input clk_shift scan_in[$(chain)]) \
+                           $(foreach chain,$(VIEWS_SCAN_CHAINS),output clk_shift scan_out[$(chain)]),\
+                           $(error no chain of each domain in $(PLACE_DIR)/scan_chains.rpt))
 # Two figures for each sample
 view_sample_rows = $(shell echo $$(( $(words $(VIEWS_SAMPLES_$(1))) / 3 * 2 )))
 
