@@ -6,19 +6,19 @@ nlc,bench_occ_acq_spacing_ns,0.8
 nlc,bench_occ_smp_launch_ns,7.349
 nlc,bench_occ_smp_spacing_ns,0.666
 nlc,bench_samples_per_cycle,8
-nlc,cell_area_um2,11058.9
+nlc,cell_area_um2,11069.3
 nlc,core_area_um2,32825.8
 nlc,die_area_um2,33635.4
-nlc,excepted_endpoints,48750
+nlc,excepted_endpoints,48748
 nlc,exceptions,34
-nlc,hold_slack_ns,0.012921
+nlc,hold_slack_ns,0.012726
 nlc,max_delays_ns,25.2998
 nlc,period_ns,0.6666
-nlc,power_mw,103.04
-nlc,setup_slack_ns,0.021376
+nlc,power_mw,102.366
+nlc,setup_slack_ns,0.023572
 nlc,synth_cells,64955
-nlc,timed_endpoints,89053
-nlc,wire_length_um,611356
+nlc,timed_endpoints,89049
+nlc,wire_length_um,599551
 nlc-eco1,bench_busy_end_ns,3457
 nlc-eco1,bench_busy_start_ns,1163
 nlc-eco1,bench_latency_cycles,12
