@@ -389,7 +389,7 @@ Layout revision B carries spare cells for a later change in metal alone. The
 plan of the spares (specification, section Spare cells, with the floorplan
 it sits in) was reviewed before the layout runs by a reader who had only the
 requirements and that plan. The findings are SP-1 to SP-12, listed below.
-Run 14 is the development of revision B's layout, and run 15 its sign-off.
+Run 14 is the development of revision B's layout, and run 16 its sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +408,7 @@ Run 14 is the development of revision B's layout, and run 15 its sign-off.
      - The clock section states the aims of revision B. The tree builder
        is given 25 ps of skew with its routing reserve, and the SRAM gates
        are placed before the tree so that it balances the macros.
-     - clock tree check in every mode, runs 14 and 15
+     - clock tree check in every mode, runs 14 and 16
    * - SP-2
      - An enable on a wide register needs a hold mux and inverters for every
        bit, and the set has no spare clock gate.
@@ -430,7 +430,7 @@ Run 14 is the development of revision B's layout, and run 15 its sign-off.
      - The placement stage writes the group list, and the check finds every
        spare of every listed group by name. A later layout gives the check
        the list of used spares.
-     - ``check-spares`` and its failure cases, run 15
+     - ``check-spares`` and its failure cases, run 16
    * - SP-5
      - The tile rule could put groups in the bus column, far from logic.
      - moderate
@@ -451,7 +451,7 @@ Run 14 is the development of revision B's layout, and run 15 its sign-off.
      - moderate
      - Unused spares drive nothing and add no compare point. A change must
        map each new register to its spare flop.
-     - equivalence proof of run 15
+     - equivalence proof of run 16
    * - SP-8
      - Five to eight groups within 40 um holds only in the lane band.
      - moderate
@@ -470,14 +470,14 @@ Run 14 is the development of revision B's layout, and run 15 its sign-off.
      - minor
      - The check measures the reach in the legalized layout and holds the
        count to 1 to 2 %. Outside that band the tile size changes.
-     - ``check-spares``, run 15
+     - ``check-spares``, run 16
    * - SP-11
      - The utilization quoted for release 1.1 did not follow from the
        areas given.
      - minor
      - Revision B's utilization is quoted from its own layout, spares and
        ties included.
-     - vt_utilization check, run 15
+     - vt_utilization check, run 16
    * - SP-12
      - The requirements count 26 macros, the floorplan 25.
      - minor

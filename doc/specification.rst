@@ -1089,8 +1089,8 @@ carries its domain (for example ``spare_g017_dff_smp_0``), and the tie nets
 are ``spare_gNNN_tie_N``. A script finds every spare by this name.
 
 The count is held at 1 to 2 % of the logic cells. The synthesized netlist of
-revision B has 64,804 logic cells without buffers, and the 63 groups of 17
-spares of its placement give 1,071 spares, or 1.65 % (run 14). The count follows the placement, so
+revision B has 64,804 logic cells without buffers, and the 65 groups of 17
+spares of its placement give 1,105 spares, or 1.71 % (run 16). The count follows the placement, so
 the layout's figure is given in its run record, and the spare check fails
 outside 1 to 2 %. Spares, with their ties, count in the utilization and in the
 leakage of the power figure.

@@ -8,7 +8,7 @@ layout carries spare cells for a later change in metal, and two causes that
 run 13 traced in release 1.1 (finding R11) are removed: the threshold swaps of
 the route stage and the SRAM clock gates on the register tree. This record
 covers the development runs, made with ``build/`` linked to
-``/var/cache/nlc/revb`` and side folders for the trials. Run 15 is the
+``/var/cache/nlc/revb`` and side folders for the trials. Run 16 is the
 sign-off of the result.
 
 Synthesis and outline
@@ -91,7 +91,7 @@ form, because paths fail there.
      - no setup repair
 
 The SLVT share at the end of the flow fell from 25.02 % (release 1.2) to
-15.12 % of the cells in the development flow (flow report). Run 15 gives
+15.12 % of the cells in the development flow (flow report). Run 16 gives
 the figures of sign-off.
 
 SRAM clock gates

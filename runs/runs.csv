@@ -24,3 +24,6 @@ r14a,cts,1,-71.3,-2765.2,30.0,,,64980,,revision B; narrow setup repair after the
 r14b,eco,1,16.0,0,12.3,0,0,64980,64.22,revision B with spares; full repair after the tree; narrow route-stage repair changed 37 cells; SRAM gate branch after the tree; routed clk_smp skew 39.2 ps; SLVT 16.25 %
 r14c,route,1,12.9,0,10.0,0,0,64980,,SRAM gates placed before the tree; builder skew aim 25 ps; routed clk_smp skew 11.5 ps; acq insertion in shift 349.0 ps
 r14d,route,1,15.3,0,9.3,0,0,64980,,as r14c with a skew aim of 40 ps; skew 14.9 ps; worst insertion 327.4 ps (acq shift); route stage needed no setup repair
+r15,signoff,1,21.4,0,12.9,0,0,64955,64.22,make signoff on a clean checkout of 0d55037 with --record; SIGNOFF PASS 27 checks; exit 0 after 5028 s; the arm register of the calibration store was on chain 15 (fixed in ec82f8e)
+r15b,signoff,1,21.4,0,12.9,0,0,64955,64.22,make signoff with --release on run 15's build at 2a38325; SIGNOFF PASS 28 checks with the record; steps after the command stopped for run 16
+r16,signoff,1,23.6,0,12.7,0,0,64955,64.25,make signoff on a clean checkout of ec82f8e with --record; SIGNOFF PASS 27 checks; every step after it passed; exit 0 after 4134 s; release 2.0
