@@ -4,6 +4,161 @@ Seremban-NLC Release Notes
 
 .. sectnum::
 
+Release 2.0
+===========
+
+Release 2.0 is layout revision B of the block, with ECO 1 in the RTL. rtl/
+and tb/ are release 1.2's patched copies, and the flow synthesizes them
+itself, so the sign-off configuration is ``signoff/nlc.toml`` again and the
+reference netlist is the flow's own. The outline, pins, macro places and
+supply mesh are those of release 1.2, so the chip's integration does not
+change. The layout carries spare cells for a later change in metal alone,
+and two causes traced in release 1.1 are removed. It is signed off in run 16.
+Release 1.2 stays buildable from commit 5de4579.
+
+Changes from 1.2
+----------------
+
+The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and effect
+   * - ECO 1 in the RTL, and ``scan_keep`` a run of the main bench
+     - A new layout takes the change from the RTL. The ECO stage, the
+       patches and the edited netlist leave the flow. The bench runs
+       ``scan_keep`` at BRANCHES = 1, 2 and 3.
+   * - Full synthesis of the patched RTL as the sign-off reference
+     - 64,980 cells against 62,989, with the segment evaluator's products in
+       another form. The 114 undecided registers of run 13a do not arise,
+       since the layout is built from this netlist.
+   * - Spare cells: 65 groups of 17 (LVT logic, two SDFHx1 of the local
+       domain, two TIELO), 1,105 spares
+     - A later change can be made in the metal layers alone
+       (*Seremban-NLC Specification*, section Spare cells). The spare check
+       finds every spare by name with its inputs tied and its output open.
+   * - Setup repair on global routes only where an end lies inside its
+       margin, and then only on those paths
+     - In 1.1 the repair took 6,458 cells to SLVT on paths with 40 ps to
+       spare. The SLVT share fell from 25.0 % to 12.9 %, and the
+       leakage at SS from 4.92 to 4.42 mW (run 16).
+   * - SRAM clock gates placed at their macros before the tree, and the
+       tree builder's skew aim at 40 ps
+     - The builder balances the macros behind their gates with the gates'
+       real load. In 1.1 the gates hung on register leaves' parents and
+       delayed 3,086 registers. clk_smp skew fell from 38.2 to 15.0 ps and
+       the worst insertion from 338.3 to 331.4 ps (run 16).
+   * - Outline fixed at release 1.2's rows and sites
+     - The floorplan computed a larger outline from the new netlist. The
+       chip places the block at release 1.2's outline.
+   * - Timing models take the free input's slower slew at a gate with a
+       held input where the tables' steepest port slews need it
+     - The fab clock mux by 0.07 ps; the model writer had stopped on it.
+
+Figures
+-------
+
+The figures come from run 16, ``make signoff`` on a clean checkout of commit
+ec82f8e with ``SIGNOFF_OPTIONS=--record`` (``runs/r16_release_2_0.rst``),
+which exited 0 after 69 minutes. Its verdict was SIGNOFF PASS for
+``signoff/nlc.toml`` with 27 checks passed, and every step after it passed.
+The record is commit 6d30772, on which the sign-off command ran on the same
+build with ``--release`` (run 16b) and gave SIGNOFF PASS with the release bars (28 checks, the record among them with 22 of 22 figures), exit 0 after 2,630 s. Run 15 signed off an
+earlier layout, in which scan insertion had put the calibration store's arm
+register on a chain, against ECO 1. Commit ec82f8e keeps it off the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Figure
+     - Limit, plan or goal
+     - Run 16
+   * - Setup slack, every mode, SS with 5% OCV
+     - >= 0
+     - +23.6 ps
+   * - Hold slack, every mode, FF
+     - >= 0
+     - +12.7 ps
+   * - clk_smp skew in func, shift and capture (own check)
+     - 60 ps (goal 30 ps)
+     - 15.0, 15.0 and 15.0 ps
+   * - Worst insertion (own check)
+     - 380 ps (goal 338.3 ps)
+     - 331.4 ps (clk_acq domain in shift mode)
+   * - SLVT share of instances (own check)
+     - 35 %
+     - 12.9 %
+   * - Static IR drop at SS, VDD and VSS
+     - 3 % (block share 2.0 %, 12.6 mV)
+     - 8.3 mV and 8.8 mV (1.40 %)
+   * - Power at the workload, SS
+     - none
+     - 102.4 mW, 56.2 mW of it in the macros
+   * - Die, utilization
+     - <= 34,000 um2, 60 to 66 %
+     - 33,635 um2, 64.3 %
+   * - Spares
+     - 1 to 2 % of the logic cells, every register within 30 um
+     - 1,105 (1.71 %) in 65 groups, worst reach 25.4 um
+   * - Coverage of lines and branches, main bench alone
+     - 90 %
+     - 99.4 % and 99.0 %
+   * - Mutants caught, main bench alone, all and control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 18 of 20
+   * - Router and DRC violations
+     - 0
+     - 0 and 0
+
+Known weaknesses
+----------------
+
+Nothing is open in ``signoff/pending``, and no check is listed as missed.
+The weaknesses below stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Reason
+   * - Two surviving control mutants
+     - ``nlc_cdc_handshake.sv`` line 230 (``smp_state == SMP_IDLE`` stuck
+       at 1) and ``nlc_smp_regs.sv`` line 254 (the access condition
+       inverted). No legal sequence at the ports was found that shows them
+       within a bench run, and they wait for the bench to be opened. The
+       bars allow them.
+   * - Test of the calibration store's protection (EC-7)
+     - In the test modes its cells, the gate's enable and the macro pins are
+       constant, so no scan pattern tests them. No ATPG was run, on them or
+       on the spares.
+   * - ``test_mode`` edges (EC-2)
+     - No timed simulation swept a ``test_mode`` edge across the clock.
+   * - Fab reset at the exit from test mode (EC-4)
+     - The second stage of the fab reset synchronizer may hold chain data for
+       one clk_fab edge after ``test_mode`` falls. No simulation preloaded
+       it.
+   * - Drop during a capture
+     - The static drop is taken on the mean power of the workload run, which
+       leaves the capture macros idle. No run isolates the 1,024 cycles of a
+       capture, in which one bank of each row draws three times its idle
+       current.
+   * - No antenna data
+     - The kit has no antenna rules, so the sign-off command judges no
+       antenna and the LEF abstract carries no antenna data.
+   * - Spares untried
+     - No change has been made with them. Spare flops are off the chains,
+       and a change that uses one must join it to a chain in metal
+       (*Seremban-NLC Specification*, section Spare cells). Multi-bit
+       enables, new clock gates and new crossings are outside the set.
+   * - Per-branch ready and busy, BRANCHES = 2 and 3 (design and bench
+       only), bus column, scan_out in the bench, coverage exclusions
+     - As for release 1.1 below.
+
 Release 1.2
 ===========
 

@@ -23,7 +23,19 @@ bars (run 16b)::
 
     signoff run signoff/nlc.toml -j 10 --release --out build/signoff/release
 
-RUN16B_LINES
+It gave SIGNOFF PASS with the release bars and exited 0 after 2,630 s::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS nlc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Continuous integration
+----------------------
+
+``.ci/run`` ran on a clean clone of 23a9fcf with an empty HOME, at the
+lowest priority beside run 16b, and passed 15 of 15 steps in 1,376 s. It
+runs the flow through detailed routing and the repair rounds, with the slack
+and router gates on both. The 30-minute aim was not timed alone, since run
+16b had most of the cores.
 
 The placement
 -------------

@@ -27,3 +27,4 @@ r14d,route,1,15.3,0,9.3,0,0,64980,,as r14c with a skew aim of 40 ps; skew 14.9 p
 r15,signoff,1,21.4,0,12.9,0,0,64955,64.22,make signoff on a clean checkout of 0d55037 with --record; SIGNOFF PASS 27 checks; exit 0 after 5028 s; the arm register of the calibration store was on chain 15 (fixed in ec82f8e)
 r15b,signoff,1,21.4,0,12.9,0,0,64955,64.22,make signoff with --release on run 15's build at 2a38325; SIGNOFF PASS 28 checks with the record; steps after the command stopped for run 16
 r16,signoff,1,23.6,0,12.7,0,0,64955,64.25,make signoff on a clean checkout of ec82f8e with --record; SIGNOFF PASS 27 checks; every step after it passed; exit 0 after 4134 s; release 2.0
+r16b,signoff,1,23.6,0,12.7,0,0,64955,64.25,signoff run --release on run 16's build at 6d30772; SIGNOFF PASS 28 checks with the record (22 of 22 figures); exit 0 after 2630 s
