@@ -70,8 +70,9 @@ step layout-gates python3 checks/layout_gates.py build/flow/eco/timing.rpt build
 step_fails layout-gates-bad python3 checks/layout_gates.py tests/cases/layout_gates/bad_timing.rpt \
   tests/cases/layout_gates/bad_route.rpt signoff/pending
 
-# Equivalence of the last netlist with the RTL, beside the netlist checks
-make eqcheck NUM=4 > build/ci/equivalence.log 2>&1 &
+# Equivalence of the last netlist with the RTL and its planted fault, beside the
+# netlist checks
+make equivalence NUM=4 > build/ci/equivalence.log 2>&1 &
 equivalence_pid=$!
 
 # Floorplan, scan, Vt and spare targets
