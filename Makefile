@@ -153,6 +153,7 @@ picture: $(BUILD)/place.png
 # Clock trees, routing, final views and ECO
 # ----------------------------------------------------------------------------
 include flow/backend.mk
+include eco/eco2.mk
 include flow/views.mk
 include flow/reach.mk
 include signoff/variants.mk

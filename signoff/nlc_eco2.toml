@@ -1,0 +1,200 @@
+# ----------------------------------------------------------------------------
+# nlc_eco2.toml : sign-off configuration of ECO 2 on layout revision B
+# ----------------------------------------------------------------------------
+# ECO 2 adds STATUS[9] (COR_SAT) and ID version 2 in metal alone, from the
+# spares of revision B. The layout starts from revision B's routed database,
+# rebuilt by make from the frozen RTL and scripts. The design description is
+# the patched copy that make writes under build/eco2 (make eco2-sources).
+# files.synth is revision B's synthesized netlist with the ECO's edit, made by
+# the plan (make eco2-plan): a resynthesis of the patched RTL builds
+# unrelated logic in another form, which ECO 1's equivalence check left
+# undecided.
+include  = "signoff/nlc.limits.toml"
+name     = "nlc-eco2"
+design   = "$eco_sources/design$branches.json"
+patience = 3
+
+# Branch count, empty for the signed-off BRANCHES = 1 (-D branches=2 reads
+# design2.json). -D branches=_frozen reads the frozen RTL with the patched bench.
+[vars]
+branches    = ""
+eco_sources = "build/eco2"
+
+[files]
+synth = "build/flow/eco2/plan/nlc_synth.v"
+def   = "build/flow/eco2/layout/nlc.def"
+gds   = "build/flow/eco2/layout/nlc.gds"
+
+# ----------------------------------------------------------------------------
+# Start of the ECO
+# ----------------------------------------------------------------------------
+# Revision B's routed, filled and repaired layout. The ECO reconnects spares
+# that revision B placed, and routes again only the nets whose pins change.
+[frozen]
+start  = "build/flow/eco/nlc.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree", "placement"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "a metal-only change: the spare flops were sinks of the smp tree since revision B, and the supply mesh on M8 and M9 with its vias stays as taped out"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 160
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["$eco_sources/tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["$eco_sources/tb/models/fakeram_256x128.sv"]
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/nlc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nlc_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/nlc_capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Test-mode entries, first in their modes
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "other"
+from   = ["rst_smp_n", "rst_acq_n", "rst_fab_n"]
+modes  = ["shift", "capture"]
+reason = "in test mode each reset pin bypasses its synchronizer and drives the domain resets, so that the tester controls reset; the tester holds it still while the domain clock pulses, and set_max_delay bounds it to one period of the domain clock"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+modes  = ["capture"]
+reason = "scan_en changes at the scan enables of the PLL domains only while the OCCs keep the PLL legs closed: the launch pulse comes at least ten PLL cycles after it falls, and the tester raises it only after the capture pulses; set_max_delay bounds the path and a testbench assertion checks the spacing; on the fab domain it is a clocked input of clk_shift"
+
+[[crossing]]
+scheme = "other"
+from   = ["*"]
+to     = ["scan_out"]
+modes  = ["func", "capture"]
+reason = "scan_out is read by the tester only while the chains shift, in shift mode, where the chain tail and the port share clk_shift; in functional and capture mode the tail register's clock reaches the port but nothing strobes it"
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_smp_n", "rst_acq_n", "rst_fab_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into the two-flop synchronizer of its domain, which asserts and releases synchronously"
+
+# ----------------------------------------------------------------------------
+# Register handshake, fab and smp
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.request_q*", "u_cdc.fab_ready_q*", "u_cdc.ack_q*", "u_cdc.smp_ready_q*"]
+reason = "four-phase request and acknowledge, and each side's reset state, each into a two-flop synchronizer of the other side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.held_write*", "u_cdc.held_addr*", "u_cdc.held_wdata*", "u_cdc.held_rdata*",
+          "u_cdc.held_error*"]
+reason = "held request and response words, loaded with the request or acknowledge and read only after its synchronized edge; set_max_delay of one clk_smp period keeps them ahead of it"
+
+# ----------------------------------------------------------------------------
+# OCC sequence and test pins
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_occ_smp.done_q*"]
+gated_by = ["test_mode"]
+reason   = "the smp OCC's done flag starts the acq OCC's pulses through a two-flop synchronizer on clk_acq"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode"]
+reason = "held by the tester for a whole test and low in functional operation; case analysis fixes it in every mode"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "an AHB-Lite slave with single word transfers needs neither burst, protection nor lock information, and NONSEQ and SEQ are served alike"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Benches, coverage and mutants
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top      = "nlc_occ_tb"
+files    = ["$eco_sources/tb/nlc_occ_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
+[[coverage.exclude]]
+module = "nlc_adapt"
+text   = ["end else if (fir_shifted < -15'sd8192) begin"]
+reason = "no 12-bit samples and taps reach the lower filter limit: four products of at least -2048 * 2047 give y of at least -8188"
+
+[[coverage.exclude]]
+module = "nlc_adapt"
+text   = ["if (slope_run > 21'sd131071) begin", "end else if (slope_run < -21'sd131072) begin",
+          "if (intercept_rounded > 20'sd262143) begin", "end else if (intercept_rounded < -20'sd262144) begin",
+          "if (slot_pending && (slope_clipped || intercept_clipped)) begin"]
+reason = "the converter clamps its inputs to the canonical range first, which bounds the slopes by 73,727 and the intercepts by 163,840 (Seremban-NLC Specification, section Converter), inside 18 and 19 bits, so no input saturates them"
+
+[[coverage.exclude]]
+module = "nlc_cal_store"
+text   = ["default: begin"]
+reason = "default arm of a state machine whose unused codes no input reaches from reset"
+
+[[coverage.exclude]]
+module = "nlc_cdc_handshake"
+text   = ["default: begin"]
+reason = "default arm of a state machine whose unused codes no input reaches from reset"
+
+[[coverage.exclude]]
+module = "nlc_occ"
+text   = ["default: begin"]
+reason = "default arm of a state machine whose unused codes no input reaches from reset"
+
+[[coverage.exclude]]
+module = "nlc_sequencer"
+text   = ["default: begin"]
+reason = "default arm of a state machine whose unused codes no input reaches from reset"
+
+[[coverage.exclude]]
+module = "nlc_correct"
+text   = ["end else if (total_overflow) begin"]
+reason = "at BRANCHES = 1 the branch sum is one sign-extended 16-bit estimate and cannot overflow; the arm is reached only at BRANCHES = 2 and 3"
