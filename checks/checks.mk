@@ -22,15 +22,15 @@ include tools/checks_tools.mk
         check-clock-tree check-vt-utilization check-floorplan-scan check-scan-shift-cut \
         check-reset-x-unreset check-clock-tree-late-sink check-vt-utilization-slvt \
         check-floorplan-scan-moved-pin check-occ-netlist check-occ-netlist-and-gate \
-        check-spares check-spares-missing check-spares-open-input \
-        check-integration check-integration-moved-pin
+        check-spares check-spares-missing check-spares-open-input check-spares-unlisted \
+        check-floorplan-scan-armed check-integration check-integration-moved-pin
 
 checks: check-scan-shift check-reset-x check-reset-x-synth check-reset-x-netlist check-clock-tree \
         check-vt-utilization check-floorplan-scan check-occ-netlist check-spares
 
 checks-bad: check-scan-shift-cut check-reset-x-unreset check-clock-tree-late-sink \
-            check-vt-utilization-slvt check-floorplan-scan-moved-pin check-occ-netlist-and-gate \
-            check-spares-missing check-spares-open-input
+            check-vt-utilization-slvt check-floorplan-scan-moved-pin check-floorplan-scan-armed \
+            check-occ-netlist-and-gate check-spares-missing check-spares-open-input check-spares-unlisted
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -43,6 +43,15 @@ CHECK_FLOW_SETTINGS := flow/settings.tcl
 CHECK_SPARE_GROUPS  := $(FLOW_BUILD)/place/spares.rpt
 CHECK_SYNTH_COUNTS  := $(FLOW_BUILD)/synth/counts.rpt
 CHECK_RTL_LIST      := rtl/files.f
+
+# A change in metal on revision B gives its own chain report, netlist and list
+# of the spares that it used. The defaults are revision B's, with no spare used.
+CHECK_SPARES_USED      ?=
+CHECK_CHAINS           ?= $(FLOW_BUILD)/place/scan_chains.rpt
+CHECK_SPARES_REFERENCE ?= $(FLOW_BUILD)/eco/nlc.def
+CHECK_NETLIST          ?=
+# Such a change has no placed DEF, so the floorplan check then reads its layout
+CHECK_FLOORPLAN_DEF    ?= $(if $(CHECK_SPARES_USED),$(CHECK_LAYOUT_DEF),$(CHECK_PLACED_DEF))
 
 CHECK_PLATFORM   ?= $(FLOW_HOME)/platforms/asap7
 CHECK_LEF_FILES  := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -75,6 +84,9 @@ if [ $$status = 0 ] && grep -q '^PASS' $(2); then exit 0; fi; \
 grep -q '^FAIL' $(2) || echo "FAIL $(1): no verdict, see $(2)"; exit 1
 endef
 
+# A comma inside an argument of call
+comma := ,
+
 # A bad input must fail the check, and for the planted fault
 # $(call expect_failure,NAME,LOG,PATTERN,COMMAND)
 define expect_failure
@@ -103,10 +115,11 @@ $(CHECK_BUILD)/cells/SL_%.v: $(CHECK_PLATFORM)/verilog/stdcell/%.v
 	@mkdir -p $(@D)
 	@sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# Scan netlist of the layout, since chains are stitched in placement
-CHECK_LAYOUT_NETLIST := $(CHECK_BUILD)/netlist/nlc_$(CHECK_TAG).v
+# Scan netlist of the layout, since chains are stitched in placement, unless
+# CHECK_NETLIST names the one that the layout stage wrote
+CHECK_LAYOUT_NETLIST := $(or $(CHECK_NETLIST),$(CHECK_BUILD)/netlist/nlc_$(CHECK_TAG).v)
 
-$(CHECK_LAYOUT_NETLIST): $(CHECK_LAYOUT_DEF)
+$(CHECK_BUILD)/netlist/nlc_$(CHECK_TAG).v: $(CHECK_LAYOUT_DEF)
 	@mkdir -p $(@D)
 	@{ $(foreach lef,$(CHECK_LEF_FILES),echo "read_lef $(lef)";) \
 	   echo "read_def $<"; \
@@ -120,11 +133,12 @@ $(CHECK_LAYOUT_NETLIST): $(CHECK_LAYOUT_DEF)
 CHECK_SCAN_WORK := $(CHECK_BUILD)/scan_shift
 
 # $(call scan_shift,NETLIST,WORK)
-scan_shift = $(PYTHON) checks/scan_shift.py --netlist $(1) --lef $(CHECK_LEF_FILES) --work $(2) -- \
+scan_shift = $(PYTHON) checks/scan_shift.py --netlist $(1) --lef $(CHECK_LEF_FILES) --work $(2) \
+             $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED)) -- \
              $(call check_simulation,$(1) $(CHECK_SRAM_MODELS) $(CHECK_CELL_MODELS) checks/scan_shift_tb.sv,\
              scan_shift_tb,+patterns=$(2)/patterns.hex +responses=$(2)/responses.txt)
 
-check-scan-shift: $(CHECK_LAYOUT_NETLIST) $(CHECK_CELL_COPIES)
+check-scan-shift: $(CHECK_LAYOUT_NETLIST) $(CHECK_CELL_COPIES) $(CHECK_SPARES_USED)
 	$(call run_check,scan_shift,$(CHECK_SCAN_WORK)/check.log,$(call scan_shift,$(CHECK_LAYOUT_NETLIST),$(CHECK_SCAN_WORK)))
 
 # One chain cut: the 5000th scan input in the netlist is tied low
@@ -133,7 +147,7 @@ $(CHECK_BUILD)/bad/nlc_cut_chain.v: $(CHECK_LAYOUT_NETLIST)
 	@perl -pe 's/\.SI\([^)]*\)/.SI(1\x27b0)/ if /\.SI\(/ && ++$$count == 5000' $< > $@
 	@! cmp -s $< $@ || { echo "FAIL scan_shift cut: no scan input to cut"; exit 1; }
 
-check-scan-shift-cut: $(CHECK_BUILD)/bad/nlc_cut_chain.v $(CHECK_CELL_COPIES)
+check-scan-shift-cut: $(CHECK_BUILD)/bad/nlc_cut_chain.v $(CHECK_CELL_COPIES) $(CHECK_SPARES_USED)
 	$(call expect_failure,scan_shift cut chain,$(CHECK_BUILD)/bad/scan_shift.log,chains broken,\
 	  $(call scan_shift,$<,$(CHECK_BUILD)/bad/scan_shift))
 
@@ -273,32 +287,62 @@ check-vt-utilization-slvt: $(CHECK_BUILD)/bad/all_slvt.def
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed design
 # ----------------------------------------------------------------------------
-# $(call floorplan_scan,DEF)
-floorplan_scan = env CHECK_DEF=$(1) CHECK_SETTINGS=$(CHECK_FLOW_SETTINGS) CHECK_LEF_FILES="$(CHECK_LEF_FILES)" \
+# $(call floorplan_scan,DEF,CHAIN REPORT)
+floorplan_scan = env CHECK_DEF=$(1) CHECK_CHAINS=$(2) CHECK_SPARES_USED=$(CHECK_SPARES_USED) \
+                   CHECK_SETTINGS=$(CHECK_FLOW_SETTINGS) CHECK_LEF_FILES="$(CHECK_LEF_FILES)" \
                  $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit checks/floorplan_scan.tcl
 
-check-floorplan-scan: $(CHECK_PLACED_DEF)
-	$(call run_check,floorplan_scan,$(CHECK_BUILD)/floorplan_scan.log,$(call floorplan_scan,$(CHECK_PLACED_DEF)))
+check-floorplan-scan: $(CHECK_FLOORPLAN_DEF) $(CHECK_CHAINS) $(CHECK_SPARES_USED)
+	$(call run_check,floorplan_scan,$(CHECK_BUILD)/floorplan_scan.log,\
+	  $(call floorplan_scan,$(CHECK_FLOORPLAN_DEF),$(CHECK_CHAINS)))
 
 # cor_valid moved from the east edge to the west edge
-$(CHECK_BUILD)/bad/moved_pin.def: $(CHECK_PLACED_DEF)
+$(CHECK_BUILD)/bad/moved_pin.def: $(CHECK_FLOORPLAN_DEF)
 	@mkdir -p $(@D)
 	@perl -0pe 's/(- cor_valid .*?\+ (?:FIXED|PLACED) \( )\d+/$${1}42/s' $< > $@
 	@! cmp -s $< $@ || { echo "FAIL floorplan_scan moved pin: no cor_valid pin to move"; exit 1; }
 
-check-floorplan-scan-moved-pin: $(CHECK_BUILD)/bad/moved_pin.def
+check-floorplan-scan-moved-pin: $(CHECK_BUILD)/bad/moved_pin.def $(CHECK_CHAINS) $(CHECK_SPARES_USED)
 	$(call expect_failure,floorplan_scan moved pin,$(CHECK_BUILD)/bad/floorplan_scan.log,cor_valid on edge west,\
-	  $(call floorplan_scan,$<))
+	  $(call floorplan_scan,$<,$(CHECK_CHAINS)))
+
+# The arm register turned into its scan twin and put at the head of the first
+# smp chain, between the chain's first flop and its scan input, in the DEF and
+# in the chain report
+CHECK_ARMED_DEF    := $(CHECK_BUILD)/bad/armed_on_chain.def
+CHECK_ARMED_CHAINS := $(CHECK_BUILD)/bad/armed_on_chain.rpt
+
+$(CHECK_ARMED_DEF) $(CHECK_ARMED_CHAINS) &: $(CHECK_FLOORPLAN_DEF) $(CHECK_CHAINS)
+	@mkdir -p $(@D)
+	@arm=$$(awk '/^COMPONENTS/ { inside = 1 } inside && $$1 == "-" && $$2 ~ /u_cal_store\.cal_armed/ { print $$2; exit }' $<); \
+	 chain=$$(awk '$$2 == "smp" { print $$1; exit }' $(CHECK_CHAINS)); \
+	 head=$$(awk '$$2 == "smp" { print $$4; exit }' $(CHECK_CHAINS)); \
+	 [ -n "$$arm" ] && [ -n "$$head" ] || { echo "FAIL floorplan_scan armed: no arm register or smp chain"; exit 1; }; \
+	 ARM="$$arm" HEAD="$$head" perl -pe \
+	   's/^(\s*- \Q$$ENV{ARM}\E )DFFHQNx(\d+)_/$${1}SDFHx$$2_/; s/\( \Q$$ENV{HEAD}\E SI \)/( $$ENV{ARM} SI )/; s/(\( \Q$$ENV{ARM}\E QN \))/$$1 ( $$ENV{HEAD} SI )/' \
+	   $< > $(CHECK_ARMED_DEF); \
+	 test $$(grep -c -F -e "$$arm SDFHx" -e "( $$arm SI )" -e "( $$head SI )" $(CHECK_ARMED_DEF)) = 3 || \
+	   { echo "FAIL floorplan_scan armed: the arm register was not put on chain $$chain"; rm -f $(CHECK_ARMED_DEF); exit 1; }; \
+	 ARM="$$arm" awk -v chain=$$chain -v format='%-6s %-6s %7s  %-40s %s\n' \
+	   'NR == 1 { print; next } $$1 == chain { $$3 += 1; $$4 = ENVIRON["ARM"] } { printf format, $$1, $$2, $$3, $$4, $$5 }' \
+	   $(CHECK_CHAINS) > $(CHECK_ARMED_CHAINS)
+
+check-floorplan-scan-armed: $(CHECK_ARMED_DEF) $(CHECK_ARMED_CHAINS) $(CHECK_SPARES_USED)
+	$(call expect_failure,floorplan_scan armed on chain,$(CHECK_BUILD)/bad/floorplan_scan_armed.log,kept register .*cal_armed.* on a chain,\
+	  $(call floorplan_scan,$(CHECK_ARMED_DEF),$(CHECK_ARMED_CHAINS)))
 
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# $(call spares,DEF)
+CHECK_SPARE_INPUTS := $(CHECK_SPARE_GROUPS) $(CHECK_SYNTH_COUNTS) $(CHECK_SPARES_REFERENCE)
+
+# $(call spares,DEF,USED LIST)
 spares = $(PYTHON) checks/spares.py --def $(1) --groups $(CHECK_SPARE_GROUPS) --counts $(CHECK_SYNTH_COUNTS) \
+           --settings $(CHECK_FLOW_SETTINGS) --reference-def $(CHECK_SPARES_REFERENCE) $(if $(2),--used $(2)) \
            --lef $(CHECK_LEF_FILES)
 
-check-spares: $(CHECK_LAYOUT_DEF) $(CHECK_SPARE_GROUPS) $(CHECK_SYNTH_COUNTS)
-	$(call run_check,spares,$(CHECK_BUILD)/spares.log,$(call spares,$(CHECK_LAYOUT_DEF)))
+check-spares: $(CHECK_LAYOUT_DEF) $(CHECK_SPARE_INPUTS) $(CHECK_SPARES_USED)
+	$(call run_check,spares,$(CHECK_BUILD)/spares.log,$(call spares,$(CHECK_LAYOUT_DEF),$(CHECK_SPARES_USED)))
 
 # The first group's second NAND2 taken out, and its pins off the nets
 $(CHECK_BUILD)/bad/spare_missing.def: $(CHECK_LAYOUT_DEF)
@@ -308,9 +352,9 @@ $(CHECK_BUILD)/bad/spare_missing.def: $(CHECK_LAYOUT_DEF)
 	      -e '$$_ = "" if /^\s*- spare_g000_nand2_1 /;' \
 	      -e 's/\( spare_g000_nand2_1 \S+ \) ?//g' $< > $@
 
-check-spares-missing: $(CHECK_BUILD)/bad/spare_missing.def $(CHECK_SPARE_GROUPS) $(CHECK_SYNTH_COUNTS)
+check-spares-missing: $(CHECK_BUILD)/bad/spare_missing.def $(CHECK_SPARE_INPUTS) $(CHECK_SPARES_USED)
 	$(call expect_failure,spares missing cell,$(CHECK_BUILD)/bad/spares_missing.log,spare_g000_nand2_1 missing,\
-	  $(call spares,$<))
+	  $(call spares,$<,$(CHECK_SPARES_USED)))
 
 # Input B of the first group's first NOR2 taken off its tie net
 $(CHECK_BUILD)/bad/spare_open_input.def: $(CHECK_LAYOUT_DEF)
@@ -318,9 +362,31 @@ $(CHECK_BUILD)/bad/spare_open_input.def: $(CHECK_LAYOUT_DEF)
 	@perl -pe 's/\( spare_g000_nor2_0 B \) ?//' $< > $@
 	@! cmp -s $< $@ || { echo "FAIL spares open input: no tie on spare_g000_nor2_0 B"; exit 1; }
 
-check-spares-open-input: $(CHECK_BUILD)/bad/spare_open_input.def $(CHECK_SPARE_GROUPS) $(CHECK_SYNTH_COUNTS)
+check-spares-open-input: $(CHECK_BUILD)/bad/spare_open_input.def $(CHECK_SPARE_INPUTS) $(CHECK_SPARES_USED)
 	$(call expect_failure,spares open input,$(CHECK_BUILD)/bad/spares_open_input.log,spare_g000_nor2_0 B open,\
-	  $(call spares,$<))
+	  $(call spares,$<,$(CHECK_SPARES_USED)))
+
+# Inputs A of g005's first NAND2 and NOR2 moved off their tie net onto
+# smp_valid, and a used list that adds the NAND2 alone to the given one
+$(CHECK_BUILD)/bad/spare_unlisted.def: $(CHECK_LAYOUT_DEF)
+	@mkdir -p $(@D)
+	@perl -pe 's/\( spare_g005_(nand2|nor2)_0 A \) ?//g;' \
+	      -e 's/(\( PIN smp_valid \))/$$1 ( spare_g005_nand2_0 A ) ( spare_g005_nor2_0 A )/' $< > $@
+	@test $$(grep -c -F -e '( spare_g005_nand2_0 A )' -e '( spare_g005_nor2_0 A )' $@) = 1 && \
+	 grep -q -F '( PIN smp_valid ) ( spare_g005_nand2_0 A )' $@ || \
+	 { echo "FAIL spares unlisted: the g005 inputs were not moved onto smp_valid"; rm -f $@; exit 1; }
+
+# The list follows CHECK_SPARES_USED, so it is written on every run
+.PHONY: $(CHECK_BUILD)/bad/spares_used_nand2.txt
+$(CHECK_BUILD)/bad/spares_used_nand2.txt: $(CHECK_SPARES_USED)
+	@mkdir -p $(@D)
+	@{ echo '# spares used in the layout spare_unlisted.def, the NOR2 left out'; \
+	   $(if $(CHECK_SPARES_USED),grep -v -x -e spare_g005_nand2_0 -e spare_g005_nor2_0 $(CHECK_SPARES_USED);) \
+	   echo spare_g005_nand2_0; } > $@
+
+check-spares-unlisted: $(CHECK_BUILD)/bad/spare_unlisted.def $(CHECK_BUILD)/bad/spares_used_nand2.txt $(CHECK_SPARE_INPUTS)
+	$(call expect_failure,spares unlisted,$(CHECK_BUILD)/bad/spares_unlisted.log,spare_g005_nor2_0 used$(comma) not listed,\
+	  $(call spares,$<,$(CHECK_BUILD)/bad/spares_used_nand2.txt))
 
 # ----------------------------------------------------------------------------
 # Integration of a release

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan_scan.tcl : floorplan, pin and scan targets of the placed design
+# floorplan_scan.tcl : floorplan, pin and scan targets of a layout
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
@@ -13,6 +13,10 @@ set top_signal_layer  M7
 set bus_column        {4.0 44.0}
 set macro_orients     {R0 MY}
 set scan_chain_limit  32
+
+# Plain flops that scan insertion keeps besides the flow's kept cells
+set occ_control_cells {u_occ_smp.* u_occ_acq.*}
+set occ_control_count 21
 
 # Macro halo, where no standard cell may stand (um); the flow keeps 1.0 um
 # east and west of each macro and 0.54 um (two rows' worth of rail) north and south
@@ -63,7 +67,7 @@ proc layer_number {name} {
   return $number
 }
 
-foreach name {CHECK_DEF CHECK_SETTINGS} {
+foreach name {CHECK_DEF CHECK_SETTINGS CHECK_CHAINS} {
   if {![file exists $::env($name)]} {
     fail "missing input $::env($name)"
   }
@@ -226,20 +230,35 @@ puts "signal pins $pins_checked"
 # ----------------------------------------------------------------------------
 # Routing layers: wires in the database and the flow's settings
 # ----------------------------------------------------------------------------
+# A routed layout is decoded path by path. A via counts on its upper layer,
+# because a wire that leaves it upward carries no layer of its own.
 set high_wires 0
+set routed_nets 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[layer_number [[$shape getTechLayer] getName]] > [layer_number $top_signal_layer]} {
+  incr routed_nets
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      continue
+    }
+    if {[layer_number [$layer getName]] > [layer_number $top_signal_layer]} {
       incr high_wires
     }
   }
 }
+puts "routed signal nets $routed_nets"
 if {$high_wires} {
-  miss routing_layer "$high_wires signal wire segments above $top_signal_layer"
+  miss routing_layer "$high_wires signal wire paths or vias above $top_signal_layer"
 }
 
 # The settings file reads a few variables of the flow's environment, and is
@@ -314,8 +333,60 @@ foreach {domain root} [list \
   }
 }
 
-# Spare flops stay off the chains by design (specification, section Spare
-# cells), and the spare check covers them
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+# ----------------------------------------------------------------------------
+# Chain report and spares used
+# ----------------------------------------------------------------------------
+# Names are split off by whitespace, not as Tcl lists, to keep their escapes
+set report_file $::env(CHECK_CHAINS)
+set reported [dict create]
+set file [open $report_file]
+set header [regexp -all -inline {\S+} [gets $file]]
+if {$header ne {chain domain length first last}} {
+  fail "$report_file: no chain report header"
+}
+while {[gets $file line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  if {![llength $words]} continue
+  if {[llength $words] != 5 || ![string is digit -strict [lindex $words 0]] || ![string is digit -strict [lindex $words 2]]} {
+    fail "$report_file: unparsed line '$line'"
+  }
+  lassign $words index domain length first last
+  dict set reported $index [list $domain $length [plain $first] [plain $last]]
+}
+close $file
+
+# Spare flops stay off the chains unless a change in metal used them and
+# joined them to a chain of their own domain (specification, section Spare cells)
+set used_flops {}
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+  set used_file $::env(CHECK_SPARES_USED)
+  if {![file exists $used_file]} {
+    fail "missing input $used_file"
+  }
+  set file [open $used_file]
+  set number 0
+  while {[gets $file line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {![regexp {^\S+$} $line]} {
+      fail "$used_file:$number: unparsed line '$line'"
+    }
+    if {[regexp {^spare_g\d+_dff_(smp|acq|fab)_\d+$} $line]} {
+      lappend used_flops $line
+    }
+  }
+  close $file
+  puts "spares used: [file tail $used_file] from [file dirname $used_file], [llength $used_flops] flops"
+}
+
+# ----------------------------------------------------------------------------
+# Chains traced from scan_out back to scan_in
+# ----------------------------------------------------------------------------
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
@@ -330,6 +401,8 @@ foreach inst [$block getInsts] {
 
 set chains 0
 set on_chain [dict create]
+set chain_domain [dict create]
+set chain_members [dict create]
 puts [format "%-6s %-8s %7s  %s" chain domains length last]
 set scan_outs {}
 foreach bterm [$block getBTerms] {
@@ -382,7 +455,11 @@ foreach entry [lsort -integer -index 0 $scan_outs] {
   set domains [lsort -unique [lmap inst $members {
     expr {[dict exists $domain_of [$inst getName]] ? [dict get $domain_of [$inst getName]] : "none"}
   }]]
-  set last [expr {[llength $members] ? [string map {\\ {}} [[lindex $members 0] getName]] : "-"}]
+  set members [lreverse $members]
+  dict set chain_domain $index [join $domains ,]
+  dict set chain_members $index [lmap inst $members { $inst getName }]
+  set first [expr {[llength $members] ? [plain [[lindex $members 0] getName]] : "-"}]
+  set last  [expr {[llength $members] ? [plain [[lindex $members end] getName]] : "-"}]
   puts [format "%-6s %-8s %7d  %s" $index [join $domains ,] [llength $members] $last]
   if {$problem ne ""} {
     miss scan_chain "chain $index: $problem"
@@ -391,13 +468,146 @@ foreach entry [lsort -integer -index 0 $scan_outs] {
   } elseif {[string match *first_stage* $last]} {
     miss scan_chain "chain $index ends on a synchronizer first stage, $last"
   }
+
+  # The report of the stage that stitched or joined the chain
+  set traced [list [join $domains ,] [llength $members] $first $last]
+  if {![dict exists $reported $index]} {
+    miss scan_report "chain $index is not in the chain report"
+  } elseif {[dict get $reported $index] ne $traced} {
+    miss scan_report "chain $index reported as [join [dict get $reported $index]], traced as [join $traced]"
+  }
 }
-puts "chains $chains, scan flops $scan_flops, on chains [dict size $on_chain], spare scan flops off the chains $spare_flops"
+foreach index [dict keys $reported] {
+  if {![dict exists $chain_domain $index]} {
+    miss scan_report "chain $index of the report is not in the layout"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Chain count and domains against the flow's plan
+# ----------------------------------------------------------------------------
+set planned [$settings eval {set scan_chains}]
+set by_domain [dict create]
+dict for {index domain} $chain_domain {
+  dict incr by_domain $domain
+}
+dict for {domain count} $planned {
+  set found [expr {[dict exists $by_domain $domain] ? [dict get $by_domain $domain] : 0}]
+  if {$found != $count} {
+    miss scan_count "$found chains of domain $domain, the flow plans $count"
+  }
+}
 if {$chains > $scan_chain_limit} {
   miss scan_count "$chains chains, more than $scan_chain_limit"
 }
-if {[dict size $on_chain] != $scan_flops} {
-  miss scan_chain "[expr {$scan_flops - [dict size $on_chain]}] scan flops on no chain"
+
+# ----------------------------------------------------------------------------
+# Spare flops: the used ones on a chain of their domain, the others off
+# ----------------------------------------------------------------------------
+set spares_on_chains 0
+dict for {name index} $on_chain {
+  if {![string match spare_* $name]} continue
+  incr spares_on_chains
+  if {$name ni $used_flops} {
+    miss scan_spare "spare flop $name on chain $index, not in the used list"
+  }
+}
+if {[llength $used_flops]} {
+  puts [format "%-26s %-6s %-6s %s" "used spare flop" chain domain position]
+}
+foreach name $used_flops {
+  regexp {_dff_(\w+)_\d+$} $name -> domain
+  if {[$block findInst $name] eq "NULL"} {
+    miss scan_spare "used spare flop $name is not in the layout"
+    continue
+  }
+  if {![dict exists $on_chain $name]} {
+    puts [format "%-26s %-6s %-6s %s" $name - $domain "on no chain"]
+    miss scan_spare "used spare flop $name is on no chain"
+    continue
+  }
+  set index [dict get $on_chain $name]
+  set members [dict get $chain_members $index]
+  puts [format "%-26s %-6s %-6s %d of %d" $name $index $domain [expr {[lsearch -exact $members $name] + 1}] [llength $members]]
+  if {[dict get $chain_domain $index] ne $domain} {
+    miss scan_spare "used spare flop $name of domain $domain on chain $index of [dict get $chain_domain $index]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Plain flops kept by scan insertion, none of them on a chain
+# ----------------------------------------------------------------------------
+set kept_patterns [$settings eval {set scan_kept_cells}]
+set reported_names [dict create]
+dict for {index entry} $reported {
+  dict set reported_names [lindex $entry 2] $index
+  dict set reported_names [lindex $entry 3] $index
+}
+set occ_kept 0
+set matched [dict create]
+puts [format "%-12s %-6s %-22s %s" "kept" domain cell register]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master_name]} continue
+  set name [$inst getName]
+  set reason ""
+  foreach pattern $occ_control_cells {
+    if {[string match $pattern $name]} {
+      set reason "OCC control"
+    }
+  }
+  foreach pattern $kept_patterns {
+    if {[string match $pattern $name]} {
+      set reason "kept cell"
+      dict incr matched $pattern
+    }
+  }
+  set scan [string match SDF* $master_name]
+  if {$reason eq ""} {
+    if {!$scan} {
+      miss plain_flop "plain flop [plain $name] ($master_name) is neither an OCC control register nor a kept cell"
+    }
+    continue
+  }
+  if {$reason eq "OCC control"} {
+    incr occ_kept
+  }
+  set domain [expr {[dict exists $domain_of $name] ? [dict get $domain_of $name] : "-"}]
+  puts [format "%-12s %-6s %-22s %s" $reason $domain $master_name [plain $name]]
+
+  set links {}
+  if {$scan} {
+    set net [[$inst findITerm SI] getNet]
+    set source [expr {$net eq "NULL" ? "" : [driver $net]}]
+    if {$source ne "" && ![string match TIE* [[[$source getInst] getMaster] getName]]} {
+      lappend links "a scan flop with SI on [plain [$net getName]]"
+    }
+  }
+  if {[dict exists $on_chain $name]} {
+    lappend links "traced on chain [dict get $on_chain $name]"
+  }
+  if {[dict exists $reported_names [plain $name]]} {
+    lappend links "in the chain report, chain [dict get $reported_names [plain $name]]"
+  }
+  if {[llength $links]} {
+    miss scan_kept "kept register [plain $name] on a chain: [join $links {, }]"
+  }
+}
+if {$occ_kept != $occ_control_count} {
+  miss scan_kept "$occ_kept OCC control registers, not $occ_control_count"
+}
+foreach pattern $kept_patterns {
+  if {![dict exists $matched $pattern]} {
+    miss scan_kept "no register matches the kept cells $pattern"
+  }
+}
+
+set off_chains [expr {$spare_flops - $spares_on_chains}]
+puts "chains $chains, scan flops $scan_flops, on chains [expr {[dict size $on_chain] - $spares_on_chains}],\
+ spare flops on chains $spares_on_chains (used [llength $used_flops]), spare flops off the chains $off_chains,\
+ plain flops kept [expr {$occ_kept + [tcl::mathop::+ 0 {*}[dict values $matched]]}]"
+if {[dict size $on_chain] - $spares_on_chains != $scan_flops} {
+  miss scan_chain "[expr {$scan_flops - [dict size $on_chain] + $spares_on_chains}] scan flops on no chain"
 }
 
 # ----------------------------------------------------------------------------
@@ -406,5 +616,5 @@ if {[dict size $on_chain] != $scan_flops} {
 if {[dict size $misses]} {
   fail "misses by kind: [join [lmap {kind count} $misses { string cat $kind " " $count }] {, }]"
 }
-puts "PASS $label: outline, keep-outs, pins, layers and $chains scan chains meet the targets"
+puts "PASS $label: outline, keep-outs, pins, layers, $chains scan chains with [llength $used_flops] used spare flops and the kept plain flops meet the targets"
 exit 0

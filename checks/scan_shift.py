@@ -106,7 +106,7 @@ def trace_chains(cells, pins, assigns, outputs):
             if name in owners:
                 chain["problem"] = f"{name} also lies on chain {owners[name]}"
             owners[name] = index
-    return chains, len(owners)
+    return chains, owners
 
 
 # ----------------------------------------------------------------------------
@@ -159,11 +159,27 @@ def matching_delays(patterns, responses, index, cycles):
 def is_spare(name):
     return name.lstrip("\\").startswith("spare_")
 
+
+# Spare flops that a change in metal used, one name a line, # starts a comment
+def used_flops(path):
+    names = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 1:
+            raise CheckError(f"{path}:{number}: unparsed line '{line.strip()}'")
+        if re.fullmatch(r"spare_g\d+_dff_(smp|acq|fab)_\d+", words[0]):
+            names.append(words[0])
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--used", default="")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("command", nargs=argparse.REMAINDER)
@@ -179,10 +195,14 @@ def main():
     missing = sorted(set(cells.values()) - outputs.keys())
     if missing:
         raise CheckError(f"no LEF view of {', '.join(missing[:5])}")
-    chains, on_chains = trace_chains(cells, pins, assigns, outputs)
-    # Spare flops stay off the chains by design, and the spare check covers them
+    chains, owners = trace_chains(cells, pins, assigns, outputs)
+    # Unused spare flops stay off the chains, and used ones are shifted like
+    # any other flop of the chain that they were joined to
     scan_flops = sum(1 for name, cell in cells.items() if cell.startswith("SDF") and not is_spare(name))
     spare_flops = sum(1 for name, cell in cells.items() if cell.startswith("SDF") and is_spare(name))
+    on_chains = sum(1 for name in owners if not is_spare(name))
+    spares_on_chains = {name.lstrip("\\"): index for name, index in owners.items() if is_spare(name)}
+    used = used_flops(args.used) if args.used else []
 
     complete = [len(chain["flops"]) for chain in chains.values() if not chain["problem"]]
     cycles = max(complete + [scan_flops // SCAN_PAIRS]) + 2 * WINDOW
@@ -206,17 +226,30 @@ def main():
         failures += verdict != "ok"
         print(f"{index:>5} {length:>7} {str(inverted).lower():>8} {seen}  {verdict}")
 
-    print(f"scan flops {scan_flops}, on chains {on_chains}, spare scan flops off the chains {spare_flops}, "
-          f"shift cycles {cycles}")
+    for name, index in sorted(spares_on_chains.items()):
+        flops = [flop.lstrip("\\") for flop in chains[index]["flops"]]
+        print(f"spare flop {name} on chain {index}, {flops.index(name) + 1} of {len(flops)} from scan_in"
+              f"{'' if name in used else ', not in the used list'}")
+    unjoined = [name for name in used if name not in spares_on_chains]
+    for name in unjoined:
+        print(f"spare flop {name} is listed as used, but is on no chain")
+    print(f"scan flops {scan_flops}, on chains {on_chains}, spare scan flops on chains {len(spares_on_chains)}, "
+          f"off the chains {spare_flops - len(spares_on_chains)}, shift cycles {cycles}")
     problems = []
     if failures:
         problems.append(f"{failures} of {SCAN_PAIRS} chains broken or not returning the pattern")
     if on_chains != scan_flops:
         problems.append(f"{scan_flops - on_chains} scan flops on no chain")
+    unlisted = [name for name in spares_on_chains if name not in used]
+    if unlisted:
+        problems.append(f"{len(unlisted)} spare flops on chains, not in the used list")
+    if unjoined:
+        problems.append(f"{len(unjoined)} used spare flops on no chain")
     if problems:
         print(f"FAIL scan_shift: {' and '.join(problems)}")
         return 1
-    print(f"PASS scan_shift: all {SCAN_PAIRS} chains return the pattern after their length, inverted as traced")
+    print(f"PASS scan_shift: all {SCAN_PAIRS} chains return the pattern after their length, inverted as traced, "
+          f"{len(spares_on_chains)} used spare flops among them")
     return 0
 
 if __name__ == "__main__":

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# spares.py : spare cell groups, ties, clocks and reach
+# spares.py : spare cell groups, ties, clocks, use and reach
 # ----------------------------------------------------------------------------
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, namedtuple
@@ -39,15 +40,17 @@ TIE_CELLS      = ("TIELO", "TIEHI")
 SKIPPED_CELLS  = ("FILLER", "TAPCELL", "DECAP")
 SUPPLY_USES    = ("POWER", "GROUND")
 PLACED         = ("PLACED", "FIXED", "COVER")
+ROTATED        = ("E", "W", "FE", "FW")
 
 REACH_UM      = 30.0
 SHARE_PERCENT = (1.0, 2.0)
 COUNT_KEY     = "logic_without_buffers"
+HALO_SETTINGS = ("tap_halo_x", "tap_halo_y")
 TRACE_LEVELS  = 64
 SHOWN_FAULTS  = 20
 
 Component = namedtuple("Component", "master status x y orient")
-Macro = namedtuple("Macro", "width height pins")
+Macro = namedtuple("Macro", "width height pins kind")
 
 
 # ----------------------------------------------------------------------------
@@ -70,7 +73,7 @@ def read_lef(paths):
                         skip = True
                     elif words[0] == "MACRO" and len(words) == 2:
                         macro = words[1]
-                        macros[macro] = Macro(None, None, {})
+                        macros[macro] = Macro(None, None, {}, None)
                     continue
                 if words[:2] == ["END", macro]:
                     if macros[macro].width is None:
@@ -80,6 +83,8 @@ def read_lef(paths):
                     if len(words) < 4 or words[2] != "BY":
                         raise ValueError(f"{path}: unparsed line '{line.strip()}'")
                     macros[macro] = macros[macro]._replace(width=float(words[1]), height=float(words[3]))
+                elif words[0] == "CLASS" and pin is None and len(words) >= 2:
+                    macros[macro] = macros[macro]._replace(kind=words[1])
                 elif words[0] == "PIN" and len(words) == 2:
                     pin = words[1]
                     macros[macro].pins[pin] = [None, "SIGNAL"]
@@ -97,6 +102,59 @@ def read_lef(paths):
 # ----------------------------------------------------------------------------
 # DEF
 # ----------------------------------------------------------------------------
+def statements(path, text, section):
+    words = []
+    for line in text:
+        more = line.split()
+        if not more:
+            continue
+        if not words and more[0] == "END":
+            if more[1:2] != [section]:
+                raise ValueError(f"{path}: unparsed line '{line.strip()}' in {section}")
+            return
+        words.extend(more)
+        if words[-1] == ";":
+            if words[0] != "-" or len(words) < 3:
+                raise ValueError(f"{path}: unparsed statement '{' '.join(words[:8])}' in {section}")
+            yield words
+            words = []
+    raise ValueError(f"{path}: {section} has no END")
+
+
+def component(path, words):
+    status, x, y, orient = "UNPLACED", None, None, None
+    for key in PLACED:
+        if key in words:
+            at = words.index(key)
+            if words[at - 1] != "+" or words[at + 1] != "(" or words[at + 4] != ")":
+                raise ValueError(f"{path}: unparsed component '{' '.join(words)}'")
+            status, x, y, orient = key, int(words[at + 2]), int(words[at + 3]), words[at + 5]
+            break
+    return Component(words[2], status, x, y, orient)
+
+
+# Spares of the release layout, read from its COMPONENTS section alone
+def read_spare_placements(path):
+    placements, declared, parsed = {}, None, 0
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if words[:1] == ["COMPONENTS"] and len(words) >= 2:
+                declared = int(words[1])
+                for entry in statements(path, text, "COMPONENTS"):
+                    parsed += 1
+                    if entry[1].startswith("spare_"):
+                        placements[entry[1]] = component(path, entry)
+                break
+    if declared is None:
+        raise ValueError(f"{path}: no COMPONENTS section")
+    if parsed != declared:
+        raise ValueError(f"{path}: COMPONENTS declares {declared}, {parsed} parsed")
+    if not placements:
+        raise ValueError(f"{path}: no spare cells")
+    return placements
+
+
 class Layout:
     def __init__(self, path, macros):
         self.path = path
@@ -127,42 +185,16 @@ class Layout:
             if self.parsed[section] != count:
                 raise ValueError(f"{path}: {section} declares {count}, {self.parsed[section]} parsed")
 
-    def _statements(self, text, section):
-        words = []
-        for line in text:
-            more = line.split()
-            if not more:
-                continue
-            if not words and more[0] == "END":
-                if more[1:2] != [section]:
-                    raise ValueError(f"{self.path}: unparsed line '{line.strip()}' in {section}")
-                return
-            words.extend(more)
-            if words[-1] == ";":
-                if words[0] != "-" or len(words) < 3:
-                    raise ValueError(f"{self.path}: unparsed statement '{' '.join(words[:8])}' in {section}")
-                self.parsed[section] += 1
-                yield words
-                words = []
-        raise ValueError(f"{self.path}: {section} has no END")
-
     def _read_components(self, text):
-        for words in self._statements(text, "COMPONENTS"):
-            name, master = words[1], words[2]
-            if master.startswith(SKIPPED_CELLS):
+        for words in statements(self.path, text, "COMPONENTS"):
+            self.parsed["COMPONENTS"] += 1
+            if words[2].startswith(SKIPPED_CELLS):
                 continue
-            status, x, y, orient = "UNPLACED", None, None, None
-            for key in PLACED:
-                if key in words:
-                    at = words.index(key)
-                    if words[at - 1] != "+" or words[at + 1] != "(" or words[at + 4] != ")":
-                        raise ValueError(f"{self.path}: unparsed component '{' '.join(words)}'")
-                    status, x, y, orient = key, int(words[at + 2]), int(words[at + 3]), words[at + 5]
-                    break
-            self.components[name] = Component(master, status, x, y, orient)
+            self.components[words[1]] = component(self.path, words)
 
     def _read_pins(self, text):
-        for words in self._statements(text, "PINS"):
+        for words in statements(self.path, text, "PINS"):
+            self.parsed["PINS"] += 1
             direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else None
             self.ports[words[1]] = direction
 
@@ -244,13 +276,23 @@ class Layout:
         return [(component, pin) for component, pin in self.nets[net]
                 if self.direction(component, pin) in ("OUTPUT", "INOUT")]
 
-    def centre(self, name):
+    def is_tie_net(self, net):
+        drivers = self.drivers(net)
+        return (len(drivers) == 1 and drivers[0][0] != "PIN"
+                and self.components[drivers[0][0]].master.startswith(TIE_CELLS))
+
+    def box(self, name):
         component = self.components[name]
         macro = self.macro(name)
         width, height = macro.width, macro.height
-        if component.orient in ("E", "W", "FE", "FW"):
+        if component.orient in ROTATED:
             width, height = height, width
-        return component.x / self.units + width / 2, component.y / self.units + height / 2
+        x, y = component.x / self.units, component.y / self.units
+        return x, y, x + width, y + height
+
+    def centre(self, name):
+        x0, y0, x1, y1 = self.box(name)
+        return (x0 + x1) / 2, (y0 + y1) / 2
 
     # Upward from a clock pin through the tree cells; None when the root is reached
     def trace_clock(self, component, pin, root):
@@ -279,7 +321,7 @@ class Layout:
 
 
 # ----------------------------------------------------------------------------
-# Group list and counts
+# Group list, counts, settings and the list of spares used
 # ----------------------------------------------------------------------------
 def read_groups(path):
     with open(path) as text:
@@ -308,6 +350,36 @@ def read_count(path):
     raise ValueError(f"{path}: no {COUNT_KEY}")
 
 
+# Macro halo of the flow, east and west, north and south (um)
+def read_halo(path):
+    values = {}
+    with open(path) as text:
+        for line in text:
+            match = re.fullmatch(r"\s*set\s+(\w+)\s+([0-9.]+)\s*", line)
+            if match and match.group(1) in HALO_SETTINGS:
+                values[match.group(1)] = float(match.group(2))
+    missing = [name for name in HALO_SETTINGS if name not in values]
+    if missing:
+        raise ValueError(f"{path}: no {' or '.join(missing)}")
+    return tuple(values[name] for name in HALO_SETTINGS)
+
+
+# One name a line, # starts a comment line
+def read_used(path):
+    used = []
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 1:
+                raise ValueError(f"{path}:{number}: unparsed line '{line.strip()}'")
+            if words[0] in used:
+                raise ValueError(f"{path}:{number}: {words[0]} listed twice")
+            used.append(words[0])
+    return used
+
+
 # Every spare of every group by name: kind, cell and the flop's domain
 def expected_spares(groups):
     spares = {}
@@ -320,13 +392,70 @@ def expected_spares(groups):
     return spares
 
 
+def plural(count, word):
+    return f"{count} {word}{'s' if count != 1 else ''}"
+
+
+# ----------------------------------------------------------------------------
+# Connections of one spare
+# ----------------------------------------------------------------------------
+# Inputs off their tie net and loaded outputs, as (item, text) pairs, and open inputs
+def connections(layout, name, kind, spare_names):
+    active, opened = [], []
+    if kind == "tielo":
+        for pin in layout.signal_pins(name, "OUTPUT"):
+            net = layout.pin_net.get((name, pin))
+            if net is None:
+                continue
+            loads = [load for load in layout.nets[net] if load != (name, pin) and load[0] not in spare_names]
+            if loads:
+                named = " ".join(f"{cell}/{load_pin}" for cell, load_pin in loads[:3])
+                active.append(("output", f"{pin} on net {net} loads {plural(len(loads), 'pin')} outside the spares"
+                                    f" ({named})"))
+        return active, opened
+    for pin in layout.signal_pins(name, "INPUT"):
+        if kind == "dff" and pin == "CLK":
+            continue
+        net = layout.pin_net.get((name, pin))
+        if net is None:
+            opened.append(f"{pin} open")
+            continue
+        drivers = layout.drivers(net)
+        if not drivers:
+            opened.append(f"{pin} on net {net} with no driver")
+        elif not layout.is_tie_net(net):
+            named = " ".join(f"{cell}/{output}" for cell, output in drivers)
+            active.append(("tie", f"{pin} on net {net}, driven by {named}"))
+    for direction in ("OUTPUT", "INOUT"):
+        for pin in layout.signal_pins(name, direction):
+            net = layout.pin_net.get((name, pin))
+            others = len(layout.nets[net]) - 1 if net is not None else 0
+            if others:
+                active.append(("output", f"{pin} drives net {net} with {plural(others, 'other pin')}"))
+    return active, opened
+
+
+# Farthest Manhattan distance from a point to a set of points, through the
+# four corners of the set in the rotated frame
+def corners(points):
+    sums = [x + y for x, y in points]
+    differences = [x - y for x, y in points]
+    return min(sums), max(sums), min(differences), max(differences)
+
+
+def farthest(x, y, corner):
+    low_sum, high_sum, low_difference, high_difference = corner
+    return max(x + y - low_sum, high_sum - x - y, x - y - low_difference, high_difference - x + y)
+
+
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
-def check(layout, groups, logic_cells):
-    faults = {item: [] for item in ("mix", "tie", "output", "clock", "reach", "count")}
+def check(layout, groups, logic_cells, halo, used, reference):
+    faults = {item: [] for item in ("mix", "place", "used", "tie", "output", "clock", "reach", "spread", "count")}
     spares = expected_spares(groups)
     components = layout.components
+    listed = set(used)
 
     # Presence, cell and placement
     present = {}
@@ -343,32 +472,40 @@ def check(layout, groups, logic_cells):
     for name in sorted(components):
         if name.startswith("spare_") and name not in spares:
             faults["mix"].append(f"{name} ({components[name].master}) belongs to no listed group")
+    for name in used:
+        if name not in spares:
+            faults["used"].append(f"{name} is listed as used, but is no spare of a listed group")
 
-    # Inputs tied, outputs open
+    # A change in metal leaves every spare on its cell and place of the release
+    moved = 0
+    if reference is not None:
+        for name in sorted(present):
+            before, after = reference.get(name), components[name]
+            if before is None:
+                faults["place"].append(f"{name} is not in the release layout")
+            elif (before.master, before.x, before.y, before.orient) != (after.master, after.x, after.y, after.orient):
+                moved += 1
+                faults["place"].append(f"{name} was {before.master} at ({before.x} {before.y}) {before.orient}, "
+                                       f"is {after.master} at ({after.x} {after.y}) {after.orient}")
+
+    # Listed spares used, the others tied and open
+    spare_names = set(spares)
+    used_kinds = Counter()
     for name, (group, kind, cell, domain) in sorted(present.items()):
-        if kind == "tielo":
+        active, opened = connections(layout, name, kind, spare_names)
+        if name in listed:
+            used_kinds[kind] += 1
+            if opened:
+                faults["used"].append(f"{name} is used with {', '.join(opened)}")
+            if not active:
+                faults["used"].append(f"{name} is listed as used, but its inputs are tied and its outputs open")
             continue
-        for pin in layout.signal_pins(name, "INPUT"):
-            if kind == "dff" and pin == "CLK":
-                continue
-            net = layout.pin_net.get((name, pin))
-            if net is None:
-                faults["tie"].append(f"{name} {pin} open")
-                continue
-            drivers = layout.drivers(net)
-            ties = [driver for driver in drivers
-                    if driver[0] != "PIN" and components[driver[0]].master.startswith(TIE_CELLS)]
-            if len(drivers) != 1 or len(ties) != 1:
-                named = " ".join(f"{cell_name}/{output}" for cell_name, output in drivers) or "nothing"
-                faults["tie"].append(f"{name} {pin} on net {net}, driven by {named}")
-        for direction in ("OUTPUT", "INOUT"):
-            for pin in layout.signal_pins(name, direction):
-                net = layout.pin_net.get((name, pin))
-                others = len(layout.nets[net]) - 1 if net is not None else 0
-                if others:
-                    faults["output"].append(f"{name} {pin} drives net {net} with {others} other pins")
+        for text in opened:
+            faults["tie"].append(f"{name} {text}")
+        for item, text in active:
+            faults[item].append(f"{name} used, not listed: {text}")
 
-    # Flop clocks to the root of their named domain
+    # Flop clocks to the root of their named domain, used flops included
     deepest = 0
     for name, (group, kind, cell, domain) in sorted(present.items()):
         if kind != "dff":
@@ -378,13 +515,40 @@ def check(layout, groups, logic_cells):
         if problem:
             faults["clock"].append(f"{name} CLK {problem}, not the {domain} root {ROOTS[domain]}/{ROOT_PIN}")
 
-    # Reach of every register to the centre of its nearest group
+    # Group centres, the mean of their cells' centres, and spreads
     members = {}
     for name, (group, kind, cell, domain) in present.items():
         members.setdefault(group, []).append(layout.centre(name))
     centres = {group: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
                for group, points in members.items()}
+    group_corners = {group: corners(points) for group, points in members.items()}
+    spreads = {group: farthest(*centres[group], corner) for group, corner in group_corners.items()}
+    for group in groups:
+        if group not in members:
+            faults["spread"].append(f"group {group} has no placed cell, so no spread or reach")
+
+    # Centres on a macro or its halo
+    blocks = [name for name, component in components.items()
+              if (layout.macro(name).kind or "").startswith("BLOCK")]
+    if not blocks:
+        faults["spread"].append("no macro in the layout, so no centre can be placed against one")
+    halo_x, halo_y = halo
+    standing = {}
+    for group, (x, y) in centres.items():
+        standing[group] = "clear"
+        for block in sorted(blocks):
+            x0, y0, x1, y1 = layout.box(block)
+            if x0 <= x <= x1 and y0 <= y <= y1:
+                standing[group] = "macro " + block.replace("\\", "")
+                break
+            if x0 - halo_x <= x <= x1 + halo_x and y0 - halo_y <= y <= y1 + halo_y:
+                standing[group] = "halo " + block.replace("\\", "")
+
+    # Reach of every register to the centre of its nearest group, and to the
+    # farthest cell of the group whose farthest cell is nearest
     registers, beyond, worst = 0, 0, (0.0, None, None)
+    far_beyond, far_worst = 0, (0.0, None, None)
+    group_reach, group_far = Counter(), Counter()
     if not centres:
         faults["reach"].append("no group has a placed spare")
     else:
@@ -401,10 +565,17 @@ def check(layout, groups, logic_cells):
                 beyond += 1
             if distance > worst[0]:
                 worst = (distance, name, group)
+            group_reach[group] = max(group_reach[group], distance)
+            distance, group = min((farthest(x, y, corner), group) for group, corner in group_corners.items())
+            group_far[group] = max(group_far[group], distance)
+            if distance > REACH_UM:
+                far_beyond += 1
+            if distance > far_worst[0]:
+                far_worst = (distance, name, group)
         if registers == 0:
             faults["reach"].append("no registers in the layout")
     if beyond:
-        faults["reach"].append(f"{beyond} register{'s' if beyond > 1 else ''} beyond {REACH_UM:.0f} um, "
+        faults["reach"].append(f"{plural(beyond, 'register')} beyond {REACH_UM:.0f} um, "
                                f"worst {worst[1]} at {worst[0]:.2f} um from {worst[2]}")
     offset = max((abs(gx - groups[group][0]) + abs(gy - groups[group][1]), group)
                  for group, (gx, gy) in centres.items()) if centres else (0.0, None)
@@ -416,22 +587,63 @@ def check(layout, groups, logic_cells):
         faults["count"].append(f"{counted} spares are {share:.2f} % of {logic_cells} logic cells, "
                                f"outside {SHARE_PERCENT[0]:.0f} to {SHARE_PERCENT[1]:.0f} %")
 
-    # Summary
+    # Summary by kind and domain
     found = Counter(kind for _, kind, _, _ in present.values())
     domains = Counter(domain for _, kind, _, domain in present.values() if kind == "dff")
-    print(f"spares: {layout.path}, {len(groups)} groups listed, {len(centres)} with cells")
+    used_domains = Counter(domain for name, (_, kind, _, domain) in present.items() if kind == "dff" and name in listed)
+    print(f"spares: {layout.path}, {len(groups)} groups listed, {len(centres)} with cells, "
+          f"{plural(len(used), 'spare')} listed as used")
+    if reference is not None:
+        print(f"place: {len(present)} spare cells, ties included, against the release layout, {moved} moved or changed")
     if offset[1]:
         print(f"groups: centres within {offset[0]:.2f} um of their listed points (largest {offset[1]})")
-    print(f"{'kind':<7} {'cell':<21} {'per group':>9} {'expected':>9} {'found':>6}")
+    print(f"{'kind':<7} {'cell':<21} {'per group':>9} {'expected':>9} {'found':>6} {'used':>5} {'left':>5}")
     for kind, cell, count in MIX:
-        print(f"{kind:<7} {cell:<21} {count:>9} {count * len(groups):>9} {found[kind]:>6}")
-    print(f"{'domain':<7} {'flops':>6} root")
+        print(f"{kind:<7} {cell:<21} {count:>9} {count * len(groups):>9} {found[kind]:>6} "
+              f"{used_kinds[kind]:>5} {found[kind] - used_kinds[kind]:>5}")
+    print(f"{'domain':<7} {'flops':>6} {'used':>5} root")
     for domain, root in ROOTS.items():
-        print(f"{domain:<7} {domains[domain]:>6} {root}/{ROOT_PIN}")
+        print(f"{domain:<7} {domains[domain]:>6} {used_domains[domain]:>5} {root}/{ROOT_PIN}")
     print(f"clock: up to {deepest} tree cells between a spare flop and its root")
+
+    # Groups: place, spread, use
+    print(f"groups: spread is the farthest cell from the centre, reach the worst register that the group "
+          f"serves, to its centre or its farthest cell (Manhattan, um); halo {halo_x:.2f} um east and west, "
+          f"{halo_y:.2f} um north and south")
+    print(f"{'group':<6} {'x_um':>7} {'y_um':>7} {'spread':>7} {'centre':>7} {'far':>7} {'used':>4} {'left':>4}  "
+          f"{'used cells':<24} centre on")
+    in_use = Counter()
+    for name in listed:
+        if name in present and present[name][1] != "tielo":
+            in_use[present[name][0]] += 1
+    for group in groups:
+        if group not in centres:
+            print(f"{group:<6} {'-':>7} {'-':>7} {'-':>7}")
+            continue
+        kinds = Counter(kind if kind != "dff" else f"dff_{domain}"
+                        for name, (member, kind, _, domain) in present.items() if member == group and name in listed)
+        cells = sum(1 for member, kind, _, _ in present.values() if member == group and kind != "tielo")
+        named = " ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) or "-"
+        x, y = centres[group]
+        print(f"{group:<6} {x:>7.2f} {y:>7.2f} {spreads[group]:>7.2f} {group_reach[group]:>7.2f} "
+              f"{group_far[group]:>7.2f} {in_use[group]:>4} "
+              f"{cells - in_use[group]:>4}  {named:<24} {standing[group]}")
+    total_used = sum(in_use.values())
+    print(f"total: {plural(total_used, 'spare')} used, {counted - total_used} left, ties left out")
+    on_macro = sorted(group for group, place in standing.items() if place != "clear")
+    if spreads:
+        widest = max((spread, group) for group, spread in spreads.items())
+        print(f"spread: widest {widest[1]} at {widest[0]:.2f} um")
+    print(f"centres: {plural(len(on_macro), 'group')} on a macro or its halo"
+          + (f" ({' '.join(on_macro)})" if on_macro else ""))
     if worst[1]:
         print(f"reach: {registers} registers, worst {worst[1]} at {worst[0]:.2f} um from {worst[2]} "
-              f"(limit {REACH_UM:.0f} um)")
+              f"(limit {REACH_UM:.0f} um, to the centre)")
+    if far_worst[1]:
+        print(f"reach to the farthest cell: worst {far_worst[1]} at {far_worst[0]:.2f} um to the farthest "
+              f"cell of {far_worst[2]}, {far_beyond} registers over {REACH_UM:.0f} um (reported, not judged)")
+    elif centres:
+        faults["spread"].append("no reach to a group's farthest cell was found")
     print(f"count: {counted} spares without ties, {share:.2f} % of {logic_cells} logic cells "
           f"(limit {SHARE_PERCENT[0]:.0f} to {SHARE_PERCENT[1]:.0f} %)")
 
@@ -443,11 +655,12 @@ def check(layout, groups, logic_cells):
     failed = {item: len(lines) for item, lines in faults.items() if lines}
     if failed:
         total = sum(failed.values())
-        print(f"FAIL spares: {total} fault{'s' if total > 1 else ''} ("
+        print(f"FAIL spares: {plural(total, 'fault')} ("
               + ", ".join(f"{item} {count}" for item, count in failed.items()) + ")")
         return 1
-    print(f"PASS spares: {len(groups)} groups of the full mix, inputs tied, outputs open, flop clocks on "
-          f"their roots, worst reach {worst[0]:.2f} um, {share:.2f} % of the logic cells")
+    print(f"PASS spares: {len(groups)} groups of the full mix, {total_used} used as listed, the rest tied "
+          f"and open, flop clocks on their roots, worst reach {worst[0]:.2f} um, "
+          f"{share:.2f} % of the logic cells")
     return 0
 
 
@@ -456,13 +669,25 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--groups", required=True)
     parser.add_argument("--counts", required=True)
+    parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used", default="")
+    parser.add_argument("--reference-def", default="")
     arguments = parser.parse_args()
 
     groups = read_groups(arguments.groups)
     logic_cells = read_count(arguments.counts)
+    halo = read_halo(arguments.settings)
+    used = read_used(arguments.used) if arguments.used else []
     layout = Layout(arguments.def_file, read_lef(arguments.lef))
-    return check(layout, groups, logic_cells)
+    reference = None
+    if arguments.reference_def:
+        if os.path.samefile(arguments.reference_def, arguments.def_file):
+            reference = {name: component for name, component in layout.components.items()
+                         if name.startswith("spare_")}
+        else:
+            reference = read_spare_placements(arguments.reference_def)
+    return check(layout, groups, logic_cells, halo, used, reference)
 
 
 if __name__ == "__main__":
