@@ -60,18 +60,38 @@ def change_driver(text, net):
     return changed
 
 
+def rename_registers(text, path):
+    # Spare flops that hold new registers take the names that synthesis gives
+    # those registers, so that the checker pairs them at once
+    with open(path) as file:
+        pairs = [line.split() for line in file if line.strip() and not line.startswith("#")]
+    for words in pairs:
+        if len(words) != 2:
+            fail(f"unparsed line in {path}: {' '.join(words)}")
+        old, new = words
+        pattern = re.compile(r"(\s)" + re.escape(old) + r"(\s*\()")
+        text, count = pattern.subn(lambda match: f"{match.group(1)}\\{new} {match.group(2)}", text)
+        if count != 1:
+            fail(f"{count} instances named {old}")
+    print(f"renamed {len(pairs)} registers from {path}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--change-driver-of", default="")
+    parser.add_argument("--rename", default="", help="file of instance pairs: netlist name, new name")
     args = parser.parse_args()
 
     with open(args.input) as file:
         text = file.read()
     for port in args.remove_port:
         text = remove_port(text, port)
+    if args.rename:
+        text = rename_registers(text, args.rename)
     if args.change_driver_of:
         text = change_driver(text, args.change_driver_of)
     with open(args.output, "w") as file:

@@ -8,6 +8,8 @@ EQCHECK_STAGES  ?= $(SYNTH_DIR)/stages
 EQCHECK_DIR     ?= $(BUILD)/eqcheck
 EQCHECK_THREADS ?= 4
 EQCHECK_SECONDS ?= 1800
+# More options of the netlist copy, for example --rename FILE
+EQCHECK_NETLIST_OPTIONS ?=
 
 # The RTL ties the scan outputs low, and stitching drives them from the chains
 EQCHECK_REMOVED_PORTS := scan_out
@@ -59,7 +61,7 @@ define eqcheck_run
 @cp $(EQCHECK_REFERENCE) $(EQCHECK_REFERENCE).boxes $(1)/in/
 @sha256sum $(EQCHECK_NETLIST) > $(1)/netlist.sha256
 @$(PYTHON_EXE) tools/eqcheck_netlist.py --input $(EQCHECK_NETLIST) --output $(1)/in/netlist.v \
-  $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) $(2)
+  $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) $(EQCHECK_NETLIST_OPTIONS) $(2)
 @sed -e 's|@TOP@|$(TOP)|' -e 's|@LIBERTY_FILES@|$(EQCHECK_LIBERTY)|' \
   -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@SECONDS@|$(EQCHECK_SECONDS)|' \
   tools/eqcheck_job.yaml > $(1)/job.yaml
@@ -87,3 +89,25 @@ eqcheck-bad: $(EQCHECK_NETLIST) $(EQCHECK_REFERENCE)
 	$(call eqcheck_run,$(EQCHECK_DIR)/bad_netlist,--change-driver-of '$(EQCHECK_BAD_NET)')
 	@test "$$(cat $(EQCHECK_DIR)/bad_netlist/exit_code.txt)" = 1 || \
 	  { echo "the check missed the changed cell at $(EQCHECK_BAD_NET)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# ECO 2
+# ----------------------------------------------------------------------------
+# The ECO netlist against the patched RTL, guided by the stages of its
+# resynthesis. The spare flops that hold the new registers are renamed in the
+# checker's copy to the names that the resynthesis gives those registers
+# (the plan's register map), so that they pair at once. The planted fault of
+# eqcheck-bad must be found on the same copy.
+.PHONY: eco2-equivalence eco2-eqcheck eco2-eqcheck-bad
+
+ECO2_EQCHECK_SETTINGS = EQCHECK_NETLIST=$(ECO2_LAYOUT_DIR)/$(TOP).v EQCHECK_DIR=$(ECO2_BUILD)/eqcheck \
+  EQCHECK_RTL_LIST=$(ECO2_RTL_LIST) EQCHECK_STAGES=$(ECO2_SYNTH_DIR)/stages \
+  EQCHECK_NETLIST_OPTIONS="--rename $(ECO2_PLAN_DIR)/registers.map"
+
+eco2-equivalence: eco2-eqcheck-bad eco2-eqcheck
+
+eco2-eqcheck-bad: $(ECO2_LAYOUT_DIR)/$(TOP).v $(ECO2_SYNTH_DIR)/$(TOP).v $(ECO2_PLAN_DIR)/registers.map
+	$(MAKE) --no-print-directory eqcheck-bad $(ECO2_EQCHECK_SETTINGS)
+
+eco2-eqcheck: $(ECO2_LAYOUT_DIR)/$(TOP).v $(ECO2_SYNTH_DIR)/$(TOP).v $(ECO2_PLAN_DIR)/registers.map
+	$(MAKE) --no-print-directory eqcheck $(ECO2_EQCHECK_SETTINGS)
