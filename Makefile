@@ -212,18 +212,23 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The layout from a clean checkout, the sign-off command on it, and then the
-# table of its worst paths, the bench at the other BRANCHES values, the
-# project's own checks with their failure cases, the equivalence proof, and
-# the hand-off views with their checks. SIGNOFF_OPTIONS takes --record or
+# Release 2.1 is ECO 2 on the rebuilt layout revision B. The target rebuilds
+# revision B from a clean checkout and checks it against run 16, applies the
+# ECO, runs the sign-off command on the ECO configuration, and then the table
+# of its worst paths, the patched bench at the other BRANCHES values and on
+# the frozen RTL, the project's own checks on the ECO layout with their
+# failure cases, the equivalence proof with its planted fault, and the
+# hand-off views of the ECO layout with their checks, the pin reach route and
+# the integration check against revision B. SIGNOFF_OPTIONS takes --record or
 # --release. SIGNOFF_JOBS sets the cores of the sign-off command alone, since
 # the layout repeats exactly only at a fixed NUM.
-SIGNOFF_CONFIG  ?= signoff/nlc.toml
-SIGNOFF_OUT     ?= build/signoff/nlc
+SIGNOFF_CONFIG  ?= signoff/nlc_eco2.toml
+SIGNOFF_OUT     ?= build/signoff/nlc-eco2
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS    ?= $(NUM)
 
-signoff: eco
+signoff: eco2
+	$(MAKE) eco2-start eco2-start-bad
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) 2>&1 | tee $(SIGNOFF_OUT).log; \
 	  test "$${PIPESTATUS[0]}" -eq 0
@@ -241,14 +246,22 @@ signoff-paths:
 	$(MAKE) -j1 worst-paths worst-paths-bad check-variants check-variants-bad
 
 signoff-benches:
-	$(MAKE) -j1 branches-bench
+	$(MAKE) -j1 eco2-branches-bench eco2-bench-frozen
 
 signoff-checks:
-	$(MAKE) -j1 -f checks/checks.mk checks checks-bad
-	$(MAKE) -j1 equivalence NUM=4
+	$(MAKE) -j1 eco2-checks
+	$(MAKE) -j1 eco2-equivalence NUM=4
+
+# Revision B's abstract, from its rebuilt layout, is the reference of the
+# integration check
+REVISION_B_VIEWS := build/views_revision_b
 
 signoff-views:
-	$(MAKE) -j1 views check-views check-views-bad views-reach views-reach-bad
+	$(MAKE) -j1 views check-views check-views-bad views-reach views-reach-bad VIEWS_LAYOUT=$(ECO2_LAYOUT_DIR)
+	$(MAKE) -j1 $(REVISION_B_VIEWS)/$(TOP).lef VIEWS_DIR=$(REVISION_B_VIEWS)
+	$(MAKE) -j1 -f checks/checks.mk check-integration check-integration-moved-pin CHECK_STAGE=eco2/layout \
+	  CHECK_BUILD=build/checks_eco2 INTEGRATION_REFERENCE_DEF=$(ECO_DIR)/$(TOP).def \
+	  INTEGRATION_REFERENCE_LEF=$(REVISION_B_VIEWS)/$(TOP).lef
 
 # Power and static drop of the ECO layout on the adapt run, which captures
 # and passes, where the workload run leaves the capture macros idle

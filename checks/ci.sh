@@ -40,7 +40,8 @@ mkdir -p build/signoff build/ci
 # of the placed design then runs beside the rest of the flow.
 rm -f build/ci/placed
 ( make place NUM="$NUM" > build/ci/place.log 2>&1 && touch build/ci/placed && \
-  make eco NUM="$NUM" > build/ci/flow.log 2>&1 ) &
+  make eco NUM="$NUM" > build/ci/flow.log 2>&1 && \
+  make eco2-sources eco2-plan eco2-layout NUM="$NUM" > build/ci/eco2.log 2>&1 ) &
 flow_pid=$!
 
 ( until [ -f build/ci/placed ] || ! kill -0 "$flow_pid" 2> /dev/null; do
@@ -72,16 +73,27 @@ step_fails layout-gates-bad python3 checks/layout_gates.py tests/cases/layout_ga
 
 # Equivalence of the last netlist with the RTL and its planted fault, beside the
 # netlist checks
+step eco2-start make eco2-start eco2-start-bad
+tail -n 30 build/ci/eco2.log
+step eco2-layout-gates python3 checks/layout_gates.py build/flow/eco2/layout/timing.rpt \
+  build/flow/eco2/layout/route.rpt signoff/pending
+
 make equivalence NUM=4 > build/ci/equivalence.log 2>&1 &
 equivalence_pid=$!
 
 # Floorplan, scan, Vt and spare targets
 step floorplan-scan make -f checks/checks.mk check-floorplan-scan check-vt-utilization
-step floorplan-scan-bad make -f checks/checks.mk check-floorplan-scan-moved-pin
+step floorplan-scan-bad make -f checks/checks.mk check-floorplan-scan-moved-pin check-floorplan-scan-armed
 step spares make -f checks/checks.mk check-spares
-step spares-bad make -f checks/checks.mk check-spares-missing check-spares-open-input
+step spares-bad make -f checks/checks.mk check-spares-missing check-spares-open-input check-spares-unlisted
 
 # OCC pulses on the layout netlist at the clock OR cells
+step eco2-spares make -f checks/checks.mk check-spares check-floorplan-scan CHECK_STAGE=eco2/layout \
+  CHECK_SPARES_USED=build/flow/eco2/layout/spares_used.txt CHECK_CHAINS=build/flow/eco2/layout/scan_chains.rpt \
+  CHECK_BUILD=build/checks_eco2
+step eco2-bench signoff run signoff/nlc_eco2.toml -j "${FUNCTION_CORES:-6}" --only design,bench \
+  --out build/signoff/ci_eco2_bench
+
 step occ-netlist make -f checks/checks.mk check-occ-netlist
 step occ-netlist-bad make -f checks/checks.mk check-occ-netlist-and-gate
 

@@ -109,7 +109,7 @@ eco2-start-bad: $(ECO2_START_DIR)/$(TOP).def
 ECO2_PLAN_DIR     := $(ECO2_BUILD)/plan
 ECO2_PLAN_SCRIPTS := flow/eco2_plan.py flow/netlist_logic.py
 ECO2_PLAN_OUTPUTS := $(ECO2_PLAN_DIR)/plan.tcl $(ECO2_PLAN_DIR)/plan.rpt $(ECO2_PLAN_DIR)/scan_chains.rpt \
-                     $(ECO2_PLAN_DIR)/$(TOP)_synth.v
+                     $(ECO2_PLAN_DIR)/$(TOP)_synth.v $(ECO2_PLAN_DIR)/registers.map
 
 $(ECO2_PLAN_DIR)/inputs.sha256: FORCE $(ECO2_START_DIR)/$(TOP).def
 	$(call stamp,"eco2 plan",$(ECO2_START_DIR)/$(TOP).v $(ECO2_START_DIR)/$(TOP).def $(ECO2_BASE)/place/scan_chains.rpt \
@@ -121,7 +121,8 @@ $(ECO2_PLAN_OUTPUTS) &: $(ECO2_PLAN_DIR)/inputs.sha256
 	@PYTHONPATH=flow $(PYTHON_EXE) flow/eco2_plan.py --netlist $(ECO2_START_DIR)/$(TOP).v \
 	  --def $(ECO2_START_DIR)/$(TOP).def --chains $(ECO2_BASE)/place/scan_chains.rpt --platform $(PLATFORM_DIR) \
 	  --tcl $(ECO2_PLAN_DIR)/plan.tcl --report $(ECO2_PLAN_DIR)/plan.rpt --chains-out $(ECO2_PLAN_DIR)/scan_chains.rpt \
-	  --synth-netlist $(ECO2_BASE)/synth/$(TOP).v --synth-output $(ECO2_PLAN_DIR)/$(TOP)_synth.v
+	  --synth-netlist $(ECO2_BASE)/synth/$(TOP).v --synth-output $(ECO2_PLAN_DIR)/$(TOP)_synth.v \
+	  --registers $(ECO2_PLAN_DIR)/registers.map
 	@sed -n '/^Spares taken/,/^Connections/p' $(ECO2_PLAN_DIR)/plan.rpt
 
 eco2-plan: $(ECO2_PLAN_DIR)/plan.tcl
@@ -200,7 +201,7 @@ eco2-bench-frozen: $(ECO2_SOURCES)/design.json
 # ----------------------------------------------------------------------------
 ECO2_CHECK_SETTINGS := CHECK_STAGE=eco2/layout CHECK_BUILD=build/checks_eco2 \
                        CHECK_SPARES_USED=$(ECO2_LAYOUT_DIR)/spares_used.txt \
-                       CHECK_CHAINS=$(ECO2_LAYOUT_DIR)/scan_chains.rpt
+                       CHECK_CHAINS=$(ECO2_LAYOUT_DIR)/scan_chains.rpt CHECK_NETLIST=$(ECO2_LAYOUT_DIR)/$(TOP).v
 
 .PHONY: eco2-checks
 eco2-checks: $(ECO2_LAYOUT_DIR)/$(TOP).def $(ECO2_SOURCES)/design.json

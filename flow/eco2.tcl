@@ -340,6 +340,12 @@ dict for {name state} $states_before {
 }
 set added [expr {[llength [$block getInsts]] - [dict size $states_before] + $removed}]
 
+set report [open $stage_dir/route.rpt w]
+puts $report [format "%-28s %10d" "overflow gcell edges" $overflow]
+puts $report [format "%-28s %10d" "router violations" $violations]
+puts $report [format "%-28s %10d" "antenna violations" $antennas]
+close $report
+
 set report [open $stage_dir/eco2.rpt w]
 puts $report [format "%-28s %10d" "cells added" $added]
 puts $report [format "%-28s %10d" "cells moved" $moved]
