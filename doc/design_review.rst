@@ -485,3 +485,108 @@ Run 14 is the development of revision B's layout, and run 16 its sign-off.
        macros and one calibration macro). 26 is the count at the planned
        BRANCHES = 2.
      - none needed
+
+Output clamp flag (ECO 2)
+=========================
+
+Release 2.1 adds ``STATUS[9]`` (COR_SAT) and ID version 2 in metal alone, from
+the spares of layout revision B. Before any layout work the plan of the change
+(its logic gate by gate, the spares taken, the new paths and their timing, the
+scan join, the frozen table and the equivalence mapping) was reviewed once by
+a reader who had only the requirements and that plan. The findings are CS-1
+to CS-10, listed below. Run 17 is the ECO's layout and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - CS-1
+     - The plan found its tapped decode nets by uniform random vectors. An ID
+       read (HADDR 0 and six control terms) is hit about 10^-7 times in
+       16,384 vectors, so a net that is never 1 would match, and a decode of
+       a neighbouring address would match the STATUS read as well.
+     - major
+     - The queries steer three quarters of the vectors to the decode, a third
+       of those one address bit away. With them the STATUS read decode that
+       the plan had taken also decodes 0x1000, 0x100C and 0x1018, and the ID
+       pair decodes FAB_STATUS too. The STATUS read is now taken as a pair of
+       nets (NOT first AND second), and the ID read as the local read AND the
+       old bit 8, each checked over every vector, and the equivalence proof
+       covers the result.
+     - plan script (make eco2-plan), equivalence proof, run 17
+   * - CS-2
+     - With an asynchronous reset in the RTL, a reset pulse between two
+       clk_smp edges clears the RTL flag but not the spare flop, which has no
+       reset pin.
+     - none
+     - Not a fault. Every register of the design resets synchronously from its
+       domain's synchronized reset (the kit's scan flops have no
+       asynchronous reset), and the patch writes ``cor_sat_flag`` the same
+       way, as bits 6 to 8.
+     - equivalence proof, run 17
+   * - CS-3
+     - The lane gates were placed by the lane's difference register, up to
+       57 um from the tapped nets, which drive the clamp select of that
+       register with +23.6 ps of slack in run 16.
+     - medium
+     - Each lane's gates go to the group nearest the drivers of its two
+       tapped nets, and only the gate's own output runs to the flag flop. The
+       stage reports every difference register's slack before and after.
+     - stage report (touched paths), sign-off timing, run 17
+   * - CS-4
+     - Tapping the QN of ``difference_valid`` with about 107 um of wire slows
+       every existing path from that register.
+     - medium
+     - A spare BUF in the group beside the register drives the long wire, so
+       the register's net gains one short stub.
+     - stage report, sign-off timing, run 17
+   * - CS-5
+     - A new scan link (the new flop's QN to the next flop's SI) is a short
+       wire between two leaves of the tree, and the ECO can add no hold
+       buffer.
+     - medium
+     - Each new flop lies on the course of the link that it splits (detour
+       under 4 um), so the links keep their length. The new links are timed
+       for hold at FF in shift mode by the stage and by sign-off.
+     - stage report, sign-off timing (shift, FF), run 17
+   * - CS-6
+     - The bench list missed a STATUS access in the first cycle after the smp
+       reset, a fab reset alone while COR_SAT is 1, and minimum-length
+       resets.
+     - medium
+     - See the bench run ``cor_sat`` in the testbench description for the
+       cases that it covers.
+     - bench run cor_sat
+   * - CS-7
+     - A byte or halfword read of ID would still return version 1.
+     - none
+     - Not a fault. Every access that is not a word is answered with ERROR
+       (*Seremban-NLC Interface*, section AHB-Lite slave), so no sub-word read returns ID.
+     - bench run ahb
+   * - CS-8
+     - The event path's estimate left out the driver resistance of the long
+       nets, and the lane 0 flag reaches the AOI21 through three nets of
+       about 109 um.
+     - minor
+     - The path is timed with extracted wires by the stage and by sign-off.
+       The bound of four cycles would allow one more register stage if it
+       failed.
+     - sign-off timing, run 17
+   * - CS-9
+     - The plan's count of nets with new pins added up to 98, not 125.
+     - minor
+     - The stage counts them (105 in run 17), and the sign-off figure
+       ``nets_rerouted`` is held to 160.
+     - sign-off goals, run 17
+   * - CS-10
+     - Nets of about 100 um end on minimum spare gate inputs, and no diode can
+       be added.
+     - minor
+     - The stage runs the antenna check after routing, and sign-off's antenna
+       check reads the final wires.
+     - sign-off antenna check, run 17

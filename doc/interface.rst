@@ -317,8 +317,9 @@ fab-local registers are answered in the fab domain with no wait states.
    * - 0x0000
      - ID
      - RO
-     - 0x4E4C01nn
-     - [31:16] 0x4E4C, [15:8] version 1, [7:0] BRANCHES (nn)
+     - 0x4E4C02nn
+     - [31:16] 0x4E4C, [15:8] version (2 from release 2.1, 1 before),
+       [7:0] BRANCHES (nn)
    * - 0x0004
      - FAB_STATUS
      - RO
@@ -352,8 +353,8 @@ The smp-domain registers are listed below. Each access is one handshake.
      - RO, W1C
      - 0x00000000
      - [3:0] sequencer state, [4] busy, [5] all shadows ready, [6] CONV_SAT,
-       [7] capture done, [8] pass done, bits 6 to 8 sticky and write 1 to
-       clear
+       [7] capture done, [8] pass done, [9] COR_SAT (from release 2.1),
+       bits 6 to 9 sticky and write 1 to clear
    * - 0x100C
      - SWAP_COUNT
      - RO
@@ -405,6 +406,27 @@ The smp-domain registers are listed below. Each access is one handshake.
      - RW
      - 0x00000000
      - canonical state window (below)
+
+Status flags
+------------
+
+``STATUS`` bits 6 to 9 are sticky. Each is set by its event and cleared by a
+write of 1 to the bit, and a write of 0 leaves it. Each bit is cleared alone,
+so a write of ``0x200`` clears only ``COR_SAT``. An event in the same
+clk_smp cycle as a clearing write wins, and the bit stays set. The smp
+reset clears all four.
+
+``COR_SAT`` (bit 9) reports that the correction has clamped its output. It is
+set when any lane of a word with ``cor_valid`` high is clamped, either at the
+branch sum (only possible with two or three branches) or at the subtraction
+from the scaled input (section Correction of the *Seremban-NLC
+Specification*). A word with valid low never sets it, whatever its data. The
+flag register is set one clk_smp cycle before the clamped word's
+``cor_valid`` edge, so a ``STATUS`` read whose smp-side response is registered
+at that edge or later returns bit 9 set. Counted from the word's ``cor_valid``
+edge the delay is therefore 0 cycles. Release 2.1 added the bit and ID version
+2 as a change in metal on layout revision B. Earlier releases read bit 9 as 0
+and ID version 1.
 
 Command register
 ----------------

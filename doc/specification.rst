@@ -92,6 +92,14 @@ scaled input.
 ``cor_valid`` is ``smp_valid`` delayed through the pipeline. ``cor_data`` is
 zero in every cycle in which ``cor_valid`` is low.
 
+From release 2.1 a clamp is reported. A lane is clamped when ``sat_16`` limits
+its branch sum (stage 8, only with two or three branches) or its difference
+(stage 9). Each lane's clamp is registered beside its difference, and the
+word's clamp event is the OR of the eight lane flags with the valid flag of
+stage 10. The event sets ``STATUS.COR_SAT`` at the next edge, one cycle
+before the word's ``cor_valid`` edge. Bypass forces the sum to 0, so it never
+clamps the sum, and a scaled sample alone is always within range.
+
 Widths
 ------
 
@@ -801,6 +809,52 @@ again and issues LOAD for the set of the present vertical range, and the block
 then corrects with it at the normal latency and throughput. Power-up is
 covered by the same rule, since the block is reset before use.
 
+Output clamp flag (ECO 2)
+-------------------------
+
+Release 2.1 adds ``STATUS[9]`` (COR_SAT) and reads 2 in ``ID[15:8]``. The
+base layers of layout revision B were taped out, so the change is made in
+metal alone from revision B's spares, as a scripted stage on its routed
+database. The RTL change is a patch of revision B's RTL, which stays as it
+was. Each lane gets a register ``lane_clamped`` beside its difference
+register, loaded with the lane's clamp at stage 9 (and, with two or three
+branches, the clamp of the branch sum, carried from stage 8 in a register
+beside the sum). The lane registers are not reset, and the stage 10 valid
+flag, which is, qualifies them. ``COR_SAT`` is reset by the smp reset, set by
+the clamp event, and cleared by a write of 1 to bit 9 of ``STATUS``, the set
+winning in the same cycle. The ID change moves the 1 of an ID read from bit
+8 to bit 9.
+
+In the layout, with one branch, only stage 9 can clamp. Synthesis left a net
+for "no positive clamp" and one for "no negative clamp" in every lane's
+subtraction, which drive the select of the lane's clamp. A spare NAND2 of the
+two gives the lane's overflow, and a spare flop beside it holds the lane flag.
+A tree of NAND2 and NOR2 gates ORs the eight flags, an AOI21 adds the valid
+flag (buffered beside its register, so that the long wire does not load the
+register's own paths), and the flag's next state takes two NOR2, an OAI21 and
+an INV. The flag is read through a NOR2, a NAND2 and an XNOR2 into bit 9 of
+the response register. The ID read is the NOR of two existing nets (a local
+read of ID or FAB_STATUS) with the old bit 8, and two XNOR2 move its 1 to bit
+9. The tapped nets are found by their logic function, since synthesis names
+them by number: the plan script simulates the cone of the registers that they
+feed, with vectors steered to the decode and to addresses one bit away, and
+takes the net (or the pair of nets) that equals the function written from the
+RTL. A read decode that synthesis shares between neighbouring addresses is
+taken in a pair with a second net that tells them apart. The equivalence
+proof of the layout against the patched RTL covers the choice.
+
+The change uses 36 spares from 14 groups: 27 logic cells and 9 flops of the
+smp domain, each in the group nearest the nets that it taps. No cell is added,
+moved, removed or resized, and the flops were sinks of the smp tree from
+revision B on. Each flop joins an smp chain between two neighbouring flops,
+which takes its SI from the first and gives its QN to the second's SI, and its
+SE from the second's scan enable. Nine chains each gain one flop (and one
+inversion), and the chain count (32, one domain each) is unchanged. The stage
+destroys the wires of every net whose pins changed (105) and routes them
+again between M2 and M7, so V7, M8, V8 and M9, with the supply mesh, are not
+touched. The list of spares used and the new chain report are written by the
+stage, and the project's checks read them.
+
 Floorplan
 =========
 
@@ -1138,6 +1192,21 @@ simulation are made again, and the new chain links are timed for hold at FF.
 The change's equivalence proof must map each new RTL register to the spare
 flop that holds it. Unused spares drive nothing, so they add no compare
 point to an equivalence proof of the layout against the RTL.
+
+In revision B one group, g005, lies split on both sides of the error capture
+macro ``u_capture.g_err_bank[1].g_err_slice[2]``, with its centre on the
+macro, because its tile's cells centre there. Its cells lie up to 12.17 um
+from its centre, against at most 3.49 um for every other group, and a reach
+measured to a group's centre does not see that. The spare check therefore
+also gives each group's spread (its farthest cell from its centre), whether
+its centre lies on a macro or a macro halo, and for every register the reach
+to the farthest cell of the nearest group. In revision B the worst of that
+reach is 28.59 um (``g_branch[0].u_adapt.fir_product[2][8]`` to g019), and
+g005's registers lie within 26.00 um of its farthest cell. Revision B's base
+layers are not changed for it. The next layout places a group's point off
+every macro and its halo before the spares are inserted, by moving it to the
+nearest free row outside them, so that the group legalizes on one side and
+its spread stays within a few micrometres.
 
 The placement stage writes the list of groups, with each group's point and
 flop domains. The project's spare check reads that list and the finished
