@@ -11,7 +11,10 @@ ECO2_SOURCES   ?= build/eco2
 ECO2_RTL       := $(ECO2_SOURCES)/rtl
 ECO2_TB        := $(ECO2_SOURCES)/tb
 ECO2_PATCHES   := eco/eco2_rtl.patch eco/eco2_tb.patch
-ECO2_RUNS      := cor_sat
+# The bench keeps its 12 runs, the most that the limits allow: the limits
+# run, which drives the clamps, also runs the COR_SAT sequence (+test=cor_sat
+# runs it alone)
+ECO2_RUNS      :=
 ECO2_BRANCHES  := 1 2 3
 
 # Revision B's build that the ECO starts from
@@ -179,9 +182,9 @@ eco2-branches-bench: $(ECO2_SOURCES)/design.json
 	done
 
 # The frozen RTL with the patched bench: the design check passes, and the
-# bench fails on the new run and on the ahb run, whose ID check expects
-# version 2, and on nothing else
-ECO2_FROZEN_FAILS := $(ECO2_RUNS) ahb
+# bench fails on the limits run, which checks COR_SAT, and on the ahb run,
+# whose ID check expects version 2, and on nothing else
+ECO2_FROZEN_FAILS := limits ahb
 
 eco2-bench-frozen: $(ECO2_SOURCES)/design.json
 	@mkdir -p $(dir $(ECO2_BENCH_OUT))

@@ -55,6 +55,10 @@ B_LO_DEFAULT   = -8000
 B_HI_DEFAULT   = 8000
 FLUSH_DEFAULT  = 64
 
+# ID register
+ID_CODE        = 0x4E4C
+ID_VERSION     = 2
+
 # accumulator bounds
 W_ACC_LO  = -WEIGHT_LIMIT << FRACTION_W
 W_ACC_HI  = (WEIGHT_LIMIT - 1) << FRACTION_W
@@ -129,9 +133,27 @@ def branch_estimate(y: int, coef_set: "CoefSet") -> int:
     return sat(((coef_set.slope[s] * y + (1 << 11)) >> 12) + coef_set.intercept[s], OUT_W)
 
 
+def correct_detail(x: int, estimates, bypass: bool = False):
+    """Corrected sample, and whether it was clamped at the branch sum (stage 8)
+    and at the subtraction from the scaled sample (stage 9)."""
+    if bypass:
+        total = 0
+        sum_clamped = False
+    else:
+        exact = sum(estimates)
+        total = sat(exact, OUT_W)
+        sum_clamped = total != exact
+    difference = (x << 4) - total
+    value = sat(difference, OUT_W)
+    return value, sum_clamped, value != difference
+
+
 def correct(x: int, estimates, bypass: bool = False) -> int:
-    total = 0 if bypass else sat(sum(estimates), OUT_W)
-    return sat((x << 4) - total, OUT_W)
+    return correct_detail(x, estimates, bypass)[0]
+
+
+def id_value(branches: int) -> int:
+    return (ID_CODE << 16) | (ID_VERSION << 8) | branches
 
 
 # ----------------------------------------------------------------------------
@@ -164,6 +186,22 @@ def correct_stream(xs, coef_sets, bypass: bool = False, history3=(0, 0, 0)) -> n
             total += estimate_stream(fir_stream(coef_set.taps, xs, history3), coef_set)
         total = np.clip(total, -(1 << 15), (1 << 15) - 1)
     return np.clip((xs << 4) - total, -(1 << 15), (1 << 15) - 1)
+
+
+def clamp_stream(xs, coef_sets, bypass: bool = False, history3=(0, 0, 0)):
+    """Per sample, whether the branch sum and the subtraction clamp."""
+    xs = np.asarray(xs, dtype=np.int64)
+    low = -(1 << 15)
+    high = (1 << 15) - 1
+    total = np.zeros(len(xs), dtype=np.int64)
+    sum_clamped = np.zeros(len(xs), dtype=bool)
+    if not bypass:
+        for coef_set in coef_sets:
+            total += estimate_stream(fir_stream(coef_set.taps, xs, history3), coef_set)
+        sum_clamped = (total < low) | (total > high)
+        total = np.clip(total, low, high)
+    difference = (xs << 4) - total
+    return sum_clamped, (difference < low) | (difference > high)
 
 
 # ----------------------------------------------------------------------------
@@ -457,7 +495,13 @@ def state_register_write(state: CanonicalState, offset: int, data: int) -> None:
 class Datapath:
     """step() applies the pin inputs at one clk_smp edge and returns the output
     pins as sampled at that same edge, so the word of call n comes back from
-    call n + LATENCY."""
+    call n + LATENCY.
+
+    After a call, clamped tells whether that call's word was clamped in any
+    lane. STATUS[9] (COR_SAT, cor_sat here) is set at the edge before the one
+    that returns such a word, so a read whose response register loads at the
+    returning edge or later sees it. clear_cor_sat() is a write of 1 to the
+    bit, performed at the next edge, where a set at the same edge wins."""
 
     def __init__(self, branches: int = 2):
         assert 1 <= branches <= 3
@@ -476,6 +520,10 @@ class Datapath:
         self.block_start = False
         self.swapped = False
         self.pipe = deque([(0, 0)] * LATENCY)
+        self.clamped = False
+        self.clamp_pipe = deque([False] * LATENCY)
+        self.cor_sat = False
+        self.clear_pending = False
 
     # control
     def set_swap_enable(self, enable: bool) -> None:
@@ -494,10 +542,14 @@ class Datapath:
     def all_ready(self) -> bool:
         return all(self.ready)
 
+    def clear_cor_sat(self) -> None:
+        self.clear_pending = True
+
     # one edge
     def step(self, smp_valid: int, smp_word: int):
         self.block_start = False
         self.swapped = False
+        self.clamped = False
         result = (0, 0)
         if smp_valid:
             self.block_start = self.valid_count % BLOCK_WORDS == 0
@@ -515,12 +567,20 @@ class Datapath:
                 ys, _ = fir_word(coef_set.taps, self.history, lanes)
                 estimates[branch] = [branch_estimate(y, coef_set) for y in ys]
             self.history = lanes[-3:]
-            corrected = [
-                correct(lanes[i], [estimates[b][i] for b in range(self.branches)], self.bypass)
+            details = [
+                correct_detail(lanes[i], [estimates[b][i] for b in range(self.branches)], self.bypass)
                 for i in range(LANES)
             ]
-            result = (1, join_word(corrected, OUT_W))
+            self.clamped = any(sum_clamped or difference_clamped for _, sum_clamped, difference_clamped in details)
+            result = (1, join_word([value for value, _, _ in details], OUT_W))
         self.pipe.append(result)
+        self.clamp_pipe.append(self.clamped)
+        self.clamp_pipe.popleft()
+        if self.clamp_pipe[0]:
+            self.cor_sat = True
+        elif self.clear_pending:
+            self.cor_sat = False
+        self.clear_pending = False
         return self.pipe.popleft()
 
 

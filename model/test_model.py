@@ -13,10 +13,10 @@ from nlc_model import (  # noqa: E402
     B_HI_DEFAULT, B_LO_DEFAULT, BLOCK_SAMPLES, BLOCK_WORDS, BP_LSB, FRACTION_W, INTERCEPT_LSB,
     LANES, LATENCY, SET_W, SLOPE_LSB, W_ACC_HI, W_ACC_LO, A0_ACC_HI, A0_ACC_LO, AdaptParams,
     CanonicalState, CoefSet, Datapath, Plant, adapt_pass, branch_estimate, capture,
-    capture_location, clipped_cubic, convert, correct, correct_stream, estimate_stream,
-    fir_stream, fir_word, join_word, pack_cal_set, residual_power, sat, samples_to_words,
-    segment_index, split_word, state_register_read, state_register_write, unpack_cal_set,
-    words_to_samples,
+    capture_location, clamp_stream, clipped_cubic, convert, correct, correct_detail, correct_stream,
+    estimate_stream, fir_stream, fir_word, id_value, join_word, pack_cal_set, residual_power, sat,
+    samples_to_words, segment_index, split_word, state_register_read, state_register_write,
+    unpack_cal_set, words_to_samples,
 )
 
 
@@ -156,6 +156,43 @@ def test_segment_and_estimate():
     assert correct(-2048, [32767]) == -32768
     assert correct(-2048, [32767], bypass=True) == -32768
     assert correct(2047, [-5], bypass=True) == 32752
+
+
+def test_clamp_stages():
+    # an output at a limit is not a clamp
+    assert correct_detail(-2048, [0]) == (-32768, False, False)
+    assert correct_detail(2047, [-15]) == (32767, False, False)
+    assert correct_detail(2047, [-16]) == (32767, False, True)
+    assert correct_detail(-2048, [1]) == (-32768, False, True)
+    # branch sum alone, and with the subtraction
+    assert correct_detail(0, [20000, 20000]) == (-32767, True, False)
+    assert correct_detail(-1, [20000, 20000]) == (-32768, True, True)
+    assert correct_detail(-2048, [-20000, -20000, 5]) == (0, True, False)
+    assert correct_detail(0, [-20000, -20000, 5]) == (32767, True, True)
+    # bypass drops the estimates
+    assert correct_detail(2047, [-16, 40000], bypass=True) == (32752, False, False)
+    assert id_value(1) == 0x4E4C0201 and id_value(3) == 0x4E4C0203
+
+
+def test_clamp_stream_equals_samples():
+    rng = np.random.default_rng(83)
+    sets = [random_set(rng) for _ in range(3)]
+    for coef_set in sets:
+        coef_set.bp = sorted(coef_set.bp)
+    xs = rng.integers(-2048, 2048, 8 * 64)
+    sum_clamped, difference_clamped = clamp_stream(xs, sets)
+    ys = [fir_stream(coef_set.taps, xs) for coef_set in sets]
+    for n, x in enumerate(xs.tolist()):
+        estimates = [branch_estimate(int(ys[b][n]), sets[b]) for b in range(3)]
+        value, sum_flag, difference_flag = correct_detail(x, estimates)
+        assert (bool(sum_clamped[n]), bool(difference_clamped[n])) == (sum_flag, difference_flag)
+        assert value == correct(x, estimates)
+    assert 0 < sum_clamped.sum() < len(xs) and 0 < difference_clamped.sum() < len(xs)
+    assert correct_stream(xs, sets).tolist() == [correct(int(x), [branch_estimate(int(ys[b][n]), sets[b])
+                                                                 for b in range(3)])
+                                                 for n, x in enumerate(xs)]
+    sum_clamped, difference_clamped = clamp_stream(xs, sets, bypass=True)
+    assert not sum_clamped.any() and not difference_clamped.any()
 
 
 def test_coef_set_pack_round_trip():
@@ -597,6 +634,106 @@ def test_set_changes_only_at_block_boundary():
         correct_stream(samples[8 * BLOCK_WORDS:], [second], history3=samples[8 * BLOCK_WORDS - 3:8 * BLOCK_WORDS]),
     ])
     assert cors.tolist() == expect.tolist()
+
+
+def clamp_sets():
+    """The testbench's clamp sets, from canonical states with tap 0, a0 and a1 only."""
+    difference = CanonicalState.from_values(taps=[-2048, 0, 0, 0], a1=8191)
+    high = CanonicalState.from_values(taps=[2047, 0, 0, 0], a0=14000, a1=8191)
+    low = CanonicalState.from_values(taps=[2047, 0, 0, 0], a0=-14000, a1=8191)
+    return [convert(state) for state in (difference, high, low)]
+
+
+def lane_clamps(sets, x):
+    estimates = [branch_estimate(fir_word(s.taps, [0, 0, 0], [x] * 8)[0][0], s) for s in sets]
+    return correct_detail(x, estimates)[1:]
+
+
+def test_clamp_sets_of_the_bench():
+    (difference, flag_d), (high, flag_h), (low, flag_l) = clamp_sets()
+    assert not (flag_d or flag_h or flag_l)
+    assert difference.slope == [8191] * 9 and difference.intercept == [0] * 9 and difference.bp == [0] * 8
+    assert high.intercept == [14000] * 9 and low.intercept == [-14000] * 9
+    zero = CoefSet()
+    for branches in (1, 2, 3):
+        sets = [difference] + [zero] * (branches - 1)
+        assert lane_clamps(sets, 2047) == (False, True)
+        assert lane_clamps(sets, -2048) == (False, True)
+        assert not any(any(lane_clamps(sets, x)) for x in range(-255, 256))
+    for branches in (2, 3):
+        extra = [zero] * (branches - 2)
+        assert lane_clamps([high, high] + extra, 2047) == (True, False)
+        assert not any(any(lane_clamps([high, high] + extra, x)) for x in range(-255, 256))
+        assert lane_clamps([low, low] + extra, -2048) == (True, False)
+        assert not any(any(lane_clamps([low, low] + extra, x)) for x in range(-255, 256))
+
+
+def clamping_datapath():
+    datapath = Datapath(1)
+    datapath.write_shadow(0, clamp_sets()[0][0])
+    datapath.set_swap_enable(True)
+    datapath.step(1, 0)
+    for _ in range(LATENCY):
+        datapath.step(0, 0)
+    return datapath
+
+
+def test_cor_sat_set_one_edge_before_the_word():
+    datapath = clamping_datapath()
+    assert not datapath.cor_sat
+    datapath.step(1, join_word([0, 0, 2047, 0, 0, 0, 0, 0]))
+    assert datapath.clamped
+    flags = []
+    out = []
+    for _ in range(LATENCY + 2):
+        out.append(datapath.step(0, 0))
+        flags.append(datapath.cor_sat)
+    assert [i for i, (valid, _) in enumerate(out) if valid] == [LATENCY - 1]
+    assert flags.index(True) == LATENCY - 2 and all(flags[LATENCY - 2:])
+    assert split_word(out[LATENCY - 1][1], 16)[2] == 32767
+
+    # a word that does not clamp leaves the flag as it is
+    datapath.clear_cor_sat()
+    datapath.step(0, 0)
+    datapath.step(1, join_word([100, -100, 0, 1, 2, 3, 4, 5]))
+    assert not datapath.clamped
+    for _ in range(LATENCY + 2):
+        datapath.step(0, 0)
+        assert not datapath.cor_sat
+
+
+def test_cor_sat_valid_low_clear_and_reset():
+    clamp_word = join_word([2047, -2048] * 4)
+    datapath = clamping_datapath()
+    for _ in range(3 * LATENCY):
+        datapath.step(0, clamp_word)
+        assert not datapath.cor_sat
+
+    # a clear at the setting edge loses, one edge earlier it acts first
+    datapath.step(1, clamp_word)
+    for _ in range(LATENCY):
+        datapath.step(0, 0)
+    assert datapath.cor_sat
+    for clear_at, final in ((LATENCY - 1, True), (LATENCY - 2, True), (LATENCY, False)):
+        datapath.step(1, clamp_word)
+        flags = []
+        for call in range(1, LATENCY + 2):
+            if call == clear_at:
+                datapath.clear_cor_sat()
+            datapath.step(0, 0)
+            flags.append(datapath.cor_sat)
+        assert flags[clear_at - 1] is (clear_at == LATENCY - 1)
+        assert flags[-1] is final
+
+    # a reset drops the flag and the clamped words in flight
+    datapath.step(1, clamp_word)
+    for _ in range(5):
+        datapath.step(0, 0)
+    datapath.reset()
+    assert not datapath.cor_sat
+    for _ in range(2 * LATENCY):
+        assert datapath.step(0, clamp_word) == (0, 0)
+        assert not datapath.cor_sat
 
 
 def test_bypass():
