@@ -4,6 +4,75 @@ Seremban-NLC Release Notes
 
 .. sectnum::
 
+Release 2.1
+===========
+
+Release 2.1 adds ``STATUS[9]`` (COR_SAT), which reports that the correction
+has clamped its output, and reads 2 in ``ID[15:8]``, so that software can
+tell the changed block. It is ECO 2, a change in the metal layers alone on
+layout revision B, whose base layers were taped out. rtl/ and tb/ stay
+revision B's, and the RTL and bench changes are patches in ``eco/`` that make
+applies to copies under ``build/eco2``. The sign-off configuration is
+``signoff/nlc_eco2.toml``. It is signed off in run 17. Release 2.0 stays
+buildable from commit ec82f8e.
+
+Changes from 2.0
+----------------
+
+The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and effect
+   * - ``STATUS[9]`` COR_SAT, sticky, write 1 to clear, reset by the smp
+       reset
+     - Set by a clamp of any lane of a word with valid high, at the branch
+       sum or at the subtraction. The flag register is set one clk_smp cycle
+       before the word's ``cor_valid`` edge (*Seremban-NLC Interface*,
+       section Status flags).
+   * - ``ID[15:8]`` reads 2
+     - Software tells release 2.1 from earlier blocks. ID reads 0x4E4C0201
+       at BRANCHES = 1.
+   * - The change made from 36 of revision B's 1,105 spares (27 logic cells
+       and 9 flops in 14 groups)
+     - No cell is added, moved, removed or resized. 105 nets are routed
+       again on M2 to M7, and V7, M8, V8 and M9 with the supply mesh are
+       unchanged (sign-off's [frozen] check). The outline, pins and LEF
+       abstract are revision B's.
+   * - Nine spare flops joined to smp chains
+     - Nine smp chains gain one flop each (413 or 414), the chain count and
+       domains are unchanged, and the scan patterns are made again.
+   * - The bench's limits run also checks COR_SAT, and the ahb run expects
+       ID version 2
+     - The bench keeps its 12 runs, the most that the limits allow. On
+       revision B's RTL exactly these two runs fail.
+
+Weaknesses that stand
+---------------------
+
+- The exact cycle of the flag is checked from the ports only, by sweeping
+  the clamped word against a STATUS read and a clearing write, and rests on
+  the assumption, written in the bench, that accesses launched at the same
+  phase are performed at the same edge.
+- No bench case clamps at stage 8 and stage 9 in the same word, and stage 8
+  exists only at BRANCHES 2 and 3, whose layout is not built.
+- The tapped nets were found by simulation of their cones. The equivalence
+  proof of the layout netlist against the patched RTL covers the choice. The
+  proof needs the nine spare flops renamed to the new registers in the
+  checker's copy, and without that it ended undecided.
+- Group g005 of revision B lies split across an error capture macro. Its
+  registers lie within 26.0 um of its farthest cell, and the rule that keeps
+  a group's point off macros waits for a next layout.
+- The spare cells' dont_touch marks are held in the database, not the DEF,
+  so no project check reads them.
+- All weaknesses of release 2.0 that the change does not touch stand: two
+  surviving control mutants, no ATPG of the calibration store's protection
+  or of the spares, the drop during a capture not isolated, and no antenna
+  rules in the kit.
+
 Release 2.0
 ===========
 
