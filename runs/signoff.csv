@@ -39,3 +39,23 @@ nlc-eco1,setup_slack_ns,0.026574
 nlc-eco1,synth_cells,62970
 nlc-eco1,timed_endpoints,89049
 nlc-eco1,wire_length_um,595789
+nlc-eco2,bench_busy_end_ns,3457
+nlc-eco2,bench_busy_start_ns,1163
+nlc-eco2,bench_latency_cycles,12
+nlc-eco2,bench_occ_acq_spacing_ns,0.8
+nlc-eco2,bench_occ_smp_launch_ns,7.349
+nlc-eco2,bench_occ_smp_spacing_ns,0.666
+nlc-eco2,bench_samples_per_cycle,8
+nlc-eco2,cell_area_um2,11069.3
+nlc-eco2,core_area_um2,32825.8
+nlc-eco2,die_area_um2,33635.4
+nlc-eco2,excepted_endpoints,48770
+nlc-eco2,exceptions,34
+nlc-eco2,hold_slack_ns,0.012726
+nlc-eco2,max_delays_ns,25.2998
+nlc-eco2,period_ns,0.6666
+nlc-eco2,power_mw,102.377
+nlc-eco2,setup_slack_ns,0.023572
+nlc-eco2,synth_cells,64991
+nlc-eco2,timed_endpoints,89112
+nlc-eco2,wire_length_um,600764
