@@ -7,8 +7,11 @@ SHELL := /bin/bash
 
 CHECK_STAGE   ?= eco
 FLOW_BUILD    ?= build/flow
-# The routed stages leave their extracted wires beside the DEF
-CHECK_SPEF    ?= $(if $(filter final eco,$(CHECK_STAGE)),$(FLOW_BUILD)/$(CHECK_STAGE)/nlc.spef)
+# The routed stages, the ECO 2 layout among them, leave their extracted wires
+# beside the DEF. The clock tree check estimates wires from placement only
+# for the unrouted stages.
+CHECK_ROUTED  := final eco eco2/layout
+CHECK_SPEF    ?= $(if $(filter $(CHECK_ROUTED),$(CHECK_STAGE)),$(FLOW_BUILD)/$(CHECK_STAGE)/nlc.spef)
 # Stage name in file names
 CHECK_TAG     := $(subst /,_,$(CHECK_STAGE))
 CHECK_BUILD   ?= build/checks
