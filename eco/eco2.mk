@@ -218,7 +218,7 @@ ECO2_PICTURE ?= runs/r17_eco2_region.png
 
 .PHONY: eco2-picture
 eco2-picture: $(ECO2_LAYOUT_DIR)/$(TOP).def
-	PYTHONPATH=flow $(PYTHON_EXE) flow/eco2_picture.py --def $< --start $(ECO2_START_DIR)/$(TOP).def \
+	PYTHONPATH=flow $(PYTHON_EXE) flow/eco2_picture.py --def $< \
 	  --used $(ECO2_LAYOUT_DIR)/spares_used.txt --lef $(LEF_FILES) --output $(ECO2_PICTURE)
 
 # The sign-off rtl check of the ECO netlist against the frozen RTL, which
