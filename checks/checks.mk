@@ -26,7 +26,8 @@ include tools/checks_tools.mk
         check-reset-x-unreset check-clock-tree-late-sink check-vt-utilization-slvt \
         check-floorplan-scan-moved-pin check-occ-netlist check-occ-netlist-and-gate \
         check-spares check-spares-missing check-spares-open-input check-spares-unlisted \
-        check-floorplan-scan-armed check-integration check-integration-moved-pin
+        check-floorplan-scan-armed check-integration check-integration-moved-pin \
+        check-mutant-drain check-mutant-drain-bad
 
 checks: check-scan-shift check-reset-x check-reset-x-synth check-reset-x-netlist check-clock-tree \
         check-vt-utilization check-floorplan-scan check-occ-netlist check-spares
@@ -422,3 +423,20 @@ check-integration-moved-pin: $(CHECK_BUILD)/bad/integration_moved_pin.def
 	$(call need_reference,INTEGRATION_REFERENCE_DEF)
 	$(call expect_failure,integration moved pin,$(CHECK_BUILD)/bad/integration.log,pin cor_valid moved,\
 	  $(call integration,$<))
+
+# ----------------------------------------------------------------------------
+# Proof that the converter's drain compare mutant changes no output
+# ----------------------------------------------------------------------------
+# Not part of checks: it reads the RTL alone and answers one survivor of the
+# sign-off mutants
+CHECK_RTL_DIR ?= rtl
+
+check-mutant-drain:
+	@mkdir -p $(CHECK_BUILD)
+	$(PYTHON) checks/mutant_drain_proof.py --rtl $(CHECK_RTL_DIR) --work $(CHECK_BUILD)/mutant_drain 2>&1 | \
+	  tee $(CHECK_BUILD)/mutant_drain.log; test "$${PIPESTATUS[0]}" -eq 0
+
+check-mutant-drain-bad:
+	@mkdir -p $(CHECK_BUILD)/bad
+	$(PYTHON) checks/mutant_drain_proof.py --rtl $(CHECK_RTL_DIR) --work $(CHECK_BUILD)/bad/mutant_drain --bad 2>&1 | \
+	  tee $(CHECK_BUILD)/bad/mutant_drain.log; test "$${PIPESTATUS[0]}" -eq 0
