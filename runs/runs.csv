@@ -28,3 +28,7 @@ r15,signoff,1,21.4,0,12.9,0,0,64955,64.22,make signoff on a clean checkout of 0d
 r15b,signoff,1,21.4,0,12.9,0,0,64955,64.22,make signoff with --release on run 15's build at 2a38325; SIGNOFF PASS 28 checks with the record; steps after the command stopped for run 16
 r16,signoff,1,23.6,0,12.7,0,0,64955,64.25,make signoff on a clean checkout of ec82f8e with --record; SIGNOFF PASS 27 checks; every step after it passed; exit 0 after 4134 s; release 2.0
 r16b,signoff,1,23.6,0,12.7,0,0,64955,64.25,signoff run --release on run 16's build at 6d30772; SIGNOFF PASS 28 checks with the record (22 of 22 figures); exit 0 after 2630 s
+r17,signoff,1,23.6,0,12.7,0,0,64991,64.25,make signoff on a clean checkout of 3e338e4 with --record; ECO 2 on revision B rebuilt equal to run 16; SIGNOFF PASS 28 checks for nlc_eco2.toml; exit 0 after 3753 s; clock tree check on estimated wires (fixed in ed9724c)
+r17b,signoff,1,23.6,0,12.7,0,0,64991,64.25,signoff run --release on run 17's build at 382c173; SIGNOFF PASS 29 checks with the record (22 of 22 figures); exit 0 after 2161 s
+r18,signoff,1,23.6,0,12.7,0,0,64991,64.25,make signoff on a clean checkout of ed9724c with --record; same ECO layout as run 17; SIGNOFF PASS 28 checks; every step after it passed; exit 0 after 3981 s; release 2.1
+r18b,signoff,1,23.6,0,12.7,0,0,64991,64.25,signoff run --release on run 18's build at ed9724c; SIGNOFF PASS 29 checks with the record (22 of 22 figures); exit 0 after 2107 s
