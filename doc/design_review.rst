@@ -494,7 +494,8 @@ the spares of layout revision B. Before any layout work the plan of the change
 (its logic gate by gate, the spares taken, the new paths and their timing, the
 scan join, the frozen table and the equivalence mapping) was reviewed once by
 a reader who had only the requirements and that plan. The findings are CS-1
-to CS-10, listed below. Run 17 is the ECO's layout and sign-off.
+to CS-10, listed below. Runs 17 and 18 are the ECO's layout and sign-off
+(both on the same ECO layout).
 
 .. list-table::
    :header-rows: 1
@@ -587,6 +588,8 @@ to CS-10, listed below. Run 17 is the ECO's layout and sign-off.
      - Nets of about 100 um end on minimum spare gate inputs, and no diode can
        be added.
      - minor
-     - The stage runs the antenna check after routing, and sign-off's antenna
-       check reads the final wires.
-     - sign-off antenna check, run 17
+     - None possible in metal alone: no diode can be added. The kit has no
+       antenna rules, so the router's antenna check after the stage reports
+       nothing and sign-off's antenna check does not apply. The nets stay
+       unchecked for antenna faults, which the release notes list.
+     - stage's antenna report and sign-off (not applicable), runs 17 and 18

@@ -13,7 +13,7 @@ tell the changed block. It is ECO 2, a change in the metal layers alone on
 layout revision B, whose base layers were taped out. rtl/ and tb/ stay
 revision B's, and the RTL and bench changes are patches in ``eco/`` that make
 applies to copies under ``build/eco2``. The sign-off configuration is
-``signoff/nlc_eco2.toml``. It is signed off in run 17. Release 2.0 stays
+``signoff/nlc_eco2.toml``. It is signed off in run 18. Release 2.0 stays
 buildable from commit ec82f8e.
 
 Changes from 2.0
@@ -49,16 +49,112 @@ The changes are listed below.
        ID version 2
      - The bench keeps its 12 runs, the most that the limits allow. On
        revision B's RTL exactly these two runs fail.
+   * - The spare check takes the list of used spares and gives each group's
+       spread and the reach to its farthest cell; the floorplan and scan
+       check holds the list of kept plain flops
+     - A used spare that is not listed, a kept register on a chain, or a
+       chain count other than 32 fails, each with a failure case. The scan
+       shift check traces the joined spare flops.
+   * - The clock tree check reads the ECO layout's extracted wires
+     - Run 17 had measured the ECO layout with wires estimated from
+       placement (clk_smp skew 21.1 ps); run 18 measured it on the SPEF.
+
+Figures
+-------
+
+The figures come from run 18, ``make signoff`` on a clean checkout of commit
+ed9724c with ``SIGNOFF_OPTIONS=--record`` (``runs/r17_release_2_1.rst``),
+which exited 0 after 66 minutes. Its verdict was SIGNOFF PASS for
+``signoff/nlc_eco2.toml`` with 28 checks passed, the [frozen] goals among them,
+and every step after it passed. The sign-off command ran on the same build
+with ``--release`` (run 18b) and gave SIGNOFF PASS with the release bars (29
+checks, the record among them with 22 of 22 figures), exit 0 after 2,107 s. The record
+is commit 382c173, written by run 17 on commit 3e338e4 with the same figures.
+Run 17 had also passed, but its clock tree check had estimated the wires from
+placement; commit ed9724c reads the ECO layout's SPEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 19 19
+
+   * - Figure
+     - Limit, plan or goal
+     - Run 16 (2.0)
+     - Run 18 (2.1)
+   * - Setup slack, every mode, SS with 5% OCV
+     - >= 0
+     - +23.6 ps
+     - +23.6 ps
+   * - Hold slack, every mode, FF
+     - >= 0
+     - +12.7 ps
+     - +12.7 ps
+   * - clk_smp and clk_acq skew (own check)
+     - 60 ps
+     - 15.0 and 9.4 ps
+     - 15.1 and 9.4 ps
+   * - Worst insertion (own check)
+     - 380 ps
+     - 331.4 ps
+     - 331.4 ps (acq, shift)
+   * - SLVT share of instances (own check)
+     - 35 %
+     - 12.9 %
+     - 12.93 %
+   * - Static IR drop at SS, VDD and VSS
+     - 3 %
+     - 8.3 and 8.8 mV
+     - 8.33 / 8.82 mV (1.40 %)
+   * - Power at the workload, SS
+     - none
+     - 102.4 mW
+     - 102.38 mW (56.23 mW in the macros)
+   * - [frozen] cells added, removed, moved, resized
+     - 0 each
+     - 
+     - 0, 0, 0, 0
+   * - [frozen] nets rerouted
+     - <= 160 (the plan's bound)
+     - 
+     - 110
+   * - Spares used and left
+     - 
+     - 0 and 1,105
+     - 36 and 1,069
+   * - Coverage of lines and branches, main bench alone
+     - 90 %
+     - 99.4 % and 99.0 %
+     - 99.5 / 99.0 %
+   * - Mutants caught, main bench alone, all and control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - Router and DRC violations
+     - 0
+     - 0 and 0
+     - 0 and 0
 
 Weaknesses that stand
 ---------------------
 
+Nothing is open in ``signoff/pending``. The weaknesses below stand.
+
+- The "all" mutant pool gives 29 of 30, below 2.0's 30 of 30. The patched
+  RTL's draw holds a mutant of the converter's drain compare in
+  ``nlc_adapt.sv`` (line 786) that makes ``summing`` true in the write
+  state, where every use of it is gated by valid flags that are low, so it
+  changes no output: the project's proof (``make -f checks/checks.mk
+  check-mutant-drain``) shows this by k-induction from reset. The sign-off
+  command's proof did not decide it, so its figure counts it as a survivor,
+  and 2.0's figure is not met. The two control survivors of earlier
+  releases stand.
 - The exact cycle of the flag is checked from the ports only, by sweeping
   the clamped word against a STATUS read and a clearing write, and rests on
   the assumption, written in the bench, that accesses launched at the same
   phase are performed at the same edge.
 - No bench case clamps at stage 8 and stage 9 in the same word, and stage 8
-  exists only at BRANCHES 2 and 3, whose layout is not built.
+  exists only at BRANCHES 2 and 3, where only the design and bench checks
+  run and whose layout is not built.
 - The tapped nets were found by simulation of their cones. The equivalence
   proof of the layout netlist against the patched RTL covers the choice. The
   proof needs the nine spare flops renamed to the new registers in the
@@ -68,10 +164,18 @@ Weaknesses that stand
   a group's point off macros waits for a next layout.
 - The spare cells' dont_touch marks are held in the database, not the DEF,
   so no project check reads them.
-- All weaknesses of release 2.0 that the change does not touch stand: two
-  surviving control mutants, no ATPG of the calibration store's protection
-  or of the spares, the drop during a capture not isolated, and no antenna
-  rules in the kit.
+- The kit has no antenna rules, so the ECO's long nets onto minimum spare
+  gate inputs are not checked for antenna faults.
+- The clock tree check does not fail when it is given a routed DEF without
+  its SPEF; it estimates the wires, as it did for the ECO layout in run 17.
+- The adapt run's power and drop and the AHB slew allowance of the timing
+  models were measured for 2.0 and not again for 2.1.
+- CI leaves out the ECO's equivalence proof, the patched bench at BRANCHES 2
+  and 3 and on revision B's RTL, and the ECO's sign-off, which
+  ``make signoff`` runs.
+- All weaknesses of release 2.0 that the change does not touch stand: no
+  ATPG of the calibration store's protection or of the spares, the drop
+  during a capture not isolated, and no antenna rules in the kit.
 
 Release 2.0
 ===========
