@@ -64,6 +64,10 @@ steps, the ECO steps among them::
 
     exit 0 after 850 s
 
+After runs 18 and 18b, ``.ci/run`` ran again on a clean clone of 5a898de
+(these notes and the checks added after run 18) with an empty HOME, with no
+other run on the machine, and passed 19 of 19 steps: ``exit 0 after 976 s``.
+
 That is within CI's 30-minute aim (1.2 took 2,784 s and 2.0 1,376 s, both
 beside a sign-off run, and release 2.0's CI alone took 966 s on a clean clone
 of e5a715b at the start of the session before). The steps and their times,
