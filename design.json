@@ -21,6 +21,7 @@
     "rtl/nlc_correct.sv",
     "rtl/nlc_capture.sv",
     "rtl/nlc_adapt.sv",
+    "rtl/nlc_branch.sv",
     "rtl/nlc_cal_store.sv",
     "rtl/nlc_sequencer.sv",
     "rtl/nlc_smp_regs.sv",
