@@ -159,6 +159,7 @@ include flow/reach.mk
 include signoff/variants.mk
 include signoff/paths.mk
 include constraints/constraints.mk
+include flow/branch/branch.mk
 
 # ----------------------------------------------------------------------------
 # Equivalence of the last netlist and the RTL
