@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 EQCHECK         ?= eqcheck
-EQCHECK_NETLIST ?= $(ECO_DIR)/$(TOP).v
+EQCHECK_NETLIST ?= $(FINAL_DIR)/$(TOP).v
 EQCHECK_STAGES  ?= $(SYNTH_DIR)/stages
 EQCHECK_DIR     ?= $(BUILD)/eqcheck
 EQCHECK_THREADS ?= 4
@@ -89,25 +89,3 @@ eqcheck-bad: $(EQCHECK_NETLIST) $(EQCHECK_REFERENCE)
 	$(call eqcheck_run,$(EQCHECK_DIR)/bad_netlist,--change-driver-of '$(EQCHECK_BAD_NET)')
 	@test "$$(cat $(EQCHECK_DIR)/bad_netlist/exit_code.txt)" = 1 || \
 	  { echo "the check missed the changed cell at $(EQCHECK_BAD_NET)"; exit 1; }
-
-# ----------------------------------------------------------------------------
-# ECO 2
-# ----------------------------------------------------------------------------
-# The ECO netlist against the patched RTL, guided by the stages of its
-# resynthesis. The spare flops that hold the new registers are renamed in the
-# checker's copy to the names that the resynthesis gives those registers
-# (the plan's register map), so that they pair at once. The planted fault of
-# eqcheck-bad must be found on the same copy.
-.PHONY: eco2-equivalence eco2-eqcheck eco2-eqcheck-bad
-
-ECO2_EQCHECK_SETTINGS = EQCHECK_NETLIST=$(ECO2_LAYOUT_DIR)/$(TOP).v EQCHECK_DIR=$(ECO2_BUILD)/eqcheck \
-  EQCHECK_RTL_LIST=$(ECO2_RTL_LIST) EQCHECK_STAGES=$(ECO2_SYNTH_DIR)/stages \
-  EQCHECK_NETLIST_OPTIONS="--rename $(ECO2_PLAN_DIR)/registers.map"
-
-eco2-equivalence: eco2-eqcheck-bad eco2-eqcheck
-
-eco2-eqcheck-bad: $(ECO2_LAYOUT_DIR)/$(TOP).v $(ECO2_SYNTH_DIR)/$(TOP).v $(ECO2_PLAN_DIR)/registers.map
-	$(MAKE) --no-print-directory eqcheck-bad $(ECO2_EQCHECK_SETTINGS)
-
-eco2-eqcheck: $(ECO2_LAYOUT_DIR)/$(TOP).v $(ECO2_SYNTH_DIR)/$(TOP).v $(ECO2_PLAN_DIR)/registers.map
-	$(MAKE) --no-print-directory eqcheck $(ECO2_EQCHECK_SETTINGS)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# synth.tcl : gate synthesis of nlc at the slow corner
+# synth.tcl : gate synthesis of a level at the slow corner
 # ----------------------------------------------------------------------------
 
 set top        $::env(SYNTH_TOP)
@@ -13,9 +13,12 @@ set_thread_count $::env(NUM)
 # Libraries
 # ----------------------------------------------------------------------------
 # The first file sets the time unit (ps), so the macros' views (ns) come last.
+# A hardened block's view comes with them: a module named like a library
+# cell stands for that cell, and its RTL body is not built.
 foreach lib $::env(SYNTH_LIBS) {
   read_liberty $lib
 }
+set blocks [expr {[info exists ::env(SYNTH_BLOCKS)] ? $::env(SYNTH_BLOCKS) : {}}]
 set_dont_use $::env(SYNTH_DONT_USE)
 
 # ----------------------------------------------------------------------------
@@ -45,6 +48,9 @@ foreach dir $include_dirs {
 }
 foreach assignment $::env(SYNTH_PARAMETERS) {
   lappend rtl_options -parameter $assignment
+}
+foreach block $blocks {
+  lappend rtl_options -blackbox $block
 }
 
 # Register names must match the RTL for the sign-off rtl check and scan stitching.
@@ -91,10 +97,14 @@ report_self_check             > $out_dir/self_check.rpt
 set total 0
 set buffers 0
 set macros 0
+set block_count 0
 set registers 0
-set area 0.0
 foreach cell [get_cells -hierarchical *] {
   set master [get_property $cell ref_name]
+  if {$master in $blocks} {
+    incr block_count
+    continue
+  }
   incr total
   if {[string match fakeram* $master]} {
     incr macros
@@ -108,6 +118,7 @@ set channel [open $out_dir/counts.rpt w]
 puts $channel [format "%-24s %s" parameters $::env(SYNTH_PARAMETERS)]
 puts $channel [format "%-24s %d" cells $total]
 puts $channel [format "%-24s %d" macros $macros]
+puts $channel [format "%-24s %d" blocks $block_count]
 puts $channel [format "%-24s %d" buffers $buffers]
 puts $channel [format "%-24s %d" logic_without_buffers [expr {$total - $macros - $buffers}]]
 puts $channel [format "%-24s %d" registers $registers]

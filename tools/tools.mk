@@ -17,6 +17,7 @@ run_synthesis = env SYNTH_TOP=$(TOP) \
                     SYNTH_SDC=$(SYNTH_SDC) \
                     SYNTH_SDC_DIR=$(SDC_SOURCE_DIR) \
                     SYNTH_LIBS="$(LIB_FILES)" \
+                    SYNTH_BLOCKS="$(HARD_BLOCKS)" \
                     SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
                     SYNTH_EFFORT=$(SYNTH_EFFORT) \
                     SYNTH_OUT_DIR=$1 \
