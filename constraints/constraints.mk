@@ -5,7 +5,7 @@
 # slow corner). The table reads the layout in TABLE_STAGE as it stands and never
 # rebuilds it, so a missing layout stops the target.
 
-TABLE_STAGE  ?= $(BUILD)/eco
+TABLE_STAGE  ?= $(BUILD)/final
 TABLE_BUILD  ?= build/constraints
 TABLE_MODES  := func shift capture
 TABLE_OUTPUT := constraints/exception_table.rst

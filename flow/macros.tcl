@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# macros.tcl : capture and calibration SRAM placement
+# macros.tcl : partitions, capture and calibration SRAM placement
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -16,6 +16,7 @@ set core_top    [expr {[$core yMax] / double($dbu)}]
 set input_rams  {}
 set error_rams  {}
 set cal_rams    {}
+set partitions  {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [string map {\\ {}} [$inst getName]]
@@ -23,30 +24,95 @@ foreach inst [$block getInsts] {
     lappend input_rams [list [expr {$bank * 3 + $slice}] $inst]
   } elseif {[regexp {g_err_bank\[(\d+)\]\.g_err_slice\[(\d+)\]} $name -> bank slice]} {
     lappend error_rams [list [expr {$bank * 3 + $slice}] $inst]
-  } elseif {[regexp {g_branch\[(\d+)\]} $name -> branch]} {
+  } elseif {[regexp {g_branch\[(\d+)\]\.u_cal_store\.} $name -> branch]} {
     lappend cal_rams [list $branch $inst]
+  } elseif {[regexp {g_branch\[(\d+)\]\.u_branch$} $name -> branch]} {
+    lappend partitions [list $branch $inst]
   } else {
     error "macros.tcl: no rule places macro $name"
   }
 }
+set branch_count [llength $partitions]
 if {[llength $input_rams] != 12 || [llength $error_rams] != 12} {
   error "macros.tcl: expected 12 input and 12 error capture macros, found [llength $input_rams] and [llength $error_rams]"
 }
-if {[llength $cal_rams] < 1 || [llength $cal_rams] > 3} {
-  error "macros.tcl: expected 1 to 3 calibration macros, found [llength $cal_rams]"
+if {[llength $cal_rams] != $branch_count || $branch_count < 1} {
+  error "macros.tcl: [llength $cal_rams] calibration macros for $branch_count partitions"
 }
+set partitions [lsort -integer -index 0 $partitions]
+set cal_rams   [lsort -integer -index 0 $cal_rams]
 
 proc snap_x {x} { expr {$::core_left + ceil(($x - $::core_left) / $::site_width - 1e-6) * $::site_width} }
 proc snap_y {y} { expr {$::core_bottom + floor(($y - $::core_bottom) / $::row_height + 1e-6) * $::row_height} }
+proc macro_width {inst} { expr {[[$inst getMaster] getWidth] / double($::dbu)} }
+proc macro_height {inst} { expr {[[$inst getMaster] getHeight] / double($::dbu)} }
 
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+set first [lindex $partitions 0 1]
+set partition_width  [macro_width $first]
+set partition_height [macro_height $first]
+set stack_height [expr {$branch_count * $partition_height + ($branch_count - 1) * $partition_channel}]
+
+# The west and east blocks take what the capture rows and the calibration
+# SRAMs need, and share the rest of the width evenly
+set spare_width [expr {$core_right - $core_left - $west_need - $partition_width - $east_need}]
+set stack_west [expr {floor(($core_left + $west_need + $spare_width / 2.0) / $partition_grid_x) * $partition_grid_x}]
+if {$stack_west < $core_left + $west_need - 0.01} {
+  set stack_west [expr {$stack_west + $partition_grid_x}]
+}
+set stack_bottom [expr {round(($core_bottom + ($core_top - $core_bottom - $stack_height) / 2.0) / $partition_grid_y)
+                        * $partition_grid_y}]
+set stack_east [expr {$stack_west + $partition_width}]
+set stack_top  [expr {$stack_bottom + $stack_height}]
+if {$stack_bottom - $core_bottom < $band_least_height || $core_top - $stack_top < $band_least_height} {
+  error "macros.tcl: the bus bands under and over the partitions are less than $band_least_height um tall"
+}
+
+set partition_boxes {}
+foreach entry $partitions {
+  lassign $entry branch inst
+  set y [expr {$stack_bottom + $branch * ($partition_height + $partition_channel)}]
+  place_macro -macro_name [$inst getName] -location [list $stack_west $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  lappend partition_boxes [list $y [expr {$y + $partition_height}]]
+}
+
+# ----------------------------------------------------------------------------
+# Calibration SRAMs in the west block
+# ----------------------------------------------------------------------------
+# Both SRAMs turn their pins east (FN), copy 0's next to the partitions and
+# copy 1's west of it across a channel, level with the partitions' channel.
+# Each calibration store sits in the channel on its SRAM's pin side.
+set cal_width  [macro_width [lindex $cal_rams 0 1]]
+set cal_height [macro_height [lindex $cal_rams 0 1]]
+set cal_y [snap_y [expr {($stack_bottom + $stack_top - $cal_height) / 2.0}]]
+set x [expr {$stack_west - $cal_store_gap - $cal_width}]
+set cal_boxes {}
+foreach entry $cal_rams {
+  lassign $entry branch inst
+  set x [snap_x $x]
+  place_macro -macro_name [$inst getName] -location [list $x $cal_y] -orientation MY
+  $inst setPlacementStatus FIRM
+  lappend cal_boxes [list $x $cal_y]
+  set x [expr {$x - $pair_channel - $cal_width}]
+}
+set ingress_strip [expr {$x + $pair_channel + $cal_width - $core_left}]
+if {$ingress_strip < $ingress_strip_min - 0.5} {
+  error "macros.tcl: [format %.1f $ingress_strip] um west of the calibration SRAMs for the ingress, less than $ingress_strip_min um"
+}
+
+# ----------------------------------------------------------------------------
+# Capture rows
+# ----------------------------------------------------------------------------
 # Each pair stands back to back: N keeps its pins on the west side, FN turns them east,
 # so every channel between pairs is shared by the pins of two macros.
 proc place_row {rams x y} {
   set position 0
   foreach entry [lsort -integer -index 0 $rams] {
     set inst   [lindex $entry 1]
-    set master [$inst getMaster]
-    set width  [expr {[$master getWidth] / double($::dbu)}]
+    set width  [macro_width $inst]
     set orient [expr {$position % 2 ? "MY" : "R0"}]
     # No -exact: the placer then sets the macro on the M4 track grid, where every pin has an access point
     place_macro -macro_name [$inst getName] -location [list [snap_x $x] $y] -orientation $orient
@@ -59,50 +125,33 @@ proc place_row {rams x y} {
       set x [expr {$x + $::pair_gap}]
     }
   }
-  return $x
+  return [expr {$x - $::pair_channel}]
 }
 
-# ----------------------------------------------------------------------------
-# Channel width
-# ----------------------------------------------------------------------------
-# Rows and calibration SRAMs share the north edge with the east strip of output
-# registers, so the channels between pairs take the width that is left over.
-proc macro_width {entry} { expr {[[[lindex $entry 1] getMaster] getWidth] / double($::dbu)} }
-set row_start [expr {[lindex $bus_column 1] + $column_channel}]
-set cal_count [llength $cal_rams]
-set macro_span [tcl::mathop::+ {*}[lmap entry [concat $input_rams $cal_rams] { macro_width $entry }]]
-set channels [expr {[llength $input_rams] / 2 + ($cal_count - 1) / 2}]
-set macro_span [expr {$macro_span + $pair_gap * ([llength $input_rams] / 2 + $cal_count / 2)}]
-set pair_channel [expr {($core_right - $east_strip_min - $row_start - $macro_span) / $channels}]
-if {$pair_channel < $pair_channel_min} {
-  error "macros.tcl: channels of [format %.2f $pair_channel] um between macro pairs, less than $pair_channel_min um"
-}
-set pair_channel [expr {min($pair_channel, $pair_channel_max)}]
+# Input capture in the west block, banks 0 and 1 along the north edge and 2
+# and 3 along the south edge; error capture likewise in the east block, out
+# to the east edge
+set capture_height [macro_height [lindex $input_rams 0 1]]
+set north_y [snap_y [expr {$core_top - $capture_height}]]
+set south_y $core_bottom
+set input_rams [lsort -integer -index 0 $input_rams]
+set error_rams [lsort -integer -index 0 $error_rams]
+set half [expr {$capture_per_row - 1}]
+set west_x [expr {$core_left + $pair_channel}]
+set east_x [expr {$core_right - $east_strip - $row_width}]
+set west_end [place_row [lrange $input_rams 0 $half] $west_x $north_y]
+place_row [lrange $input_rams [expr {$half + 1}] end] $west_x $south_y
+place_row [lrange $error_rams 0 $half] $east_x $north_y
+set east_end [place_row [lrange $error_rams [expr {$half + 1}] end] $east_x $south_y]
 
-# ----------------------------------------------------------------------------
-# Capture rows, inputs north and errors south
-# ----------------------------------------------------------------------------
-set capture_height [expr {[[[lindex $input_rams 0 1] getMaster] getHeight] / double($dbu)}]
-set north_y  [snap_y [expr {$core_top - $capture_height}]]
-set south_y  $core_bottom
-set row_end  [place_row $input_rams $row_start $north_y]
-place_row $error_rams $row_start $south_y
-
-# ----------------------------------------------------------------------------
-# Calibration SRAMs in the east third, along the north edge
-# ----------------------------------------------------------------------------
-set cal_height [expr {[[[lindex $cal_rams 0 1] getMaster] getHeight] / double($dbu)}]
-set cal_start  [expr {max($row_end, $core_left + 2.0 * ($core_right - $core_left) / 3.0)}]
-set cal_y      [snap_y [expr {$core_top - $cal_height}]]
-set cal_end    [place_row $cal_rams $cal_start $cal_y]
-if {$cal_count % 2 == 0} {
-  set cal_end [expr {$cal_end - $pair_channel}]
+if {$west_end > $stack_west - $block_gap + 0.01} {
+  error "macros.tcl: input capture rows end at [format %.1f $west_end] um, closer than $block_gap um to the partitions"
 }
-if {$core_right - $cal_end < $east_strip_min - 0.5} {
-  error "macros.tcl: calibration SRAMs end [format %.1f $cal_end] um, less than $east_strip_min um from the east edge"
+if {$east_x < $stack_east + $block_gap - 0.01 || $east_end > $core_right + 0.01} {
+  error "macros.tcl: error capture rows from [format %.1f $east_x] to [format %.1f $east_end] um leave the east block"
 }
-if {$cal_y < $core_bottom + $capture_height} {
-  error "macros.tcl: calibration SRAMs reach the south capture row"
+if {$cal_y < $south_y + $capture_height + $pair_channel || $cal_y + $cal_height > $north_y - $pair_channel} {
+  error "macros.tcl: calibration SRAMs closer than $pair_channel um to the capture rows"
 }
 
 set report [open $stage_dir/macros.rpt w]

@@ -110,28 +110,19 @@ place_edge_pins [concat [bus_bits err_data 0 95] err_valid] east $east_layers {*
 place_edge_pins [concat [bus_bits cor_data 0 127] cor_valid] east $east_layers {*}[edge_span $cor_span $die_height]
 
 # ----------------------------------------------------------------------------
-# Bus column, bit for bit in line from south to north
+# Bus over the partitions, bit for bit in line from south to north
 # ----------------------------------------------------------------------------
-place_edge_pins [bus_bits acq_bus_in 0 543] south $south_layers {*}$bus_column
-place_edge_pins [bus_bits acq_bus_out 0 543] north $north_layers {*}$bus_column
+set bus_west [expr {$stack_west + $bus_inset}]
+set bus_east [expr {$stack_east - $bus_inset}]
+place_edge_pins [bus_bits acq_bus_in 0 543] south $south_layers $bus_west $bus_east
+place_edge_pins [bus_bits acq_bus_out 0 543] north $north_layers $bus_west $bus_east
 
-set column_east [lindex $bus_column 1]
-place_edge_pins clk_acq south [lrange $south_layers end end] [expr {$column_east + 0.5}] [expr {$column_east + $column_channel - 0.5}]
+# The acq clock enters beside the first stage's band, west of the bus pins
+place_edge_pins clk_acq south [lrange $south_layers end end] [expr {$stack_west - $block_gap}] [expr {$bus_west - 0.5}]
 
 # ----------------------------------------------------------------------------
 # South-east: scan, test, resets, fabric clock and AHB-Lite
 # ----------------------------------------------------------------------------
-set south_row_end 0.0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  if {[$box yMax] / double($dbu) < $die_height / 2.0} {
-    set south_row_end [expr {max($south_row_end, [$box xMax] / double($dbu))}]
-  }
-}
-lassign [edge_span $south_east_span $die_width] east_lo east_hi
-set east_lo [expr {max($east_lo, $south_row_end + $column_channel)}]
-
 set south_east_ports {}
 for {set chain 0} {$chain < 32} {incr chain} {
   lappend south_east_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
@@ -141,7 +132,7 @@ lappend south_east_ports ahb_hsel {*}[bus_bits ahb_haddr 0 15] {*}[bus_bits ahb_
 lappend south_east_ports {*}[bus_bits ahb_hsize 0 2] {*}[bus_bits ahb_hburst 0 2] {*}[bus_bits ahb_hprot 0 3]
 lappend south_east_ports ahb_hmastlock ahb_hready {*}[bus_bits ahb_hwdata 0 31]
 lappend south_east_ports {*}[bus_bits ahb_hrdata 0 31] ahb_hreadyout ahb_hresp
-place_edge_pins $south_east_ports south $south_layers $east_lo $east_hi
+place_edge_pins $south_east_ports south $south_layers [expr {$stack_east + $block_gap}] [expr {$die_width - $pin_corner_margin}]
 
 # ----------------------------------------------------------------------------
 # Every port placed

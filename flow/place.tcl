@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set flow_dir [file dirname [info script]]
+source $flow_dir/timing.tcl
 
 read_libraries
 read_db $::env(LAYOUT_FLOORPLAN)
@@ -87,6 +88,7 @@ foreach clock $clocks {
 }
 close $summary
 
+partition_paths $stage_dir/partitions.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $stage_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
 report_design_area > $stage_dir/area.rpt
@@ -97,9 +99,14 @@ set cells 0
 set slvt 0
 set cell_area 0.0
 set macro_area 0.0
+set partition_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master getName] eq $partition_master} {
+    set partition_area [expr {$partition_area + $area}]
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     continue
@@ -117,8 +124,9 @@ set report [open $stage_dir/utilization.rpt w]
 puts $report [format "%-28s %10d" "placed cells" $cells]
 puts $report [format "%-28s %10.1f um2" "cell area with taps" $cell_area]
 puts $report [format "%-28s %10.1f um2" "macro area" $macro_area]
+puts $report [format "%-28s %10.1f um2" "partition outlines" $partition_area]
 puts $report [format "%-28s %10.1f um2" "core area" $core_area]
-puts $report [format "%-28s %10.2f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "%-28s %10.2f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area + $partition_area) / $core_area}]]
 puts $report [format "%-28s %10.2f %%" "SLVT share of cells" [expr {100.0 * $slvt / $cells}]]
 close $report
 

@@ -220,11 +220,12 @@ proc stitch_scan_chains {} {
     }
   }
 
-  # Chains take the scan ports in the west to east order of both
+  # Chains take the scan ports in the west to east order of both, after the
+  # ports that the partitions' chains hold
   set chains [lsort -integer -index 0 $chains]
   set report [open $::stage_dir/scan_chains.rpt w]
   puts $report [format "%-6s %-6s %7s  %-40s %s" chain domain length first last]
-  set index 0
+  set index [expr {$::partition_chains * $::env(BRANCHES)}]
   foreach chain $chains {
     lassign $chain strip_x domain members
     set scan_in  [$block findBTerm "$::scan_in_port\[$index\]"]

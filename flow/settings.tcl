@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# settings.tcl : layout settings of nlc by stage
+# settings.tcl : layout settings of nlc_b2 by stage
 # ----------------------------------------------------------------------------
 
 set design_top     nlc
@@ -26,6 +26,17 @@ proc read_technology {} {
   }
 }
 
+# The partition's timing view at the slow or the fast corner
+proc partition_lib {corner} {
+  set libraries [expr {$corner eq "slow" ? $::env(LIB_FILES) : $::env(FAST_LIB_FILES)}]
+  foreach lib $libraries {
+    if {[string match "${::partition_master}_*" [file tail $lib]]} {
+      return $lib
+    }
+  }
+  error "settings.tcl: no $::partition_master view among the $corner libraries"
+}
+
 # Common to every stage after the libraries are read
 proc set_layout_rules {} {
   source $::platform_dir/setRC.tcl
@@ -38,16 +49,14 @@ proc set_layout_rules {} {
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# The partitions count by their outline. Placement repair, clock trees and
+# hold buffers added 11% to the standard cell area of the flat block's
+# synthesized netlist (runs/r03), so the top's own cells are drawn with that
+# growth.
 set core_utilization   0.63
-# Placement repair, clock trees and hold buffers added 11% to the standard
-# cell area of the synthesized netlist in the first routed run (runs/r03), so the
-# outline is drawn for that growth and the routed design lands at the target.
 set layout_growth      1.11
 set edge_ratio         1.6
 set core_margin        1.08
-# Outline of every release since 1.0, 231.984 x 144.990 um
-set core_rows          529
-set core_sites         4256
 set row_site           asap7sc7p5t
 set site_width         0.054
 set row_height         0.27
@@ -56,15 +65,22 @@ set tap_distance       25
 set tap_halo_x         1.0
 set tap_halo_y         0.54
 
-# Bus column, x from west to east. Its stages sit in bands along the south and
-# north edges, and the rest of the column is a soft blockage, which keeps the
-# data path out but lets buffers and small gates legalize into it.
-set bus_column         {4.0 44.0}
-set column_channel     6.0
+# Partitions in the middle, one above the other, copy 0 to the south
+set partition_master   nlc_branch
+set partition_channel  20.0
+# A partition's origin lies on a common multiple of the row height and of the
+# M4 to M7 track pitches, so its pins and rows meet the top's tracks and rows
+# exactly
+set partition_grid_x   1.728
+set partition_grid_y   8.64
+
+# Bus stages in bands under and over the partitions. Each band is a fence
+# for the stage's registers, drawn as tall as their area needs at this
+# density.
 set south_band_cells   {u_bus_pipe.south_stage* u_occ_acq.* u_rst_acq.*}
 set north_band_cells   {u_bus_pipe.north_stage*}
 set band_density       0.5
-set band_least_height  8.1
+set band_least_height  5.4
 set smp_occ_cells      {u_occ_smp.*}
 set smp_occ_box        {6.0 10.0}
 
@@ -77,20 +93,30 @@ set south_layers       {M5 M7}
 set north_layers       {M5 M7}
 set strap_clearance    0.15
 
-# Edge spans as shares of the edge, from south to north or west to east
+# Edge spans as shares of the edge, from south to north. The capture rows
+# run out to the east edge, so the error and output pins lie between them.
 set smp_span           {0.30 0.70}
-set err_span           {0.06 0.30}
-set cor_span           {0.34 0.72}
-set south_east_span    {0.80 0.985}
+set err_span           {0.25 0.42}
+set cor_span           {0.46 0.76}
+# Bus pins stay this far inside the partitions' west and east edges (um)
+set bus_inset          4.0
+set pin_corner_margin  2.0
 
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-set pair_channel_min   4.0
+set pair_channel       5.5
 # Back-to-back macros keep apart by the M1 to M4 spacing of their edge pins
 set pair_gap           0.108
-set pair_channel_max   8.0
-set east_strip_min     12.0
+# Capture rows along the south and north edges of the west and east blocks,
+# six macros each, and the calibration SRAMs in the west block's middle
+# band, east of the ingress. Each calibration store sits in the channel on
+# its SRAM's pin side.
+set capture_per_row    6
+set ingress_strip_min  16.0
+set cal_store_gap      12.0
+set block_gap          6.0
+set east_strip         5.0
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -106,11 +132,18 @@ set straps {
 set rail_width         0.018
 set via_pitch_m6_m7    0.078
 set via_pitch_m8_m9    0.114
+# The partitions carry their own grid up to their M7 supply straps, and the
+# top's M8 straps land on them. Their halo keeps the top's rails and lower
+# straps off the edge.
+set partition_halo     {0.5 0.5}
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-set scan_chains        {smp 26 acq 3 fab 3}
+# The partitions' chains take the first scan ports, ten in each copy, and
+# the top's chains the ports after them
+set scan_chains        {smp 6 acq 3 fab 3}
+set partition_chains   10
 set scan_twins         {DFFHQNx SDFHx DFFLQNx SDFLx}
 set scan_enable_port   scan_en
 set scan_in_port       scan_in

@@ -1,23 +1,23 @@
 # ----------------------------------------------------------------------------
-# views.mk : hand-off views of nlc and their checks
+# views.mk : hand-off views of nlc_b2 and their checks
 # ----------------------------------------------------------------------------
 
 .PHONY: views views-files check-views check-views-tables check-views-bad clean-views
 
-VIEWS_DIR    ?= build/views
+VIEWS_DIR    ?= $(BUILD)/views
 VIEWS_RUN    := $(VIEWS_DIR)/run
 VIEWS_CHECK  := $(VIEWS_DIR)/checks
 # Sessions side by side, one thread each
 VIEWS_JOBS   ?= 4
 
-# The views are made from the ECO stage. Another folder with the same files
+# The views are made from the final stage. Another folder with the same files
 # can be named, and is then taken as it is.
-VIEWS_LAYOUT ?= $(ECO_DIR)
+VIEWS_LAYOUT ?= $(FINAL_DIR)
 VIEWS_DB     := $(VIEWS_LAYOUT)/$(TOP).odb
 VIEWS_DEF    := $(VIEWS_LAYOUT)/$(TOP).def
 VIEWS_GDS    := $(VIEWS_LAYOUT)/$(TOP).gds
 VIEWS_RULES  := $(PLATFORM_DIR)/rcx_patterns.rules
-LIMITS_FILE  := signoff/nlc.limits.toml
+LIMITS_FILE  := signoff/$(LEVEL).limits.toml
 PYTHON       ?= python3
 STA          ?= sta
 

@@ -6,7 +6,7 @@
 
 SHELL := /bin/bash
 
-PATHS_RUN   ?= build/signoff/nlc
+PATHS_RUN   ?= build/signoff/nlc_b2
 PATHS_BUILD ?= build/paths
 PYTHON      ?= python3
 
