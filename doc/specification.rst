@@ -21,7 +21,9 @@ latency is 12 cycles for every value. The block is built with BRANCHES = 1,
 which synthesizes to 62,839 cells and 25 macros (run 12), the value nearest
 the planned size of 80,000 cells that the sign-off command fits in one level on
 ASAP7 (about 110,000 cells). BRANCHES = 2 gives 116,391 cells and 3 gives
-172,695 (run 08).
+172,695 (run 08). Release 2.1 is that one-branch block. The two-branch
+derivative NLC-B2 is built from the same RTL in two levels, and section
+Two-branch derivative NLC-B2 gives where it differs.
 
 The coefficients are adapted in the block. A capture unit records 1,024 words
 (8,192 samples) of input and of the error stream that the band combiner
@@ -206,6 +208,11 @@ The delay line carries x from stage 0 to stage 9 and the valid bit to stage 11.
 The work inside stages 1 to 9 may be split differently where timing needs it,
 but the total of 12 stages is fixed. Stages 10 and 11 leave two cycles of the
 limit unused.
+
+This is the stage plan of release 2.1. The RTL of the two-branch derivative
+registers the branch inputs in stage 1 and has no east transport stage, at
+every ``BRANCHES`` value, with the same 12 stages (section Two-branch
+derivative NLC-B2).
 
 Coefficient sets and swap
 =========================
@@ -855,6 +862,9 @@ again between M2 and M7, so V7, M8, V8 and M9, with the supply mesh, are not
 touched. The list of spares used and the new chain report are written by the
 stage, and the project's checks read them.
 
+In the two-branch derivative the change is part of the RTL itself, with no
+patch (section Two-branch derivative NLC-B2).
+
 Floorplan
 =========
 
@@ -1367,3 +1377,680 @@ release 1.0, and the M9 straps form the supply pins, 21 per net. They lie
 above the top signal layer, so they take no signal track. The drop is counted
 from the M9 pins, because the chip grid feeds them along their length. The measured
 figures are given in *Seremban-NLC Integration Notes*.
+
+Two-branch derivative NLC-B2
+============================
+
+Levels
+------
+
+NLC-B2 is the block at the planned ``BRANCHES`` = 2, with 26 SRAM macros.
+Its function, ports, pin edges, clocks, modes, 12-cycle latency and every
+target of the sections above are those of the one-branch block. Its first
+synthesis gives 118,698 cells over both levels (run 19), more than the
+sign-off command fits in one level on ASAP7 (about 110,000), so it is built
+in two levels. A branch is hardened once as the partition ``nlc_branch`` and
+placed twice, and the top level ``nlc_b2`` holds the rest. The levels are
+listed below.
+
+.. list-table:: Levels of NLC-B2
+   :header-rows: 1
+   :widths: 13 17 38 16 16
+
+   * - Level
+     - RTL
+     - Contents
+     - Cells, run 19
+     - Placed
+   * - nlc_branch
+     - module ``nlc_branch``
+     - port registers, ``nlc_fir``, ``nlc_segment_eval``, ``nlc_coef_bank``
+       and ``nlc_adapt``, logic alone with no macro
+     - 53,064, with 8,519 registers
+     - twice from one layout, as ``g_branch[0].u_branch`` and
+       ``g_branch[1].u_branch``
+   * - nlc_b2
+     - module ``nlc`` with ``BRANCHES`` = 2
+     - ingress, delay line, correction, capture with the 24 fakeram7_256x32,
+       both calibration stores (``g_branch[b].u_cal_store``) with their
+       fakeram_256x128, register file, sequencer, handshake, AHB-Lite slave,
+       bus pipeline, OCCs and resets
+     - 12,570 with the 26 macros, 4,182 registers
+     - once, as the block that the chip places
+
+The flat netlist at ``BRANCHES`` = 2 had 116,391 cells (run 08). Each level
+now stands well inside what one sign-off run fits.
+
+One RTL serves ``BRANCHES`` 1 to 3. ``nlc`` instantiates ``nlc_branch``
+``BRANCHES`` times with no parameter override. The only difference between
+the branches, that a0 adapts in branch 0 alone, enters as the input
+``adapt_a0_enable``, which the top ties to 1 for branch 0 and to 0 for the
+others. The calibration store stays at the top beside its SRAM, and the
+engine reaches it through the calibration words of its ports. The partition's
+hardened views are one GDS, one LEF and one Liberty per corner. The top's
+testbench tests both copies where they stand, and the partition's power is
+that of copy 0 in the top's workload run.
+
+Partition ports
+---------------
+
+Every data and control port of ``nlc_branch`` is registered inside it on
+``clk``. An input meets a register of the partition's first stage, and an
+output leaves a register with no logic after it. Every path that crosses the
+boundary therefore runs from a register of one level to a register of the
+other, with one partition pin on it. ``clk``, ``rst_n``, ``scan_en``,
+``scan_in`` and ``scan_out`` are not registered. ``scan_en`` must reach every
+scan flop in the cycle in which it reaches those of the top, and it keeps the
+bounded path and the written exception of capture mode. ``rst_n`` is the top's
+synchronized smp reset, which the partition uses synchronously as the flat
+block does.
+
+The ports are listed below. The side is the partition's edge, and the budget
+is the external input or output delay in every mode, counted from the mean
+clock arrival at the partition's registers. The minimum external delay is 0.
+Every input is driven by a BUFx4_ASAP7_75t_L cell and every output drives
+5 fF.
+
+.. list-table:: Ports of nlc_branch
+   :header-rows: 1
+   :widths: 24 6 7 7 34 22
+
+   * - Port
+     - Dir
+     - Width
+     - Side
+     - Register inside
+     - Budget
+   * - clk
+     - in
+     - 1
+     - west
+     - none, clk_smp_core from the smp OCC
+     -
+   * - rst_n
+     - in
+     - 1
+     - west
+     - none, synchronized smp reset, active low
+     - 300 ps
+   * - in_valid
+     - in
+     - 1
+     - west
+     - ``in_valid_q``
+     - 300 ps
+   * - in_data
+     - in
+     - 96
+     - west
+     - ``in_data_q``, 8 lanes of 12 bits, lane 0 to the south
+     - 300 ps
+   * - in_swap, in_swap_armed
+     - in
+     - 1 each
+     - west
+     - ``in_swap_q``, ``in_swap_armed_q``
+     - 300 ps
+   * - est_data
+     - out
+     - 128
+     - east
+     - estimate register of ``u_segment_eval`` (stage 8), 8 lanes of
+       16 bits, lane 0 to the south
+     - 350 ps
+   * - adapt_weight_shift, adapt_a0_shift
+     - in
+     - 5 each
+     - west
+     - ``weight_shift_q``, ``a0_shift_q``
+     - 300 ps
+   * - adapt_bp_step
+     - in
+     - 16
+     - west
+     - ``bp_step_q``
+     - 300 ps
+   * - adapt_bp_gap
+     - in
+     - 23
+     - west
+     - ``bp_gap_q``
+     - 300 ps
+   * - adapt_bp_low, adapt_bp_high
+     - in
+     - 14 each
+     - west
+     - ``bp_low_q``, ``bp_high_q``
+     - 300 ps
+   * - adapt_a0_enable
+     - in
+     - 1
+     - west
+     - ``a0_enable_q``, tied 1 for branch 0 at the top
+     - 300 ps
+   * - adapt_pass_start, adapt_sample_valid, adapt_cancel,
+       adapt_convert_start
+     - in
+     - 1 each
+     - west
+     - ``pass_start_q``, ``sample_valid_q``, ``cancel_q``,
+       ``convert_start_q``
+     - 300 ps
+   * - adapt_sample_x, adapt_sample_e
+     - in
+     - 12 each
+     - west
+     - ``sample_x_q``, ``sample_e_q``
+     - 300 ps
+   * - adapt_pass_busy, adapt_convert_busy
+     - out
+     - 1 each
+     - west
+     - output registers of the partition
+     - 350 ps
+   * - adapt_saturated
+     - out
+     - 1
+     - west
+     - converter saturation flag of ``u_adapt``
+     - 350 ps
+   * - adapt_shadow_ready
+     - out
+     - 1
+     - west
+     - ready bit of ``u_coef_bank``
+     - 350 ps
+   * - state_read_index
+     - in
+     - 5
+     - west
+     - ``state_read_index_q``
+     - 300 ps
+   * - state_read_value
+     - out
+     - 16
+     - west
+     - read register of ``u_adapt``
+     - 350 ps
+   * - state_write
+     - in
+     - 1
+     - west
+     - ``state_write_q``
+     - 300 ps
+   * - state_write_index, state_write_data
+     - in
+     - 5, 16
+     - west
+     - ``state_write_index_q``, ``state_write_data_q``
+     - 300 ps
+   * - cal_load_write, cal_load_word, cal_store_word
+     - in
+     - 1, 2, 2
+     - west
+     - ``load_write_q``, ``load_word_q``, ``store_word_q``
+     - 300 ps
+   * - cal_load_data
+     - in
+     - 128
+     - west
+     - ``load_data_q``
+     - 300 ps
+   * - cal_store_data
+     - out
+     - 128
+     - west
+     - output register of the partition
+     - 350 ps
+   * - scan_en
+     - in
+     - 1
+     - west
+     - none
+     - 4 ns (shift, capture)
+   * - scan_in
+     - in
+     - 10
+     - west
+     - none, heads of the 10 chains
+     - 4 ns (shift, capture)
+   * - scan_out
+     - out
+     - 10
+     - west
+     - none, tails of the 10 chains (tied 0 in the RTL)
+     - 4 ns (shift, capture)
+
+The partition has no ``test_mode`` pin. Its registers have no clock gate, and
+the calibration macro and its arm register, which test mode controls, stay at
+the top. Nothing in the partition reads ``test_mode``, and an unread input
+would be a dead pin, so the partition has no such port.
+
+The budgets split one clk_smp period between the levels. A path from a top
+register to a partition input register, or from a partition output register to
+a top register, has 646.6 ps (666.6 ps less the 20 ps setup uncertainty),
+shared as shown below.
+
+.. list-table:: Budget split of a boundary path
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - At the top
+     - In the partition
+     - Total
+   * - top register to partition input register
+     - 300 ps
+     - 346.6 ps
+     - 646.6 ps
+   * - partition output register to top register
+     - 350 ps
+     - 296.6 ps
+     - 646.6 ps
+
+The top's registers that meet a partition pin sit in the west and east blocks
+beside the partitions, so no pin lies more than about 100 um (Manhattan) from
+its register. On an input the top's 300 ps hold the register's clock to
+output (about 55 ps at SS), up to 60 ps by which the top register's clock
+may differ from the partition's mean arrival under the skew target, and
+185 ps for up to 100 um of route and its buffers. On an output the top's
+350 ps hold the same route, the top register's setup (about 37 ps) and the
+60 ps of skew, with about 70 ps to spare. Inside, an input needs only a
+wire and a setup before its register, and an output only a clock to output
+and a wire after it. The clock to output and setup figures are those of the
+partition's trial placement in run 19. The partition's sign-off configuration holds these
+budgets, and the top is timed with the partition's Liberty, so both sides of
+every boundary path are checked.
+
+Pipeline
+--------
+
+The partition input register is a new stage on the estimate path. The east
+transport stage of release 2.1 is removed, because the correction and output
+registers sit beside the east pins, and the delay line is one stage longer.
+The latency thus stays exactly 12 cycles at every ``BRANCHES`` value, and a
+word sampled at edge n is still driven on ``cor_data`` from edge n+11. This is
+the pipeline of the RTL from the derivative on, at ``BRANCHES`` 1, 2 and 3.
+The stages and their levels are listed below.
+
+.. list-table:: Stages of the derivative's pipeline
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Cycle
+     - Stage
+     - Level
+   * - 0
+     - input port register
+     - nlc_b2
+   * - 1
+     - partition input register
+     - nlc_branch
+   * - 2 to 3
+     - FIR products and tap sum
+     - nlc_branch
+   * - 4
+     - FIR round and saturate
+     - nlc_branch
+   * - 5
+     - breakpoint compares
+     - nlc_branch
+   * - 6
+     - slope and intercept select
+     - nlc_branch
+   * - 7 to 8
+     - multiply and intercept add, with the partition output register
+       (``est_data``) at cycle 8
+     - nlc_branch
+   * - 9
+     - branch sum
+     - nlc_b2
+   * - 10
+     - subtract and saturate
+     - nlc_b2
+   * - 11
+     - output port register
+     - nlc_b2
+
+The delay line carries x from stage 0 to stage 10 and the valid bit to stage
+11. The swap flag and the arm of a swap enter the partition through its input
+registers with the block start word, so the active sets of both copies change
+at the edge that takes that word into the FIR, as in release 2.1.
+
+Changes against release 2.1
+---------------------------
+
+The RTL of the derivative differs from release 2.1 in the points below. At
+the ports they show only as the ID value and as two more clk_smp cycles in a
+LOAD, a STORE and a conversion (*Seremban-NLC Interface*, section Two-branch
+derivative NLC-B2).
+
+.. list-table:: RTL changes against release 2.1
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Item
+     - Release 2.1
+     - Derivative
+   * - ECO 2 (``COR_SAT``, ID version 2)
+     - a patch in ``eco/`` applied to a copy of revision B's RTL and bench
+     - part of ``rtl/`` and ``tb/``
+   * - Clamp event of ``COR_SAT``
+     - lane clamps registered beside the difference (stage 9), ORed with the
+       stage 10 valid flag
+     - taken from the subtraction at the input of the difference register
+       (stage 10) with the valid flag entering it, so the flag still sets one
+       cycle before the word's ``cor_valid`` edge
+   * - ID register
+     - 0x4E4C0201
+     - 0x4E4C0202. The version stays 2, and ``ID[7:0]`` gives the branch
+       count, which tells the derivative apart.
+   * - Branch index
+     - parameter ``BRANCH_INDEX`` of ``nlc_adapt``
+     - input ``adapt_a0_enable``
+   * - Round trip from the top through a branch
+     - none
+     - two cycles. The sequencer judges ``convert_busy`` three cycles after a
+       conversion starts, the calibration store writes each word two steps
+       after asking for it (a STORE takes 6 cycles instead of 4), and no swap
+       is armed while a conversion runs.
+   * - Scan chains
+     - 26 smp, 3 acq, 3 fab, stitched in one layout
+     - 10 smp in each partition copy, and 6 smp, 3 acq and 3 fab at the top
+       (section Scan chains of the levels)
+
+Because no swap is armed in the sequencer's CONVERT state, the ready bits
+that fall two cycles after a conversion starts can never arm a copy of a
+shadow in its fall. An assertion in ``nlc_coef_bank`` checks that every copy
+finds its shadow ready.
+
+Clock tree across the levels
+----------------------------
+
+The partition has one clock pin, ``clk``, driven at the top by
+``clk_smp_core``, the output of the smp OCC. The partition's constraints name
+the clock at that pin clk_smp in func and capture and clk_shift in shift,
+with the periods and uncertainties of section Clocks and crossings. The
+insertion delay from the ``clk_smp`` pin through the OCC to every register of
+both copies must stay within 380 ps at SS with the 5% late derate. It is
+budgeted by level as shown below.
+
+.. list-table:: Insertion delay budget of clk_smp
+   :header-rows: 1
+   :widths: 56 18 26
+
+   * - Segment
+     - Level
+     - Budget
+   * - clk_smp pin to OCC
+     - nlc_b2
+     - 40 ps
+   * - OCC (clock gate and OR cell)
+     - nlc_b2
+     - 65 ps
+   * - top tree to each partition clock pin
+     - nlc_b2
+     - about 110 ps
+   * - partition tree, clock pin to registers
+     - nlc_branch
+     - about 140 ps
+   * - total before derate
+     -
+     - 355 ps
+   * - total with 5% derate
+     -
+     - 373 ps, against 380 ps
+
+The top's own clk_smp registers take the whole tree from the OCC at the top,
+about 250 ps. The top's tree balances each partition clock pin by the
+partition's own insertion delay, which its Liberty gives, so that the 60 ps
+skew target holds over every clk_smp register of both levels. The sign-off
+command counts skew and insertion at the top over the top's own registers
+only. The project's clock tree check therefore measures skew and insertion
+across the levels on the extracted layouts of both, and a flat timing script
+times each level's final netlist with its extracted wires, both copies, every
+mode, SS and FF, beside the sign-off command.
+
+Scan chains of the levels
+-------------------------
+
+Scan keeps 32 chains, each in one domain. Each partition copy has 10 smp
+chains of its own, stitched in the partition's layout, so both copies have the
+same chains. The top joins ``scan_in[10b+k]`` to ``scan_in[k]`` of copy b and
+``scan_out[k]`` of copy b to ``scan_out[10b+k]``. The top stitches its own 12
+chains after placement on the bits above those of the partitions. The chains
+are listed below.
+
+.. list-table:: Scan chains of NLC-B2
+   :header-rows: 1
+   :widths: 26 12 12 20 30
+
+   * - Level
+     - Domain
+     - Chains
+     - Bits of scan_in and scan_out
+     - Flops per chain
+   * - nlc_branch, copy 0
+     - smp
+     - 10
+     - 0 to 9
+     - 851 to 852 (run 19 trial placement)
+   * - nlc_branch, copy 1
+     - smp
+     - 10
+     - 10 to 19
+     - as copy 0
+   * - nlc_b2
+     - smp
+     - 6
+     - among 20 to 31
+     - set by the top's stitching
+   * - nlc_b2
+     - acq
+     - 3
+     - among 20 to 31
+     - set by the top's stitching
+   * - nlc_b2
+     - fab
+     - 3
+     - among 20 to 31
+     - set by the top's stitching
+
+A shift takes as many clk_shift edges as the longest chain has flops. The
+partition's chains are about twice as long as release 2.1's (414), so a scan
+load takes about 8.5 us at 100 MHz. The top's OCC control flops and the
+calibration stores' arm registers stay off the chains, as in release 2.1. The
+split is that of ``BRANCHES`` = 2, and a three-branch layout in two levels
+would need another one.
+
+Supply and static drop of the levels
+------------------------------------
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The shares are listed below.
+
+.. list-table:: Drop shares per rail at SS
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Level
+     - Share
+     - At 0.63 V
+     - Measured
+   * - nlc_b2
+     - 2.0%
+     - 12.6 mV
+     - from the M9 supply pins to every macro and partition supply pin,
+       with the 24 capture SRAMs at 2 mW and the two calibration SRAMs at
+       5 mW
+   * - nlc_branch
+     - 1.0%
+     - 6.3 mV
+     - from the partition's M7 supply pins to its cells
+   * - total
+     - 3.0%
+     - 18.9 mV
+     -
+
+The top keeps the M8 and M9 mesh and the block's supply pins on M9. The
+partition's grid has M1 and M2 rails and straps on M5, M6 and M7, and its M7
+straps are its supply pins, on which the top's M8 straps land. The two
+levels use the whole 3%, counted from the block's M9 pins. Unlike release
+2.1, whose plan kept 1.0% back for the chip grid, none of it is left for the
+grid that feeds the eight instances.
+
+Routing layers of the levels
+----------------------------
+
+The statement of work allows signals on M1 to M7, and both levels keep to
+that. The partition routes its signals on M1 to M6 only, so that M7, a
+vertical layer, stays free over it for the top's south-to-north routes apart
+from the supply straps. The layers are listed below.
+
+.. list-table:: Layers of each level
+   :header-rows: 1
+   :widths: 16 24 34 26
+
+   * - Level
+     - Signals
+     - Supply
+     - Pins
+   * - nlc_branch
+     - M1 to M6
+     - M1 and M2 rails, straps on M5 to M7, supply pins on M7
+     - M4 and M6 on the west and east edges
+   * - nlc_b2
+     - M1 to M7, M7 over the partitions
+     - M1 and M2 rails, straps on M5 to M7 outside the partitions, mesh on
+       M8 and M9, supply pins on M9
+     - as release 2.1
+
+The partition's M7 straps come in one pair every 10.8 um, and each pair
+takes about 19 of the 169 M7 tracks (64 nm pitch) in that span. About 2,450
+of the 2,793 M7 tracks over the partition's 178.8 um width therefore stay
+free for the 544 bus nets (34 straps in run 19's partition floorplan). A
+partition net on M7 would block the bus over the partition, where it cannot
+jog to the side blocks. The partition's locked
+limits keep M7 as its top signal layer, as the statement of work allows, and
+name it as the partition's top supply layer. The M1 to M6 rule is held by the
+partition's flow settings, and the floorplan check holds each routed level to
+its layers and fails a partition with a wire on M7 outside its supply nets.
+
+Utilization and outline
+-----------------------
+
+The utilization of the block is the area of its standard cells and SRAM
+macros over the top's core area, as in release 2.1. The standard cells are
+those of the top and of both partition copies, each copy counted with the
+cells of its own layout. The statement of work's 63% applies to this figure.
+The partition's own utilization is its standard cells over its core area, and
+it is planned at 70% with the growth of placement, repair and clock tree.
+The top's placer sees each partition as a blockage of its whole outline. The
+area that the top's cells, the SRAMs and the partition outlines take of the
+top's core is reported as the top's occupancy, and it has no target.
+
+The first outline follows from the first synthesis by the one-branch rule:
+63% over the core, with the standard cell area grown by 1.11 and flops
+counted as scan flops, in a rectangle whose north and south edges are 1.6
+times its east and west edges. With run 19's figures it comes out as below.
+
+::
+
+    cells      = 2,217.0 + 2 * 7,999.2                  = 18,215.4 um2
+    macros     = 24 * 8.36 * 42.0 + 2 * 16.72 * 84.0    = 11,235.8 um2
+    core area  = (18,215.4 * 1.11 + 11,235.8) / 0.63    = 49,928 um2
+    die height = 178.41 um, core rounded to 653 rows     = 176.310 um
+    die        = 176.310 + 2 * 1.08                     = 178.470 um high
+    die width  = 1.6 * 178.470 = 285.552 um, core 283.392 um = 5,248 sites
+    core       = 283.392 x 176.310 um                   = 49,964.8 um2
+
+The rule's outline holds 58.9% at the synthesized area and 63.0% with the
+growth. The trial floorplan of the top (run 19) needs two least sizes beside
+it. The stack of two partitions, the 20 um channel between them and the two
+bus stage bands need a die 181.16 um high. The west block, the partitions and
+the east block side by side need a die 328.15 um wide, or 205.09 um high at
+the edge ratio. Run 19's figures are listed below.
+
+.. list-table:: Outline figures of run 19
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Die
+     - Utilization
+   * - one-branch rule from the first synthesis
+     - 285.552 x 178.470 um
+     - 63.0% with growth
+   * - trial floorplan of the top, set by its width
+     - 328.320 x 205.200 um, core 326.160 x 203.040 um
+     - 44.5% at the synthesized area, 47.5% with growth, top occupancy
+       60.26%
+   * - trial floorplan of the partition
+     - 178.794 x 73.980 um, core 176.634 x 71.820 um
+     - 63.06% at the synthesized area
+
+The stack needs 2.7 um more height than the rule gives, and the three blocks
+side by side need 42.6 um (15%) more width. At the trial outline the block
+holds 47.5% with growth, against the 63% target. This miss stands until the
+top's floorplan is changed. The west and east
+blocks spend their width on capture rows of six macros, and the east block
+holds little logic between its rows in run 19's trial placement, so the
+arrangement of the capture macros is where width can be won. The outline
+joins the locked limits at RTL freeze.
+
+Floorplan of the partition
+--------------------------
+
+The partition is a rectangle of fixed height, because the two copies stand one
+above the other in the top with a channel of about 20 um and the bus stage
+bands above and below them. Its die is 73.980 um high (266 rows). Its width
+follows from its synthesized area at 70% with the growth of 1.11.
+
+::
+
+    core area  = 7,999.2 * 1.11 / 0.70                  = 12,684.6 um2
+    core       = 266 rows of 0.27 um                    = 71.820 um high
+    core width = 12,684.6 / 71.820, rounded up to 3,271 sites = 176.634 um
+    die        = 178.794 x 73.980 um, core inset 1.08 um on every edge
+
+The figures are those of run 19's partition floorplan, which holds 63.06% of
+its core at the synthesized area. The partition is filled to 70% so that its
+width, which adds to the top's width, stays small. The lanes run from west to
+east, with lane 0 to the south. The inputs, the adaptation, state and
+calibration pins, and the scan pins enter on the west edge, with ``clk`` and
+``rst_n`` at its middle, the lanes 0 to 3 and the settings below them, and
+the lanes 4 to 7 and the calibration words above them. ``est_data`` leaves on
+the east edge, lane 0 to the south. The partition carries spare groups by the
+rules of section Spare cells (30 groups in the trial placement of run 19).
+
+Floorplan of the top
+--------------------
+
+The data flow stays west to east. The two partitions stand in the middle,
+copy 0 to the south, with a channel of 20 um between them, and the lanes
+run west to east through each. The west block holds the input capture macros
+in a row of six along the north edge (banks 0 and 1) and a row of six along
+the south edge (banks 2 and 3), both calibration SRAMs in the band between
+the rows, turned with their pins to the east, and the ingress west of them
+next to the sample pins. Copy 0's SRAM stands next to the partitions and copy
+1's west of it across a channel, and each calibration store sits in the
+channel on its SRAM's pin side. The east block holds the error capture macros
+in the same two rows, out to the east edge, and the branch sum, the
+subtraction and the output registers between the rows, next to the error and
+output pins. The delay-matched samples, the register paths and the clock
+branches to the east cross in the channel between the partitions, where the
+delay line's stages serve as transport. The capture macros stand in pairs back
+to back (orientations N and FN), as in release 2.1. In run 19's trial
+floorplan the partitions stand at x = 74.304 um, copy 0 from y = 17.280 um and
+copy 1 from y = 111.260 um.
+
+The bus no longer needs a column beside the data path. Its first stage is
+fenced in a band under the partitions along the south edge and its second in
+a band over them along the north edge, and its 544 nets run south to north on
+M7 over the partitions and the channel. The bus pins lie within the
+partitions' width, 4 um inside their west and east edges, bit for bit in line
+on the south and north edges. The calibration SRAMs stay clear of the bus
+stages. The smp OCC sits at the west edge next to ``clk_smp``, and the acq
+OCC and its reset synchronizer in the south band. The AHB-Lite, scan, test
+and reset pins lie on the south edge east of the partitions, and ``clk_acq``
+west of the bus pins.
