@@ -593,3 +593,84 @@ to CS-10, listed below. Runs 17 and 18 are the ECO's layout and sign-off
        nothing and sign-off's antenna check does not apply. The nets stay
        unchecked for antenna faults, which the release notes list.
      - stage's antenna report and sign-off (not applicable), runs 17 and 18
+
+Two-branch derivative NLC-B2
+============================
+
+NLC-B2 is built in two levels, with the branch hardened as a partition and
+placed twice (*Seremban-NLC Specification*, section Two-branch derivative
+NLC-B2). That plan was reviewed before design work by readers who had only the
+requirements and the plan. The findings are DB-1 to DB-4, listed below, and
+each was fixed in the plan. Run 19 holds the trial syntheses and floorplans of
+both levels. The tests and runs that have not run yet are named as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DB-1
+     - Two partitions of 168 x 85.1 um, each holding its 16.72 x 84 um
+       calibration SRAM, fill 170.2 um of a 176 um core. M7 over them is
+       vertical and M8 and M9 carry supply, so about 190 nets (delay-matched
+       samples, capture and register paths, clock branches) must cross
+       168 um inside the two bus stage bands, 5.8 um tall in all, beside
+       the 1,088 bus flops. A 5 um channel makes the core 181 x 290 um at
+       58.7 %.
+     - serious
+     - The calibration stores and their SRAMs stay at the top. The
+       partition is logic alone, 74 um high, and a channel of about 20 um
+       between the copies carries the west-to-east nets. Scan pins go on the
+       west or east edge.
+     - Trial floorplan of both levels, run 19: the partition is 178.794 x
+       73.980 um, and the top places both copies with the 20 um channel
+       (stack 181.16 um of a 205.2 um die). The outline that the trial needs
+       is wider than the rule's (specification, section Utilization and
+       outline). The top's global route with no overflow has not run yet.
+   * - DB-2
+     - With the input port register at the top and a register at every
+       partition input, the estimate path has 13 register stages and a
+       latency of 13, so the band combiner is off by one cycle (8 samples),
+       while a latency goal of at most 14 still passes. Unregistered
+       inputs would put up to 100 um of route in front of the FIR products,
+       the flat block's worst path (+23.6 ps).
+     - serious
+     - The partition input register joins the stage table, the east
+       transport stage is removed and the delay line grows by one stage, so
+       the latency stays exactly 12 at every ``BRANCHES`` value.
+     - Bench assertion of a latency of exactly 12 cycles, run at
+       ``BRANCHES`` 1, 2 and 3 in the sign-off bench check. It passed at all
+       three in trial bench checks of the derivative's RTL
+       (``bench_latency_cycles`` = 12), which have no run record yet.
+   * - DB-3
+     - With ``scan_en`` registered inside each copy, the last shift edge
+       leaves it high in the copy while the OCC sends the launch pulse, so
+       about 8,000 flops of each copy shift instead of launching, and every
+       expected capture response in the copies is wrong. A registered
+       ``test_mode`` at clock gates fails alike.
+     - serious
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` are not
+       registered at the partition boundary, and ``scan_en`` keeps the flat
+       block's bounded path and written exception in capture mode. The
+       partition has no ``test_mode`` pin, because nothing in it reads test
+       mode.
+     - Scan shift simulation through every chain of the linked netlist, and
+       the OCC and capture bench on the derivative's layout netlist. Neither
+       has run yet.
+   * - DB-4
+     - The top routes the 544 bus nets south to north on M7 over the
+       partitions. A partition whose router uses M7 for long nets passes its
+       own sign-off, and its abstract then blocks M7 over 168 um, where the
+       bus cannot jog to the side blocks.
+     - moderate
+     - The partition keeps its signals on M1 to M6 by its flow settings, and
+       the floorplan check holds each level to its layers and fails
+       otherwise. The locked limits keep the statement of work's M7 for
+       signals and name M7 as the partition's top supply layer, below the
+       top's M8 and M9 mesh.
+     - Floorplan check on the partition's routed layout, with a failure case,
+       and the top's route of the bus. Neither has run yet.
