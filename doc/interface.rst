@@ -823,3 +823,63 @@ listed below.
    * - Calibration sets after a test (ECO 1)
      - Low, after test mode has been left as section 9.5 gives. Every stored
        word reads back unchanged, and the block corrects with a loaded set.
+
+Two-branch derivative NLC-B2
+============================
+
+NLC-B2 is the block at ``BRANCHES`` = 2, built in two levels. The partition
+boundary inside it is not visible at the block's ports. Its ports, edges,
+clocks, budgets, modes and resets are those of sections 2, 8 and 9, and every
+section above holds for it with ``BRANCHES`` = 2. What differs from the
+one-branch block at the ports and registers is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - NLC-B2
+   * - ``ID``
+     - Reads 0x4E4C0202, with version 2 in ``[15:8]`` and the branch count 2
+       in ``[7:0]``. The branch count tells NLC-B2 apart from release 2.1,
+       which reads 0x4E4C0201.
+   * - Streams
+     - Unchanged. A word sampled with ``smp_valid`` high at edge n is driven
+       on ``cor_data`` from edge n+11, 8 samples per cycle, with the estimate
+       of both branches summed.
+   * - ``STATUS[9]`` (``COR_SAT``)
+     - As in section 6.2. A clamp at the branch sum can occur, because two
+       estimates are summed, and it sets the flag with the same timing as a
+       clamp at the subtraction.
+   * - STATE windows
+     - Branch 0 at 0x1100 and branch 1 at 0x1180. The window of a third
+       branch (0x1200 to 0x127F) answers ERROR.
+   * - Memory window
+     - In space 2, branch 0 and 1 are read. A branch field of 2 or 3 makes a
+       ``MEM_DATA`` read answer ERROR.
+   * - Commands
+     - LOAD r and STORE r act on set r of both branches, a conversion
+       converts both branches, and a swap takes place only when both shadows
+       are ready. a0 adapts in branch 0 only.
+   * - Step sizes
+     - The reset values (``SH_W`` and ``SH_A0`` both 16) meet the stability
+       bound of the specification, section 5.4, with G = 1.16 when the
+       filtered range is 2^11. For a larger range, software takes ``SH_W``
+       from the ``BRANCHES`` 2 column of that section's table.
+   * - Command lengths
+     - A LOAD, a STORE and a conversion each take two more clk_smp cycles
+       than in release 2.1, for the round trip through the partition's port
+       registers. An access that waits for one of them can therefore wait up
+       to one clk_fab cycle longer. The bounds of section 5 are unchanged.
+       The longest case, a STATE access that meets a LOAD and its conversion,
+       has not been measured at ``BRANCHES`` = 2.
+   * - Scan chains
+     - 32 chains, each in one domain. Bits 0 to 9 and 10 to 19 are the 10 smp
+       chains of branch 0 and of branch 1, with 851 to 852 registers each
+       in run 19's trial placement of the partition. Bits 20 to 31 hold 6
+       smp, 3 acq and 3 fab chains, whose bits and lengths follow the top's
+       stitching and are given with the layout in *Seremban-NLC Integration
+       Notes*.
+   * - Kept off the chains
+     - The OCC control registers and the arm registers of both calibration
+       stores, as in release 2.1.
