@@ -11,6 +11,8 @@ in the block by gradient descent over captured input and error blocks, and 64
 calibration sets per branch are kept in SRAM. Configuration is AHB-Lite. The
 block is one flat level on ASAP7 with 25 SRAM macros at BRANCHES = 1, and it also carries a
 neighbour's 544-bit acquisition bus from its south edge to its north edge.
+The two-branch derivative NLC-B2 is built from the same RTL in two levels,
+with the branch hardened once and placed twice, and 26 SRAM macros.
 
 .. toctree::
    :maxdepth: 2
