@@ -5,9 +5,9 @@
 # ----------------------------------------------------------------------------
 # Drive and load
 # ----------------------------------------------------------------------------
-# clk gets no driving cell. The timing models are written from these files,
-# and a driving cell on the clock pin would be counted into every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The timing models are written from a copy without the driving cells, since
+# one on clk would be counted into every arc
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5.0 [all_outputs]
 
 # ----------------------------------------------------------------------------

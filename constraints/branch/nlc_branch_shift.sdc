@@ -22,10 +22,33 @@ set_case_analysis 1 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Interfaces
 # ----------------------------------------------------------------------------
-# The top's registers on the far side of every port run on clk_shift too, so
-# the functional ports keep their budgets against it.
+# Only the scan pins carry a port budget in this mode
 set port_clock clk_shift
 
 source [file join $constraints_dir environment.tcl]
-source [file join $constraints_dir ports.tcl]
 source [file join $constraints_dir scan_ports.tcl]
+
+# ----------------------------------------------------------------------------
+# Functional pins
+# ----------------------------------------------------------------------------
+set functional_inputs  [get_ports {in_* adapt_weight_shift* adapt_a0_shift* adapt_bp_* adapt_a0_enable
+                                   adapt_pass_start adapt_sample_* adapt_cancel adapt_convert_start
+                                   state_read_index* state_write state_write_index* state_write_data*
+                                   cal_load_* cal_store_word* rst_n}]
+set functional_outputs [get_ports {est_data* adapt_pass_busy adapt_convert_busy adapt_saturated
+                                   adapt_shadow_ready state_read_value* cal_store_data*}]
+
+# While the chains shift, every register loads scan data, and nothing that
+# the functional inputs drive. Their paths keep one clk_shift period as a
+# bound.
+set_max_delay $clock_period -ignore_clock_latency -from $functional_inputs
+
+# The functional inputs have no clock in this mode, so no hold check
+set_false_path -hold -from $functional_inputs
+
+# While the chains shift, nothing strobes the functional outputs. Their paths
+# keep one clk_shift period as a bound.
+set_max_delay $clock_period -ignore_clock_latency -to $functional_outputs
+
+# The functional outputs have no clock in this mode, so no hold check
+set_false_path -hold -to $functional_outputs
