@@ -64,7 +64,7 @@ PARTITION_LAYOUT_INPUTS := $(PARTITION_SDC_FILES) $(PARTITION_LIBS) $(PARTITION_
 PARTITION_BACKEND_INPUTS := $(PARTITION_LAYOUT_INPUTS) $(PARTITION_FAST_LIBS)
 
 # $(call partition_stage_env,STAGE_DIR)
-partition_stage_env = export STAGE_DIR=$(1) PARTITION_SDC=$(PARTITION_SDC) PARTITION_MODES="$(PARTITION_MODES)"
+partition_stage_env = export STAGE_DIR=$(1) PARTITION_SDC=$(PARTITION_SDC) PARTITION_MODES="$(subst =, ,$(PARTITION_MODES))"
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -26,7 +26,7 @@ set block [ord::get_db_block]
 # The tool's own options hold the skew, which the builder would otherwise
 # spend on data paths.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $tree_root_cell {*}$::env(PARTITION_TREE_OPTIONS)
+clock_tree_synthesis -root_buf $tree_root_cell -buf_list $tree_buffers {*}$::env(PARTITION_TREE_OPTIONS)
 report_cts -out_file $stage_dir/cts.rpt
 
 # ----------------------------------------------------------------------------

@@ -14,6 +14,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The tree is built as the clock tree stage builds it, without its repair,
 # so that the early models carry an insertion delay
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $tree_root_cell {*}$::env(PARTITION_TREE_OPTIONS)
+clock_tree_synthesis -root_buf $tree_root_cell -buf_list $tree_buffers {*}$::env(PARTITION_TREE_OPTIONS)
 
 write_db $stage_dir/${design_top}_tree.odb

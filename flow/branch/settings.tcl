@@ -144,7 +144,10 @@ set spare_reach          25.0
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
+# SLVT buffers took the tree from about 183 to 140 ps at SS on the first
+# placement (RVT and LVT, as the builder picks them, 183 and 154 ps)
 set tree_root_cell     BUFx24_ASAP7_75t_SL
+set tree_buffers       {BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_wire_layer   M5
 set trunk_layers       M5-M6
 set trunk_rule_layers  M5:M6
