@@ -1446,10 +1446,12 @@ synchronized smp reset, which the partition uses synchronously as the flat
 block does.
 
 The ports are listed below. The side is the partition's edge, and the budget
-is the external input or output delay in every mode, counted from the mean
-clock arrival at the partition's registers. The minimum external delay is 0.
-Every input is driven by a BUFx4_ASAP7_75t_L cell and every output drives
-5 fF.
+is the external input or output delay in func and capture, counted from the
+mean clock arrival at the partition's registers. The minimum external delay
+is 0. In shift mode only the scan pins carry a budget, and the functional
+pins keep one clk_shift period as a bound with no hold check, as in the flat
+block. Every input, ``clk`` included, is driven by a BUFx4_ASAP7_75t_L cell
+and every output drives 5 fF.
 
 .. list-table:: Ports of nlc_branch
    :header-rows: 1
