@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# scan_shift.py : scan chain trace and shift simulation
+# scan_shift.py : scan chain trace and shift through both levels
 # ----------------------------------------------------------------------------
 import argparse
 import pathlib
@@ -12,8 +12,13 @@ import sys
 SCAN_PAIRS = 32
 WINDOW = 256
 
-STATEMENT = re.compile(r"([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)", re.S)
-PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", re.S)
+NAME = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+STATEMENT = re.compile(rf"([A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?({NAME})\s*\((.*)\)", re.S)
+PIN = re.compile(rf"\.(\w+)\s*\(\s*((?:[^()]|\([^()]*\))*?)\s*\)", re.S)
+DECLARATION = re.compile(rf"(input|output|inout|wire)\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)", re.S)
+BIT = re.compile(rf"({NAME})\s*\[\s*(\d+)\s*\]")
+SLICE = re.compile(rf"({NAME})\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]")
+CONSTANT = re.compile(r"\d*'[bh][0-9a-fA-FxzXZ_]+")
 LEF_PIN = re.compile(r"^\s*PIN\s+(\S+)\s*\n\s*DIRECTION\s+(\w+)", re.M)
 
 
@@ -22,8 +27,101 @@ class CheckError(Exception):
 
 
 # ----------------------------------------------------------------------------
-# Netlist
+# Netlists
 # ----------------------------------------------------------------------------
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = {}
+        self.ranges = {}
+        self.cells = {}
+        self.pins = {}
+        self.assigns = {}
+
+    # Bits of a port or net, most significant first
+    def bits(self, name):
+        if name not in self.ranges:
+            return [name]
+        high, low = self.ranges[name]
+        step = -1 if high >= low else 1
+        return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+
+    # One net name for each bit of a connection, most significant first
+    def expand(self, text):
+        text = text.strip()
+        if not text:
+            return []
+        if text.startswith("{"):
+            if not text.endswith("}"):
+                raise CheckError(f"{self.name}: unparsed concatenation {text[:60]}")
+            return [bit for part in split_top(text[1:-1]) for bit in self.expand(part)]
+        if CONSTANT.fullmatch(text):
+            width = int(text.split("'")[0] or 1)
+            return ["constant"] * width
+        match = SLICE.fullmatch(text)
+        if match:
+            name, high, low = match.group(1), int(match.group(2)), int(match.group(3))
+            step = -1 if high >= low else 1
+            return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+        if BIT.fullmatch(text):
+            return [re.sub(r"\s+", "", text)]
+        if re.fullmatch(NAME, text):
+            return self.bits(text)
+        raise CheckError(f"{self.name}: unparsed connection {text[:60]}")
+
+
+def split_top(text):
+    parts, depth, start = [], 0, 0
+    for index, char in enumerate(text):
+        if char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+        elif char == "," and depth == 0:
+            parts.append(text[start:index])
+            start = index + 1
+    parts.append(text[start:])
+    return [part for part in parts if part.strip()]
+
+
+def read_netlist(path):
+    text = re.sub(r"/\*.*?\*/", "", re.sub(r"//[^\n]*", "", pathlib.Path(path).read_text()), flags=re.S)
+    modules = {}
+    for body in re.findall(r"\bmodule\b(.*?)\bendmodule\b", text, re.S):
+        statements = body.split(";")
+        header = statements[0].strip()
+        module = Module(header.split("(")[0].split()[0])
+        for statement in statements[1:]:
+            statement = statement.strip()
+            keyword = statement.split(None, 1)[0] if statement else ""
+            if keyword == "":
+                continue
+            if keyword in ("input", "output", "inout", "wire"):
+                match = DECLARATION.fullmatch(statement)
+                for name in split_top(match.group(4)):
+                    name = name.strip()
+                    if match.group(2) is not None:
+                        module.ranges[name] = (int(match.group(2)), int(match.group(3)))
+                    if keyword != "wire":
+                        module.ports[name] = keyword
+                continue
+            if keyword == "assign":
+                left, right = statement[len("assign"):].split("=", 1)
+                for target, source in zip(module.expand(left), module.expand(right)):
+                    module.assigns[target] = source
+                continue
+            match = STATEMENT.fullmatch(statement)
+            if not match:
+                raise CheckError(f"{path}: unparsed statement: {statement[:80]}")
+            cell, name, connections = match.groups()
+            module.cells[name] = cell
+            module.pins[name] = dict(PIN.findall(connections))
+        modules[module.name] = module
+    if not modules:
+        raise CheckError(f"{path} holds no module")
+    return modules
+
+
 def output_pins(lef_files):
     outputs = {}
     for path in lef_files:
@@ -33,80 +131,110 @@ def output_pins(lef_files):
     return outputs
 
 
-def read_netlist(path):
-    text = re.sub(r"//[^\n]*", "", pathlib.Path(path).read_text())
-    cells, pins, assigns = {}, {}, {}
-    statements = text.split(";")
-    if statements[-1].strip() != "endmodule":
-        raise CheckError(f"{path} does not end with endmodule")
-    for statement in statements[:-1]:
-        statement = statement.strip()
-        keyword = statement.split(None, 1)[0] if statement else ""
-        if keyword in ("module", "input", "output", "wire", ""):
-            continue
-        if keyword == "assign":
-            left, right = statement[len("assign"):].split("=", 1)
-            assigns[left.strip()] = right.strip()
-            continue
-        match = STATEMENT.fullmatch(statement)
-        if not match:
-            raise CheckError(f"unparsed netlist statement: {statement[:80]}")
-        cell, name, body = match.groups()
-        cells[name] = cell
-        pins[name] = dict(PIN.findall(body))
-    return cells, pins, assigns
-
-
 # ----------------------------------------------------------------------------
-# Chain trace, from each scan_out back to its scan_in
+# Chain trace, from each scan_out back to its scan_in, through the blocks
 # ----------------------------------------------------------------------------
-def trace_chains(cells, pins, assigns, outputs):
-    drivers = {}
-    for name, cell in cells.items():
-        for pin in outputs[cell]:
-            if pin in pins[name]:
-                drivers[pins[name][pin]] = (name, pin)
+class Design:
+    def __init__(self, modules, top, outputs):
+        self.modules = modules
+        self.top = top
+        self.drivers = {}
+        for module in modules.values():
+            drivers = {}
+            for name, cell in module.cells.items():
+                if cell in modules:
+                    child = modules[cell]
+                    for port, kind in child.ports.items():
+                        if kind == "output" and port in module.pins[name]:
+                            for bit, net in zip(child.bits(port), module.expand(module.pins[name][port])):
+                                drivers[net] = (name, bit)
+                    continue
+                if cell not in outputs:
+                    raise CheckError(f"no LEF view or netlist of {cell}")
+                for pin in outputs[cell]:
+                    if pin in module.pins[name]:
+                        drivers[module.pins[name][pin]] = (name, pin)
+            self.drivers[module.name] = drivers
 
-    chains = {}
-    for index in range(SCAN_PAIRS):
-        net = f"scan_out[{index}]"
-        flops, inversions, problem = [], 0, None
-        seen = set()
+    def input_net(self, module, instance, bit):
+        port = bit.split("[")[0]
+        child = self.modules[module.cells[instance]]
+        connection = module.pins[instance].get(port, "")
+        nets = module.expand(connection)
+        bits = child.bits(port)
+        if len(nets) != len(bits):
+            raise CheckError(f"{instance}.{port} connects {len(nets)} bits to {len(bits)}")
+        return nets[bits.index(bit)]
+
+    # Back from a net to the scan input port given; flops are listed from the
+    # scan output back, with their path
+    def trace(self, module_name, net, scan_in, path, seen):
+        module = self.modules[module_name]
+        flops, inversions = [], 0
         while True:
-            while net in assigns:
-                net = assigns[net]
-            if net == f"scan_in[{index}]":
-                break
-            if net.startswith("scan_in[") or net in seen:
-                problem = f"reaches {net}"
-                break
-            seen.add(net)
-            if net not in drivers:
-                problem = f"net {net} has no cell driver"
-                break
-            name, pin = drivers[net]
-            cell = cells[name]
-            if cell.startswith("SDF") and pin == "QN":
-                flops.append(name)
+            while net in module.assigns:
+                net = module.assigns[net]
+            if net == scan_in:
+                return flops, inversions, None
+            if net in seen.setdefault(module_name + path, set()):
+                return flops, inversions, f"reaches {path}{net} twice"
+            seen[module_name + path].add(net)
+            if module.ports.get(re.sub(r"\[\d+\]$", "", net)) == "input":
+                return flops, inversions, f"reaches the input {path}{net}"
+            if net not in self.drivers[module_name]:
+                return flops, inversions, f"net {path}{net} has no cell driver"
+            name, pin = self.drivers[module_name][net]
+            cell = module.cells[name]
+            if cell in self.modules:
+                port = pin.split("[")[0]
+                if port != "scan_out":
+                    return flops, inversions, f"net {path}{net} is driven by {path}{name}.{pin}"
+                inner_in = "scan_in" + pin[len("scan_out"):]
+                inner, inner_inversions, problem = self.trace(cell, pin, inner_in, f"{path}{plain(name)}/", seen)
+                flops += inner
+                inversions += inner_inversions
+                if problem:
+                    return flops, inversions, problem
+                net = self.input_net(module, name, inner_in)
+            elif cell.startswith("SDF") and pin == "QN":
+                flops.append(path + plain(name))
                 inversions += 1
-                net = pins[name].get("SI", "")
+                net = module.pins[name].get("SI", "")
             elif re.match(r"(BUF|HB)", cell):
-                net = pins[name].get("A", "")
+                net = module.pins[name].get("A", "")
             elif re.match(r"(INV|CKINV)", cell):
                 inversions += 1
-                net = pins[name].get("A", "")
+                net = module.pins[name].get("A", "")
             else:
-                problem = f"net {net} is driven by {cell} {name}"
-                break
-        chains[index] = {"flops": flops[::-1], "inverted": inversions % 2 == 1, "problem": problem}
+                return flops, inversions, f"net {path}{net} is driven by {cell} {path}{plain(name)}"
 
-    owners = {}
-    for index, chain in chains.items():
-        for name in chain["flops"]:
-            if name in owners:
-                chain["problem"] = f"{name} also lies on chain {owners[name]}"
-            owners[name] = index
-    return chains, owners
+    def chains(self):
+        chains, owners = {}, {}
+        for index in range(SCAN_PAIRS):
+            flops, inversions, problem = self.trace(self.top, f"scan_out[{index}]", f"scan_in[{index}]", "", {})
+            blocks = sorted({flop.split("/")[0] for flop in flops if "/" in flop})
+            chains[index] = {"flops": flops[::-1], "inverted": inversions % 2 == 1, "problem": problem,
+                             "level": ", ".join(blocks) if blocks else "top"}
+            for name in flops:
+                if name in owners:
+                    chains[index]["problem"] = f"{name} also lies on chain {owners[name]}"
+                owners[name] = index
+        return chains, owners
+
+    # Flops of the linked design whose cell matches, each copy of a block counted
+    def flops(self, pattern, module_name=None, path=""):
+        module = self.modules[module_name or self.top]
+        found = []
+        for name, cell in module.cells.items():
+            if cell in self.modules:
+                found += self.flops(pattern, cell, f"{path}{plain(name)}/")
+            elif re.match(pattern, cell):
+                found.append((path + plain(name), cell))
+        return found
+
+
+def plain(name):
+    return name[1:] if name.startswith("\\") else name
 
 
 # ----------------------------------------------------------------------------
@@ -155,31 +283,16 @@ def matching_delays(patterns, responses, index, cycles):
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
-
 def is_spare(name):
-    return name.lstrip("\\").startswith("spare_")
-
-
-# Spare flops that a change in metal used, one name a line, # starts a comment
-def used_flops(path):
-    names = []
-    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
-        words = line.split()
-        if not words or words[0].startswith("#"):
-            continue
-        if len(words) != 1:
-            raise CheckError(f"{path}:{number}: unparsed line '{line.strip()}'")
-        if re.fullmatch(r"spare_g\d+_dff_(smp|acq|fab)_\d+", words[0]):
-            names.append(words[0])
-    return names
+    return name.split("/")[-1].startswith("spare_")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--netlist", nargs="+", required=True, help="top netlist first, then the blocks' netlists")
+    parser.add_argument("--top", default="nlc")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--used", default="")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("command", nargs=argparse.REMAINDER)
@@ -190,26 +303,31 @@ def main():
     work = pathlib.Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
 
-    cells, pins, assigns = read_netlist(args.netlist)
-    outputs = output_pins(args.lef)
-    missing = sorted(set(cells.values()) - outputs.keys())
-    if missing:
-        raise CheckError(f"no LEF view of {', '.join(missing[:5])}")
-    chains, owners = trace_chains(cells, pins, assigns, outputs)
-    # Unused spare flops stay off the chains, and used ones are shifted like
-    # any other flop of the chain that they were joined to
-    scan_flops = sum(1 for name, cell in cells.items() if cell.startswith("SDF") and not is_spare(name))
-    spare_flops = sum(1 for name, cell in cells.items() if cell.startswith("SDF") and is_spare(name))
-    on_chains = sum(1 for name in owners if not is_spare(name))
-    spares_on_chains = {name.lstrip("\\"): index for name, index in owners.items() if is_spare(name)}
-    used = used_flops(args.used) if args.used else []
+    modules = {}
+    for path in args.netlist:
+        for name, module in read_netlist(path).items():
+            if name in modules:
+                raise CheckError(f"module {name} is defined twice")
+            modules[name] = module
+    if args.top not in modules:
+        raise CheckError(f"no module {args.top} in {', '.join(args.netlist)}")
+    design = Design(modules, args.top, output_pins(args.lef))
+    chains, owners = design.chains()
+
+    # Spare flops stay off the chains
+    flops = [name for name, _ in design.flops(r"SDF")]
+    scan_flops = [name for name in flops if not is_spare(name)]
+    spare_flops = [name for name in flops if is_spare(name)]
+    kept = design.flops(r"(DFF|DHL|DLL|ASYNC)")
+    on_chains = [name for name in owners if not is_spare(name)]
+    spares_on_chains = [name for name in owners if is_spare(name)]
 
     complete = [len(chain["flops"]) for chain in chains.values() if not chain["problem"]]
-    cycles = max(complete + [scan_flops // SCAN_PAIRS]) + 2 * WINDOW
+    cycles = max(complete + [len(scan_flops) // SCAN_PAIRS]) + 2 * WINDOW
     patterns, responses = simulate(command, work, cycles, args.seed, args.timeout)
 
     failures = 0
-    print(f"{'chain':>5} {'traced':>7} {'inverted':>8} {'returned':>9} {'inverted':>8}  result")
+    print(f"{'chain':>5} {'traced':>7} {'inverted':>8} {'returned':>9} {'inverted':>8}  {'level':<22} result")
     for index, chain in chains.items():
         length, inverted = len(chain["flops"]), chain["inverted"]
         found = matching_delays(patterns, responses, index, cycles)
@@ -224,33 +342,31 @@ def main():
         else:
             verdict = "ok"
         failures += verdict != "ok"
-        print(f"{index:>5} {length:>7} {str(inverted).lower():>8} {seen}  {verdict}")
+        print(f"{index:>5} {length:>7} {str(inverted).lower():>8} {seen}  {chain['level']:<22} {verdict}")
 
-    for name, index in sorted(spares_on_chains.items()):
-        flops = [flop.lstrip("\\") for flop in chains[index]["flops"]]
-        print(f"spare flop {name} on chain {index}, {flops.index(name) + 1} of {len(flops)} from scan_in"
-              f"{'' if name in used else ', not in the used list'}")
-    unjoined = [name for name in used if name not in spares_on_chains]
-    for name in unjoined:
-        print(f"spare flop {name} is listed as used, but is on no chain")
-    print(f"scan flops {scan_flops}, on chains {on_chains}, spare scan flops on chains {len(spares_on_chains)}, "
-          f"off the chains {spare_flops - len(spares_on_chains)}, shift cycles {cycles}")
+    print(f"plain flops kept off the chains: {len(kept)}")
+    for name, cell in sorted(kept):
+        print(f"  {cell:<24} {name}")
+    for name in sorted(spares_on_chains):
+        print(f"spare flop {name} on chain {owners[name]}")
+    print(f"scan flops {len(scan_flops)}, on chains {len(on_chains)}, spare scan flops {len(spare_flops)}, "
+          f"on chains {len(spares_on_chains)}, shift cycles {cycles}")
     problems = []
     if failures:
         problems.append(f"{failures} of {SCAN_PAIRS} chains broken or not returning the pattern")
-    if on_chains != scan_flops:
-        problems.append(f"{scan_flops - on_chains} scan flops on no chain")
-    unlisted = [name for name in spares_on_chains if name not in used]
-    if unlisted:
-        problems.append(f"{len(unlisted)} spare flops on chains, not in the used list")
-    if unjoined:
-        problems.append(f"{len(unjoined)} used spare flops on no chain")
+    if len(on_chains) != len(scan_flops):
+        problems.append(f"{len(scan_flops) - len(on_chains)} scan flops on no chain")
+    if spares_on_chains:
+        problems.append(f"{len(spares_on_chains)} spare flops on chains")
     if problems:
         print(f"FAIL scan_shift: {' and '.join(problems)}")
         return 1
-    print(f"PASS scan_shift: all {SCAN_PAIRS} chains return the pattern after their length, inverted as traced, "
-          f"{len(spares_on_chains)} used spare flops among them")
+    blocks = sorted({chain["level"] for chain in chains.values() if chain["level"] != "top"})
+    print(f"PASS scan_shift: all {SCAN_PAIRS} chains of the linked netlist return the pattern after their length, "
+          f"inverted as traced, {sum(chain['level'] == 'top' for chain in chains.values())} at the top and "
+          f"{sum(chain['level'] != 'top' for chain in chains.values())} through {', '.join(blocks) or 'no block'}")
     return 0
+
 
 if __name__ == "__main__":
     try:
