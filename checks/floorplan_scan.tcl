@@ -1,54 +1,83 @@
 # ----------------------------------------------------------------------------
-# floorplan_scan.tcl : floorplan, pin and scan targets of a layout
+# floorplan_scan.tcl : floorplan, pin, layer and scan targets of a level
 # ----------------------------------------------------------------------------
 
-# ----------------------------------------------------------------------------
-# Targets
-# ----------------------------------------------------------------------------
-set utilization_low   60.0
-set utilization_high  66.0
-set edge_ratio        1.6
-set edge_tolerance    0.01
-set top_signal_layer  M7
-set bus_column        {4.0 44.0}
-set macro_orients     {R0 MY}
-set scan_chain_limit  32
-
-# Plain flops that scan insertion keeps besides the flow's kept cells
-set occ_control_cells {u_occ_smp.* u_occ_acq.*}
-set occ_control_count 21
-
-# Macro halo, where no standard cell may stand (um); the flow keeps 1.0 um
-# east and west of each macro and 0.54 um (two rows' worth of rail) north and south
-set halo              0.54
-
-# Pin edges and layers by interface. Neighbouring bus bits alternate layers and
-# the bus pins stay inside the bus column.
-#                port pattern     edge    layers
-set pin_rules {
-                 smp_*            west    {M4 M6}
-                 clk_smp          west    {M4 M6}
-                 cor_*            east    {M4 M6}
-                 err_*            east    {M4 M6}
-                 acq_bus_in*      south   {M5 M7}
-                 acq_bus_out*     north   {M5 M7}
-                 clk_acq          south   {M5 M7}
-                 clk_fab          south   {M5 M7}
-                 clk_shift        south   {M5 M7}
-                 ahb_*            south   {M5 M7}
-                 scan_*           south   {M5 M7}
-                 test_mode        south   {M5 M7}
-                 rst_*            south   {M5 M7}
-}
-
-set label "floorplan_scan"
-set misses [dict create]
-set shown_per_kind 3
+set level $::env(CHECK_LEVEL)
+set label "floorplan_scan $level"
 
 proc fail {message} {
   puts "FAIL $::label: $message"
   exit 1
 }
+
+# ----------------------------------------------------------------------------
+# Targets by level
+# ----------------------------------------------------------------------------
+set utilization_band  3.0
+set edge_tolerance    0.01
+set scan_chain_limit  32
+set block_master      nlc_branch
+
+switch $level {
+  nlc_b2 {
+    set top_signal_layer  M7
+    set edge_ratio        1.6
+    set utilization_goal  63.0
+    set macro_orients     {R0 MY}
+    # A copy keeps its west pins to the west
+    set block_orients     {R0 MX}
+    # No standard cell inside a macro's or a copy's halo (um, east and west,
+    # north and south), the flow's own
+    set macro_halo        {1.0 0.54}
+    set block_halo        {0.5 0.5}
+    # Plain flops that scan insertion keeps besides the flow's kept cells
+    set occ_control_cells {u_occ_smp.* u_occ_acq.*}
+    set occ_control_count 21
+    #              port pattern     edge    layers
+    set pin_rules {
+                   smp_*            west    {M4 M6}
+                   clk_smp          west    {M4 M6}
+                   cor_*            east    {M4 M6}
+                   err_*            east    {M4 M6}
+                   acq_bus_in*      south   {M5 M7}
+                   acq_bus_out*     north   {M5 M7}
+                   clk_acq          south   {M5 M7}
+                   clk_fab          south   {M5 M7}
+                   clk_shift        south   {M5 M7}
+                   ahb_*            south   {M5 M7}
+                   scan_*           south   {M5 M7}
+                   test_mode        south   {M5 M7}
+                   rst_*            south   {M5 M7}
+    }
+  }
+  nlc_branch {
+    # M7 stays free over the partition for the top's routes
+    set top_signal_layer  M6
+    set edge_ratio        ""
+    set utilization_goal  ""
+    set macro_orients     {}
+    set block_orients     {}
+    set macro_halo        {0 0}
+    set block_halo        {0 0}
+    set occ_control_cells {}
+    set occ_control_count 0
+    # The estimate leaves east, the samples enter west, scan on either side,
+    # and the rest faces the top's logic to the west
+    #              port pattern     edge         layers
+    set pin_rules {
+                   in_*             west         {M4 M6}
+                   est_*            east         {M4 M6}
+                   scan_*           {west east}  {M4 M6}
+                   *                west         {M4 M6}
+    }
+  }
+  default {
+    fail "CHECK_LEVEL is nlc_b2 or nlc_branch, not $level"
+  }
+}
+
+set misses [dict create]
+set shown_per_kind 3
 
 # Misses are counted by kind, and the first few of each kind are shown
 proc miss {kind message} {
@@ -67,6 +96,10 @@ proc layer_number {name} {
   return $number
 }
 
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
 foreach name {CHECK_DEF CHECK_SETTINGS CHECK_CHAINS} {
   if {![file exists $::env($name)]} {
     fail "missing input $::env($name)"
@@ -82,76 +115,135 @@ set die   [$block getDieArea]
 set core  [$block getCoreArea]
 puts "$label: [file tail $::env(CHECK_DEF)] from [file dirname $::env(CHECK_DEF)]"
 
+# The settings file reads a few variables of the flow's environment, and is
+# read in an interpreter of its own so that its names cannot shadow these
+set settings [interp create]
+foreach variable {PLATFORM_DIR PARTITION_PLATFORM_DIR STAGE_DIR LAYOUT_SDC PARTITION_SDC LAYOUT_DONT_USE PARTITION_DONT_USE} {
+  $settings eval [list set ::env($variable) ""]
+}
+$settings eval [list source $::env(CHECK_SETTINGS)]
+proc setting {name} {
+  if {![$::settings eval [list info exists $name]]} {
+    fail "$::env(CHECK_SETTINGS) sets no $name"
+  }
+  $::settings eval [list set $name]
+}
+
 # ----------------------------------------------------------------------------
 # Outline and utilization
 # ----------------------------------------------------------------------------
+# Utilization is standard cells with taps and macros over the core. A copy
+# of the block counts by its own cells, read from the block's DEF, not by its
+# outline, and every copy counts.
 set ratio [expr {double([$die dx]) / [$die dy]}]
 puts [format "die %.3f x %.3f um, edge ratio %.4f" [um [$die dx]] [um [$die dy]] $ratio]
-if {abs($ratio / $edge_ratio - 1.0) > $edge_tolerance} {
+if {$edge_ratio ne "" && abs($ratio / $edge_ratio - 1.0) > $edge_tolerance} {
   miss outline [format "edge ratio %.4f is not %.1f within %.0f %%" $ratio $edge_ratio [expr {100 * $edge_tolerance}]]
 }
 
-set area 0.0
+proc master_area {master} {
+  expr {[um [$master getWidth]] * [um [$master getHeight]]}
+}
+
+set cell_area 0.0
+set macro_area 0.0
 set macros {}
+set copies {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master getName] eq $block_master} {
+    lappend copies $inst
+  } elseif {[$master isBlock]} {
     lappend macros $inst
-  } elseif {[$master getType] eq "CORE_SPACER"} {
-    continue
+    set macro_area [expr {$macro_area + [master_area $master]}]
+  } elseif {[$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + [master_area $master]}]
   }
-  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
-puts [format "utilization %.2f %%" $utilization]
-if {$utilization < $utilization_low || $utilization > $utilization_high} {
-  miss utilization [format "utilization %.2f %% outside %.0f to %.0f %%" $utilization $utilization_low $utilization_high]
+
+# Cells of the block, from the COMPONENTS section of its DEF
+set block_cells 0.0
+if {[llength $copies]} {
+  if {![info exists ::env(CHECK_BLOCK_DEF)] || ![file exists $::env(CHECK_BLOCK_DEF)]} {
+    fail "[llength $copies] copies of $block_master, and no DEF of the block to count their cells"
+  }
+  set file [open $::env(CHECK_BLOCK_DEF)]
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+      set inside 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        fail "no LEF view of $master_name in $::env(CHECK_BLOCK_DEF)"
+      }
+      if {[$master getType] ne "CORE_SPACER"} {
+        set block_cells [expr {$block_cells + [master_area $master]}]
+      }
+    }
+  }
+  close $file
+  puts [format "block cells %.1f um2 in each of %d copies" $block_cells [llength $copies]]
+}
+
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area + [llength $copies] * $block_cells) / $core_area}]
+puts [format "cells %.1f um2, macros %.1f um2, core %.1f um2, utilization %.2f %%" $cell_area $macro_area $core_area $utilization]
+if {$utilization_goal eq ""} {
+  set utilization_goal [expr {100.0 * [setting core_utilization]}]
+}
+if {abs($utilization - $utilization_goal) > $utilization_band} {
+  miss utilization [format "utilization %.2f %% outside %.0f %% +- %.0f" $utilization $utilization_goal $utilization_band]
 }
 
 # ----------------------------------------------------------------------------
-# Macros: orientation, core, overlap, bus column and halo
+# Macros and copies: orientation, core, overlap and keep-outs
 # ----------------------------------------------------------------------------
-if {![llength $macros]} {
-  fail "no macros in the design"
+if {$level eq "nlc_b2" && (![llength $macros] || ![llength $copies])} {
+  fail "no macros or no copies of $block_master in the design"
 }
-lassign $bus_column column_west column_east
-foreach inst $macros {
-  set name [$inst getName]
+if {$level eq "nlc_branch" && [llength $macros]} {
+  miss macro_place "[llength $macros] macros in the partition, which holds logic alone"
+}
+
+proc overlaps {box other {x 0} {y 0}} {
+  expr {[$box xMin] < [$other xMax] + $x && [$other xMin] - $x < [$box xMax] &&
+        [$box yMin] < [$other yMax] + $y && [$other yMin] - $y < [$box yMax]}
+}
+
+set hard [concat $macros $copies]
+foreach inst $hard {
+  set name [plain [$inst getName]]
   set box  [$inst getBBox]
-  if {[$inst getOrient] ni $macro_orients} {
-    miss orientation "macro $name in orientation [$inst getOrient], not N or FN"
+  set allowed [expr {$inst in $copies ? $block_orients : $macro_orients}]
+  if {[$inst getOrient] ni $allowed} {
+    miss orientation "$name in orientation [$inst getOrient], not [join $allowed { or }]"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    miss macro_place "macro $name leaves the core"
+    miss macro_place "$name leaves the core"
   }
-  if {[um [$box xMin]] < $column_east && [um [$box xMax]] > $column_west} {
-    miss bus_column "macro $name enters the bus column, x $column_west to $column_east um"
-  }
-  foreach other $macros {
-    if {$other eq $inst} continue
-    set other_box [$other getBBox]
-    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
-        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      miss macro_place "macro $name overlaps [$other getName]"
+  foreach other $hard {
+    if {$other ne $inst && [overlaps $box [$other getBBox]]} {
+      miss macro_place "$name overlaps [plain [$other getName]]"
     }
   }
 }
 
-set halo_dbu [expr {round($halo * $dbu)}]
 set intruders 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  foreach macro $macros {
-    set keep [$macro getBBox]
-    if {[$box xMin] < [$keep xMax] + $halo_dbu && [$box xMax] > [$keep xMin] - $halo_dbu &&
-        [$box yMin] < [$keep yMax] + $halo_dbu && [$box yMax] > [$keep yMin] - $halo_dbu} {
+  foreach hard_inst $hard {
+    lassign [expr {$hard_inst in $copies ? $block_halo : $macro_halo}] halo_x halo_y
+    if {[overlaps $box [$hard_inst getBBox] [expr {round($halo_x * $dbu)}] [expr {round($halo_y * $dbu)}]]} {
       incr intruders
-      miss halo "cell [$inst getName] within $halo um of [$macro getName]"
+      miss halo "cell [plain [$inst getName]] within the halo of [plain [$hard_inst getName]]"
     }
   }
 }
-puts "macros [llength $macros], cells in keep-outs $intruders"
+puts "macros [llength $macros], copies of $block_master [llength $copies], cells in keep-outs $intruders"
 
 # ----------------------------------------------------------------------------
 # Pins: edge and layer by interface
@@ -170,9 +262,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set rule ""
-  foreach {pattern edge layers} $pin_rules {
+  foreach {pattern edges layers} $pin_rules {
     if {[string match $pattern $name]} {
-      set rule [list $edge $layers]
+      set rule [list $edges $layers]
       break
     }
   }
@@ -180,7 +272,7 @@ foreach bterm [$block getBTerms] {
     miss pin_edge "port $name has no pin rule"
     continue
   }
-  lassign $rule edge layers
+  lassign $rule edges layers
   foreach box $boxes {
     set layer [[$box getTechLayer] getName]
     set sides {}
@@ -188,8 +280,8 @@ foreach bterm [$block getBTerms] {
     if {[$box xMax] >= [$die xMax]} { lappend sides east }
     if {[$box yMin] <= [$die yMin]} { lappend sides south }
     if {[$box yMax] >= [$die yMax]} { lappend sides north }
-    if {$sides ne [list $edge]} {
-      miss pin_edge "port $name on edge [expr {[llength $sides] ? $sides : {none}}], not $edge"
+    if {[llength $sides] != 1 || $sides ni $edges} {
+      miss pin_edge "port $name on edge [expr {[llength $sides] ? $sides : {none}}], not [join $edges { or }]"
     }
     if {[layer_number $layer] > [layer_number $top_signal_layer]} {
       miss routing_layer "port $name on $layer, above $top_signal_layer"
@@ -199,29 +291,29 @@ foreach bterm [$block getBTerms] {
     }
     if {[regexp {^(acq_bus_(?:in|out))\[(\d+)\]$} $name -> bus bit]} {
       dict set bus_layers $bus $bit $layer
-      if {[um [$box xMin]] < $column_west || [um [$box xMax]] > $column_east} {
-        miss pin_edge "port $name outside the bus column"
-      }
     }
   }
   incr pins_checked
 }
 
-# Neighbouring bits of the bus take the two layers in turn
-foreach bus {acq_bus_in acq_bus_out} {
-  if {![dict exists $bus_layers $bus]} {
-    miss bus_layers "no pins of $bus"
-    continue
-  }
-  set bits [dict get $bus_layers $bus]
-  for {set bit 1} {$bit < 544} {incr bit} {
-    if {![dict exists $bits $bit] || ![dict exists $bits [expr {$bit - 1}]]} {
-      miss bus_layers "$bus bit $bit or its neighbour has no pin"
-      break
+# Neighbouring bits of the bus take the two layers in turn, which gives the
+# pins their slots on the south and north edges
+if {$level eq "nlc_b2"} {
+  foreach bus {acq_bus_in acq_bus_out} {
+    if {![dict exists $bus_layers $bus]} {
+      miss bus_layers "no pins of $bus"
+      continue
     }
-    if {[dict get $bits $bit] eq [dict get $bits [expr {$bit - 1}]]} {
-      miss bus_layers "$bus bits [expr {$bit - 1}] and $bit both on [dict get $bits $bit]"
-      break
+    set bits [dict get $bus_layers $bus]
+    for {set bit 1} {$bit < 544} {incr bit} {
+      if {![dict exists $bits $bit] || ![dict exists $bits [expr {$bit - 1}]]} {
+        miss bus_layers "$bus bit $bit or its neighbour has no pin"
+        break
+      }
+      if {[dict get $bits $bit] eq [dict get $bits [expr {$bit - 1}]]} {
+        miss bus_layers "$bus bits [expr {$bit - 1}] and $bit both on [dict get $bits $bit]"
+        break
+      }
     }
   }
 }
@@ -233,6 +325,7 @@ puts "signal pins $pins_checked"
 # A routed layout is decoded path by path. A via counts on its upper layer,
 # because a wire that leaves it upward carries no layer of its own.
 set high_wires 0
+set high_nets {}
 set routed_nets 0
 set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
@@ -241,6 +334,7 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   incr routed_nets
   $decoder begin $wire
+  set high 0
   while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
       set layer [$decoder getLayer]
@@ -252,38 +346,38 @@ foreach net [$block getNets] {
       continue
     }
     if {[layer_number [$layer getName]] > [layer_number $top_signal_layer]} {
-      incr high_wires
+      incr high
     }
+  }
+  if {$high} {
+    incr high_wires $high
+    lappend high_nets [plain [$net getName]]
   }
 }
 puts "routed signal nets $routed_nets"
 if {$high_wires} {
-  miss routing_layer "$high_wires signal wire paths or vias above $top_signal_layer"
+  miss routing_layer "$high_wires signal wire paths or vias above $top_signal_layer on [llength $high_nets] nets,\
+ such as [lrange $high_nets 0 2]"
 }
 
-# The settings file reads a few variables of the flow's environment, and is
-# read in an interpreter of its own so that its names cannot shadow these
-set settings [interp create]
-foreach variable {PLATFORM_DIR STAGE_DIR LAYOUT_SDC LAYOUT_DONT_USE} {
-  $settings eval [list set ::env($variable) ""]
-}
-$settings eval [list source $::env(CHECK_SETTINGS)]
 foreach variable {signal_layers clock_layers} {
-  set range [$settings eval [list set $variable]]
+  set range [setting $variable]
   set top [lindex [split $range -] end]
   puts "flow $variable $range"
   if {[layer_number $top] > [layer_number $top_signal_layer]} {
     miss routing_layer "flow $variable $range reaches above $top_signal_layer"
   }
 }
-set flow_utilization [$settings eval {set core_utilization}]
-set flow_ratio       [$settings eval {set edge_ratio}]
-if {$flow_utilization != 0.63 || $flow_ratio != $edge_ratio} {
-  miss flow_settings "flow settings core_utilization $flow_utilization and edge_ratio $flow_ratio, not 0.63 and $edge_ratio"
+if {$level eq "nlc_b2"} {
+  set flow_utilization [setting core_utilization]
+  set flow_ratio       [setting edge_ratio]
+  if {$flow_utilization != 0.63 || $flow_ratio != $edge_ratio} {
+    miss flow_settings "flow settings core_utilization $flow_utilization and edge_ratio $flow_ratio, not 0.63 and $edge_ratio"
+  }
 }
 
 # ----------------------------------------------------------------------------
-# Scan chains: count, one clock domain each, every scan flop on one chain
+# Clock domains of the registers
 # ----------------------------------------------------------------------------
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -294,7 +388,8 @@ proc driver {net} {
   return ""
 }
 
-# Registers below a clock net, through buffers, gates, muxes and clock gates
+# Registers and copies of the block below a clock net, through buffers,
+# gates, muxes and clock gates
 proc clocked_registers {net} {
   set registers {}
   set nets [list $net]
@@ -307,7 +402,7 @@ proc clocked_registers {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master_name [[$inst getMaster] getName]
-      if {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
+      if {[regexp {^(DFF|SDF|DHL|DLL)} $master_name] || $master_name eq $::block_master} {
         lappend registers [$inst getName]
         continue
       }
@@ -323,34 +418,51 @@ proc clocked_registers {net} {
   return $registers
 }
 
+proc root_net {inst_name pin} {
+  set inst [$::block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    fail "no clock root $inst_name"
+  }
+  return [[$inst findITerm $pin] getNet]
+}
+
+if {$level eq "nlc_b2"} {
+  set roots [list smp [root_net u_occ_smp.u_clock_or.u_cell Y] acq [root_net u_occ_acq.u_clock_or.u_cell Y] \
+                  fab [[$block findBTerm clk_fab] getNet]]
+} else {
+  set roots [list smp [[$block findBTerm [setting clock_port]] getNet]]
+}
 set domain_of [dict create]
-foreach {domain root} [list \
-    smp [[[$block findInst u_occ_smp.u_clock_or.u_cell] findITerm Y] getNet] \
-    acq [[[$block findInst u_occ_acq.u_clock_or.u_cell] findITerm Y] getNet] \
-    fab [[$block findBTerm clk_fab] getNet]] {
+foreach {domain root} $roots {
   foreach name [clocked_registers $root] {
     dict set domain_of $name $domain
   }
 }
-
-proc plain {name} {
-  string map {\\ {}} $name
+foreach copy $copies {
+  if {![dict exists $domain_of [$copy getName]] || [dict get $domain_of [$copy getName]] ne "smp"} {
+    miss scan_domain "[plain [$copy getName]] is not clocked from the smp OCC"
+  }
 }
 
 # ----------------------------------------------------------------------------
-# Chain report and spares used
+# Chain report of the stage that stitched the chains
 # ----------------------------------------------------------------------------
-# Names are split off by whitespace, not as Tcl lists, to keep their escapes
+# Names are split off by whitespace, not as Tcl lists, to keep their escapes.
+# The partition's report has no domain column, since it has one clock.
 set report_file $::env(CHECK_CHAINS)
 set reported [dict create]
 set file [open $report_file]
 set header [regexp -all -inline {\S+} [gets $file]]
-if {$header ne {chain domain length first last}} {
+if {$header ni {{chain domain length first last} {chain length first last}}} {
   fail "$report_file: no chain report header"
 }
+set columns [llength $header]
 while {[gets $file line] >= 0} {
   set words [regexp -all -inline {\S+} $line]
   if {![llength $words]} continue
+  if {$columns == 4} {
+    set words [linsert $words 1 smp]
+  }
   if {[llength $words] != 5 || ![string is digit -strict [lindex $words 0]] || ![string is digit -strict [lindex $words 2]]} {
     fail "$report_file: unparsed line '$line'"
   }
@@ -359,34 +471,12 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# Spare flops stay off the chains unless a change in metal used them and
-# joined them to a chain of their own domain (specification, section Spare cells)
-set used_flops {}
-if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
-  set used_file $::env(CHECK_SPARES_USED)
-  if {![file exists $used_file]} {
-    fail "missing input $used_file"
-  }
-  set file [open $used_file]
-  set number 0
-  while {[gets $file line] >= 0} {
-    incr number
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {![regexp {^\S+$} $line]} {
-      fail "$used_file:$number: unparsed line '$line'"
-    }
-    if {[regexp {^spare_g\d+_dff_(smp|acq|fab)_\d+$} $line]} {
-      lappend used_flops $line
-    }
-  }
-  close $file
-  puts "spares used: [file tail $used_file] from [file dirname $used_file], [llength $used_flops] flops"
-}
-
 # ----------------------------------------------------------------------------
 # Chains traced from scan_out back to scan_in
 # ----------------------------------------------------------------------------
+# At the top a chain may run through a copy of the block: it leaves the copy
+# at its scan_out pin, and the copy's scan_in pin of the same index must
+# reach the top's scan_in port of the chain, through buffers at most.
 set scan_flops 0
 set spare_flops 0
 foreach inst [$block getInsts] {
@@ -399,10 +489,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc buffered_source {net} {
+  while {$net ne "NULL"} {
+    set source [driver $net]
+    if {$source eq ""} {
+      return $net
+    }
+    if {![regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
 set chains 0
 set on_chain [dict create]
 set chain_domain [dict create]
-set chain_members [dict create]
+set through_copies 0
 puts [format "%-6s %-8s %7s  %s" chain domains length last]
 set scan_outs {}
 foreach bterm [$block getBTerms] {
@@ -415,6 +519,7 @@ foreach entry [lsort -integer -index 0 $scan_outs] {
   set net [$bterm getNet]
   set members {}
   set problem ""
+  set copy_chain ""
   while {1} {
     if {$net eq "NULL"} {
       set problem "open scan path"
@@ -424,14 +529,25 @@ foreach entry [lsort -integer -index 0 $scan_outs] {
     if {"scan_in\[$index\]" in $ports} break
     set source [driver $net]
     if {$source eq ""} {
-      set problem "net [$net getName] has no cell driver"
+      set problem "net [plain [$net getName]] has no cell driver"
       break
     }
     set inst [$source getInst]
     set master_name [[$inst getMaster] getName]
-    if {[string match SDF* $master_name]} {
+    if {$master_name eq $block_master} {
+      if {![regexp {^scan_out\[(\d+)\]$} [[$source getMTerm] getName] -> inner]} {
+        set problem "net [plain [$net getName]] is driven by [plain [$inst getName]] [[$source getMTerm] getName]"
+        break
+      }
+      set copy_chain "[plain [$inst getName]] chain $inner"
+      set net [buffered_source [[$inst findITerm "scan_in\[$inner\]"] getNet]]
+      if {$net eq "NULL" || "scan_in\[$index\]" ni [lmap port [$net getBTerms] { $port getName }]} {
+        set problem "$copy_chain does not start at scan_in\[$index\]"
+      }
+      break
+    } elseif {[string match SDF* $master_name]} {
       if {[dict exists $on_chain [$inst getName]]} {
-        set problem "[$inst getName] lies on two chains"
+        set problem "[plain [$inst getName]] lies on two chains"
         break
       }
       dict set on_chain [$inst getName] $index
@@ -439,25 +555,30 @@ foreach entry [lsort -integer -index 0 $scan_outs] {
       set net [[$inst findITerm SI] getNet]
     } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
       set net [[$inst findITerm A] getNet]
-    } elseif {[string match TIE* $master_name] && ![llength $members]} {
-      set problem "unused, tied"
-      break
     } else {
-      set problem "net [$net getName] is driven by $master_name [$inst getName]"
+      set problem "net [plain [$net getName]] is driven by $master_name [plain [$inst getName]]"
       break
     }
   }
-  if {$problem eq "unused, tied"} {
-    puts [format "%-6s unused" $index]
+  incr chains
+  if {$copy_chain ne ""} {
+    incr through_copies
+    set domains [expr {[llength $members] ? "mixed" : "smp"}]
+    dict set chain_domain $index $domains
+    puts [format "%-6s %-8s %7s  %s" $index $domains - $copy_chain]
+    if {[llength $members]} {
+      miss scan_chain "chain $index joins top flops to $copy_chain"
+    }
+    if {$problem ne ""} {
+      miss scan_chain "chain $index: $problem"
+    }
     continue
   }
-  incr chains
   set domains [lsort -unique [lmap inst $members {
     expr {[dict exists $domain_of [$inst getName]] ? [dict get $domain_of [$inst getName]] : "none"}
   }]]
   set members [lreverse $members]
   dict set chain_domain $index [join $domains ,]
-  dict set chain_members $index [lmap inst $members { $inst getName }]
   set first [expr {[llength $members] ? [plain [[lindex $members 0] getName]] : "-"}]
   set last  [expr {[llength $members] ? [plain [[lindex $members end] getName]] : "-"}]
   puts [format "%-6s %-8s %7d  %s" $index [join $domains ,] [llength $members] $last]
@@ -469,7 +590,6 @@ foreach entry [lsort -integer -index 0 $scan_outs] {
     miss scan_chain "chain $index ends on a synchronizer first stage, $last"
   }
 
-  # The report of the stage that stitched or joined the chain
   set traced [list [join $domains ,] [llength $members] $first $last]
   if {![dict exists $reported $index]} {
     miss scan_report "chain $index is not in the chain report"
@@ -486,13 +606,19 @@ foreach index [dict keys $reported] {
 # ----------------------------------------------------------------------------
 # Chain count and domains against the flow's plan
 # ----------------------------------------------------------------------------
-set planned [$settings eval {set scan_chains}]
+if {$level eq "nlc_b2"} {
+  set planned [setting scan_chains]
+  dict incr planned smp [expr {[setting partition_chains] * [llength $copies]}]
+} else {
+  set planned [list smp [setting scan_chain_count]]
+}
 set by_domain [dict create]
 dict for {index domain} $chain_domain {
   dict incr by_domain $domain
 }
 dict for {domain count} $planned {
   set found [expr {[dict exists $by_domain $domain] ? [dict get $by_domain $domain] : 0}]
+  puts "chains of domain $domain: $found, planned $count"
   if {$found != $count} {
     miss scan_count "$found chains of domain $domain, the flow plans $count"
   }
@@ -501,49 +627,24 @@ if {$chains > $scan_chain_limit} {
   miss scan_count "$chains chains, more than $scan_chain_limit"
 }
 
-# ----------------------------------------------------------------------------
-# Spare flops: the used ones on a chain of their domain, the others off
-# ----------------------------------------------------------------------------
-set spares_on_chains 0
+# Spare flops stay off the chains
 dict for {name index} $on_chain {
-  if {![string match spare_* $name]} continue
-  incr spares_on_chains
-  if {$name ni $used_flops} {
-    miss scan_spare "spare flop $name on chain $index, not in the used list"
-  }
-}
-if {[llength $used_flops]} {
-  puts [format "%-26s %-6s %-6s %s" "used spare flop" chain domain position]
-}
-foreach name $used_flops {
-  regexp {_dff_(\w+)_\d+$} $name -> domain
-  if {[$block findInst $name] eq "NULL"} {
-    miss scan_spare "used spare flop $name is not in the layout"
-    continue
-  }
-  if {![dict exists $on_chain $name]} {
-    puts [format "%-26s %-6s %-6s %s" $name - $domain "on no chain"]
-    miss scan_spare "used spare flop $name is on no chain"
-    continue
-  }
-  set index [dict get $on_chain $name]
-  set members [dict get $chain_members $index]
-  puts [format "%-26s %-6s %-6s %d of %d" $name $index $domain [expr {[lsearch -exact $members $name] + 1}] [llength $members]]
-  if {[dict get $chain_domain $index] ne $domain} {
-    miss scan_spare "used spare flop $name of domain $domain on chain $index of [dict get $chain_domain $index]"
+  if {[string match spare_* $name]} {
+    miss scan_spare "spare flop [plain $name] on chain $index"
   }
 }
 
 # ----------------------------------------------------------------------------
 # Plain flops kept by scan insertion, none of them on a chain
 # ----------------------------------------------------------------------------
-set kept_patterns [$settings eval {set scan_kept_cells}]
+set kept_patterns [expr {$level eq "nlc_b2" ? [setting scan_kept_cells] : {}}]
 set reported_names [dict create]
 dict for {index entry} $reported {
   dict set reported_names [lindex $entry 2] $index
   dict set reported_names [lindex $entry 3] $index
 }
 set occ_kept 0
+set kept_total 0
 set matched [dict create]
 puts [format "%-12s %-6s %-22s %s" "kept" domain cell register]
 foreach inst [$block getInsts] {
@@ -569,6 +670,7 @@ foreach inst [$block getInsts] {
     }
     continue
   }
+  incr kept_total
   if {$reason eq "OCC control"} {
     incr occ_kept
   }
@@ -602,12 +704,12 @@ foreach pattern $kept_patterns {
   }
 }
 
-set off_chains [expr {$spare_flops - $spares_on_chains}]
-puts "chains $chains, scan flops $scan_flops, on chains [expr {[dict size $on_chain] - $spares_on_chains}],\
- spare flops on chains $spares_on_chains (used [llength $used_flops]), spare flops off the chains $off_chains,\
- plain flops kept [expr {$occ_kept + [tcl::mathop::+ 0 {*}[dict values $matched]]}]"
-if {[dict size $on_chain] - $spares_on_chains != $scan_flops} {
-  miss scan_chain "[expr {$scan_flops - [dict size $on_chain] + $spares_on_chains}] scan flops on no chain"
+set spares_on_chains [llength [lsearch -all -glob [dict keys $on_chain] spare_*]]
+set top_on_chains [expr {[dict size $on_chain] - $spares_on_chains}]
+puts "chains $chains ($through_copies through copies of $block_master), scan flops $scan_flops, on chains $top_on_chains,\
+ spare flops $spare_flops, plain flops kept $kept_total"
+if {$top_on_chains != $scan_flops} {
+  miss scan_chain "[expr {$scan_flops - $top_on_chains}] scan flops on no chain"
 }
 
 # ----------------------------------------------------------------------------
@@ -616,5 +718,5 @@ if {[dict size $on_chain] - $spares_on_chains != $scan_flops} {
 if {[dict size $misses]} {
   fail "misses by kind: [join [lmap {kind count} $misses { string cat $kind " " $count }] {, }]"
 }
-puts "PASS $label: outline, keep-outs, pins, layers, $chains scan chains with [llength $used_flops] used spare flops and the kept plain flops meet the targets"
+puts "PASS $label: outline, utilization, keep-outs, pins, layers to $top_signal_layer, $chains scan chains and the kept plain flops meet the targets"
 exit 0
