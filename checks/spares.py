@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# spares.py : spare cell groups, ties, clocks, use and reach
+# spares.py : spare cell groups, ties, clocks, marks and reach of a level
 # ----------------------------------------------------------------------------
 
 import argparse
-import os
 import re
 import sys
 from collections import Counter, namedtuple
@@ -26,13 +25,19 @@ MIX = [
 ]
 FLOPS_PER_GROUP = dict((kind, count) for kind, _, count in MIX)["dff"]
 
-# Clock roots by domain, output pin Y
+# Clock roots by level and domain: an instance's output pin Y, or a port.
+# The partition's one clock enters at its pin clk, and its flops carry no
+# domain in their names.
 ROOTS = {
-    "smp": "u_occ_smp.u_clock_or.u_cell",
-    "acq": "u_occ_acq.u_clock_or.u_cell",
-    "fab": "u_fab_clock_mux.u_cell",
+    "nlc_b2": {
+        "smp": ("u_occ_smp.u_clock_or.u_cell", "Y"),
+        "acq": ("u_occ_acq.u_clock_or.u_cell", "Y"),
+        "fab": ("u_fab_clock_mux.u_cell", "Y"),
+    },
+    "nlc_branch": {
+        None: ("PIN", "clk"),
+    },
 }
-ROOT_PIN = "Y"
 
 TREE_CELLS     = ("BUF", "INV", "CKINV", "HB")
 REGISTER_CELLS = ("DFF", "SDF", "DHL", "DLL")
@@ -45,9 +50,11 @@ ROTATED        = ("E", "W", "FE", "FW")
 REACH_UM      = 30.0
 SHARE_PERCENT = (1.0, 2.0)
 COUNT_KEY     = "logic_without_buffers"
-HALO_SETTINGS = ("tap_halo_x", "tap_halo_y")
 TRACE_LEVELS  = 64
 SHOWN_FAULTS  = 20
+# Every spare but the flops is dont_touch, and so is every tie net. A spare
+# flop is left free, because a fixed flop stops the tree builder.
+UNMARKED_KINDS = ("dff",)
 
 Component = namedtuple("Component", "master status x y orient")
 Macro = namedtuple("Macro", "width height pins kind")
@@ -131,28 +138,6 @@ def component(path, words):
             status, x, y, orient = key, int(words[at + 2]), int(words[at + 3]), words[at + 5]
             break
     return Component(words[2], status, x, y, orient)
-
-
-# Spares of the release layout, read from its COMPONENTS section alone
-def read_spare_placements(path):
-    placements, declared, parsed = {}, None, 0
-    with open(path) as text:
-        for line in text:
-            words = line.split()
-            if words[:1] == ["COMPONENTS"] and len(words) >= 2:
-                declared = int(words[1])
-                for entry in statements(path, text, "COMPONENTS"):
-                    parsed += 1
-                    if entry[1].startswith("spare_"):
-                        placements[entry[1]] = component(path, entry)
-                break
-    if declared is None:
-        raise ValueError(f"{path}: no COMPONENTS section")
-    if parsed != declared:
-        raise ValueError(f"{path}: COMPONENTS declares {declared}, {parsed} parsed")
-    if not placements:
-        raise ValueError(f"{path}: no spare cells")
-    return placements
 
 
 class Layout:
@@ -296,6 +281,7 @@ class Layout:
 
     # Upward from a clock pin through the tree cells; None when the root is reached
     def trace_clock(self, component, pin, root):
+        root_cell, root_pin = root
         net = self.pin_net.get((component, pin))
         levels = 0
         while levels < TRACE_LEVELS:
@@ -305,7 +291,7 @@ class Layout:
             if len(drivers) != 1:
                 return f"net {net} has {len(drivers)} drivers", levels
             cell, output = drivers[0]
-            if cell == root and output == ROOT_PIN:
+            if cell == root_cell and output == root_pin:
                 return None, levels
             if cell == "PIN":
                 return f"reaches the port {output}", levels
@@ -321,21 +307,25 @@ class Layout:
 
 
 # ----------------------------------------------------------------------------
-# Group list, counts, settings and the list of spares used
+# Group list, counts and marks
 # ----------------------------------------------------------------------------
-def read_groups(path):
+# The top lists each group's flop domains after its place, the partition
+# the place alone
+def read_groups(path, domains):
+    flops = FLOPS_PER_GROUP if domains != [None] else 0
+    header = ["group", "x_um", "y_um"] + (["flops"] if flops else [])
     with open(path) as text:
         lines = [line.split() for line in text if line.strip()]
-    if not lines or lines[0] != ["group", "x_um", "y_um", "flops"]:
-        raise ValueError(f"{path}: no group header")
+    if not lines or lines[0] != header:
+        raise ValueError(f"{path}: no group header '{' '.join(header)}'")
     groups = {}
     for words in lines[1:]:
-        if (len(words) != 3 + FLOPS_PER_GROUP or not re.fullmatch(r"g\d{3}", words[0])
-                or any(domain not in ROOTS for domain in words[3:])):
+        if (len(words) != 3 + flops or not re.fullmatch(r"g\d{3}", words[0])
+                or any(domain not in domains for domain in words[3:])):
             raise ValueError(f"{path}: unparsed line '{' '.join(words)}'")
         if words[0] in groups:
             raise ValueError(f"{path}: group {words[0]} listed twice")
-        groups[words[0]] = (float(words[1]), float(words[2]), words[3:])
+        groups[words[0]] = (float(words[1]), float(words[2]), words[3:] or [None] * FLOPS_PER_GROUP)
     if not groups:
         raise ValueError(f"{path}: no groups")
     return groups
@@ -350,34 +340,18 @@ def read_count(path):
     raise ValueError(f"{path}: no {COUNT_KEY}")
 
 
-# Macro halo of the flow, east and west, north and south (um)
-def read_halo(path):
-    values = {}
-    with open(path) as text:
-        for line in text:
-            match = re.fullmatch(r"\s*set\s+(\w+)\s+([0-9.]+)\s*", line)
-            if match and match.group(1) in HALO_SETTINGS:
-                values[match.group(1)] = float(match.group(2))
-    missing = [name for name in HALO_SETTINGS if name not in values]
-    if missing:
-        raise ValueError(f"{path}: no {' or '.join(missing)}")
-    return tuple(values[name] for name in HALO_SETTINGS)
-
-
-# One name a line, # starts a comment line
-def read_used(path):
-    used = []
+# The database's dont_touch marks: 'instance NAME' or 'net NAME' a line
+def read_marks(path):
+    marks = {"instance": set(), "net": set()}
     with open(path) as text:
         for number, line in enumerate(text, 1):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if len(words) != 1:
+            if len(words) != 2 or words[0] not in marks:
                 raise ValueError(f"{path}:{number}: unparsed line '{line.strip()}'")
-            if words[0] in used:
-                raise ValueError(f"{path}:{number}: {words[0]} listed twice")
-            used.append(words[0])
-    return used
+            marks[words[0]].add(words[1])
+    return marks
 
 
 # Every spare of every group by name: kind, cell and the flop's domain
@@ -387,7 +361,12 @@ def expected_spares(groups):
         for kind, cell, count in MIX:
             for index in range(count):
                 domain = domains[index] if kind == "dff" else None
-                name = f"spare_{group}_dff_{domain}_{index}" if domain else f"spare_{group}_{kind}_{index}"
+                if kind != "dff":
+                    name = f"spare_{group}_{kind}_{index}"
+                elif domain:
+                    name = f"spare_{group}_dff_{domain}_{index}"
+                else:
+                    name = f"spare_{group}_dff_{index}"
                 spares[name] = (group, kind, cell, domain)
     return spares
 
@@ -399,20 +378,11 @@ def plural(count, word):
 # ----------------------------------------------------------------------------
 # Connections of one spare
 # ----------------------------------------------------------------------------
-# Inputs off their tie net and loaded outputs, as (item, text) pairs, and open inputs
-def connections(layout, name, kind, spare_names):
-    active, opened = [], []
+# Inputs off their tie net and loaded outputs, and open inputs
+def connections(layout, name, kind):
+    used, opened = [], []
     if kind == "tielo":
-        for pin in layout.signal_pins(name, "OUTPUT"):
-            net = layout.pin_net.get((name, pin))
-            if net is None:
-                continue
-            loads = [load for load in layout.nets[net] if load != (name, pin) and load[0] not in spare_names]
-            if loads:
-                named = " ".join(f"{cell}/{load_pin}" for cell, load_pin in loads[:3])
-                active.append(("output", f"{pin} on net {net} loads {plural(len(loads), 'pin')} outside the spares"
-                                    f" ({named})"))
-        return active, opened
+        return used, opened
     for pin in layout.signal_pins(name, "INPUT"):
         if kind == "dff" and pin == "CLK":
             continue
@@ -425,37 +395,24 @@ def connections(layout, name, kind, spare_names):
             opened.append(f"{pin} on net {net} with no driver")
         elif not layout.is_tie_net(net):
             named = " ".join(f"{cell}/{output}" for cell, output in drivers)
-            active.append(("tie", f"{pin} on net {net}, driven by {named}"))
+            used.append(f"{pin} on net {net}, driven by {named}")
     for direction in ("OUTPUT", "INOUT"):
         for pin in layout.signal_pins(name, direction):
             net = layout.pin_net.get((name, pin))
             others = len(layout.nets[net]) - 1 if net is not None else 0
             if others:
-                active.append(("output", f"{pin} drives net {net} with {plural(others, 'other pin')}"))
-    return active, opened
-
-
-# Farthest Manhattan distance from a point to a set of points, through the
-# four corners of the set in the rotated frame
-def corners(points):
-    sums = [x + y for x, y in points]
-    differences = [x - y for x, y in points]
-    return min(sums), max(sums), min(differences), max(differences)
-
-
-def farthest(x, y, corner):
-    low_sum, high_sum, low_difference, high_difference = corner
-    return max(x + y - low_sum, high_sum - x - y, x - y - low_difference, high_difference - x + y)
+                used.append(f"{pin} drives net {net} with {plural(others, 'other pin')}")
+    return used, opened
 
 
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
-def check(layout, groups, logic_cells, halo, used, reference):
-    faults = {item: [] for item in ("mix", "place", "used", "tie", "output", "clock", "reach", "spread", "count")}
+def check(level, layout, groups, logic_cells, marks):
+    faults = {item: [] for item in ("mix", "tie", "used", "clock", "mark", "reach", "count")}
+    roots = ROOTS[level]
     spares = expected_spares(groups)
     components = layout.components
-    listed = set(used)
 
     # Presence, cell and placement
     present = {}
@@ -472,86 +429,58 @@ def check(layout, groups, logic_cells, halo, used, reference):
     for name in sorted(components):
         if name.startswith("spare_") and name not in spares:
             faults["mix"].append(f"{name} ({components[name].master}) belongs to no listed group")
-    for name in used:
-        if name not in spares:
-            faults["used"].append(f"{name} is listed as used, but is no spare of a listed group")
 
-    # A change in metal leaves every spare on its cell and place of the release
-    moved = 0
-    if reference is not None:
-        for name in sorted(present):
-            before, after = reference.get(name), components[name]
-            if before is None:
-                faults["place"].append(f"{name} is not in the release layout")
-            elif (before.master, before.x, before.y, before.orient) != (after.master, after.x, after.y, after.orient):
-                moved += 1
-                faults["place"].append(f"{name} was {before.master} at ({before.x} {before.y}) {before.orient}, "
-                                       f"is {after.master} at ({after.x} {after.y}) {after.orient}")
-
-    # Listed spares used, the others tied and open
-    spare_names = set(spares)
-    used_kinds = Counter()
+    # Inputs tied, outputs open
     for name, (group, kind, cell, domain) in sorted(present.items()):
-        active, opened = connections(layout, name, kind, spare_names)
-        if name in listed:
-            used_kinds[kind] += 1
-            if opened:
-                faults["used"].append(f"{name} is used with {', '.join(opened)}")
-            if not active:
-                faults["used"].append(f"{name} is listed as used, but its inputs are tied and its outputs open")
-            continue
+        used, opened = connections(layout, name, kind)
         for text in opened:
             faults["tie"].append(f"{name} {text}")
-        for item, text in active:
-            faults[item].append(f"{name} used, not listed: {text}")
+        for text in used:
+            faults["used"].append(f"{name} {text}")
 
-    # Flop clocks to the root of their named domain, used flops included
+    # dont_touch on every spare but the flops, and on the tie nets
+    marked, tie_nets = 0, set()
+    for name, (group, kind, cell, domain) in sorted(present.items()):
+        if kind == "tielo":
+            for pin in layout.signal_pins(name, "OUTPUT"):
+                net = layout.pin_net.get((name, pin))
+                if net is not None:
+                    tie_nets.add(net)
+        if kind in UNMARKED_KINDS:
+            continue
+        if name in marks["instance"]:
+            marked += 1
+        else:
+            faults["mark"].append(f"{name} ({kind}) has no dont_touch mark")
+    for net in sorted(tie_nets):
+        if net not in marks["net"]:
+            faults["mark"].append(f"tie net {net} has no dont_touch mark")
+
+    # Flop clocks to the root of their domain
     deepest = 0
     for name, (group, kind, cell, domain) in sorted(present.items()):
         if kind != "dff":
             continue
-        problem, levels = layout.trace_clock(name, "CLK", ROOTS[domain])
+        if domain not in roots:
+            faults["clock"].append(f"{name} names no domain of {level}")
+            continue
+        problem, levels = layout.trace_clock(name, "CLK", roots[domain])
         deepest = max(deepest, levels)
         if problem:
-            faults["clock"].append(f"{name} CLK {problem}, not the {domain} root {ROOTS[domain]}/{ROOT_PIN}")
+            faults["clock"].append(f"{name} CLK {problem}, not the root {'/'.join(roots[domain])}")
 
-    # Group centres, the mean of their cells' centres, and spreads
+    # Group centres, the mean of their cells' centres, and the reach of every
+    # register to the nearest centre
     members = {}
     for name, (group, kind, cell, domain) in present.items():
         members.setdefault(group, []).append(layout.centre(name))
     centres = {group: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
                for group, points in members.items()}
-    group_corners = {group: corners(points) for group, points in members.items()}
-    spreads = {group: farthest(*centres[group], corner) for group, corner in group_corners.items()}
     for group in groups:
         if group not in members:
-            faults["spread"].append(f"group {group} has no placed cell, so no spread or reach")
-
-    # Centres on a macro or its halo
-    blocks = [name for name, component in components.items()
-              if (layout.macro(name).kind or "").startswith("BLOCK")]
-    if not blocks:
-        faults["spread"].append("no macro in the layout, so no centre can be placed against one")
-    halo_x, halo_y = halo
-    standing = {}
-    for group, (x, y) in centres.items():
-        standing[group] = "clear"
-        for block in sorted(blocks):
-            x0, y0, x1, y1 = layout.box(block)
-            if x0 <= x <= x1 and y0 <= y <= y1:
-                standing[group] = "macro " + block.replace("\\", "")
-                break
-            if x0 - halo_x <= x <= x1 + halo_x and y0 - halo_y <= y <= y1 + halo_y:
-                standing[group] = "halo " + block.replace("\\", "")
-
-    # Reach of every register to the centre of its nearest group, and to the
-    # farthest cell of the group whose farthest cell is nearest
+            faults["reach"].append(f"group {group} has no placed cell")
     registers, beyond, worst = 0, 0, (0.0, None, None)
-    far_beyond, far_worst = 0, (0.0, None, None)
-    group_reach, group_far = Counter(), Counter()
-    if not centres:
-        faults["reach"].append("no group has a placed spare")
-    else:
+    if centres:
         for name, component in components.items():
             if not component.master.startswith(REGISTER_CELLS) or name.startswith("spare_"):
                 continue
@@ -565,20 +494,11 @@ def check(layout, groups, logic_cells, halo, used, reference):
                 beyond += 1
             if distance > worst[0]:
                 worst = (distance, name, group)
-            group_reach[group] = max(group_reach[group], distance)
-            distance, group = min((farthest(x, y, corner), group) for group, corner in group_corners.items())
-            group_far[group] = max(group_far[group], distance)
-            if distance > REACH_UM:
-                far_beyond += 1
-            if distance > far_worst[0]:
-                far_worst = (distance, name, group)
-        if registers == 0:
-            faults["reach"].append("no registers in the layout")
+    if registers == 0:
+        faults["reach"].append("no registers in the layout")
     if beyond:
         faults["reach"].append(f"{plural(beyond, 'register')} beyond {REACH_UM:.0f} um, "
                                f"worst {worst[1]} at {worst[0]:.2f} um from {worst[2]}")
-    offset = max((abs(gx - groups[group][0]) + abs(gy - groups[group][1]), group)
-                 for group, (gx, gy) in centres.items()) if centres else (0.0, None)
 
     # Share of the logic cells
     counted = sum(1 for _, kind, _, _ in present.values() if kind != "tielo")
@@ -587,63 +507,23 @@ def check(layout, groups, logic_cells, halo, used, reference):
         faults["count"].append(f"{counted} spares are {share:.2f} % of {logic_cells} logic cells, "
                                f"outside {SHARE_PERCENT[0]:.0f} to {SHARE_PERCENT[1]:.0f} %")
 
-    # Summary by kind and domain
+    # Summary
     found = Counter(kind for _, kind, _, _ in present.values())
-    domains = Counter(domain for _, kind, _, domain in present.values() if kind == "dff")
-    used_domains = Counter(domain for name, (_, kind, _, domain) in present.items() if kind == "dff" and name in listed)
-    print(f"spares: {layout.path}, {len(groups)} groups listed, {len(centres)} with cells, "
-          f"{plural(len(used), 'spare')} listed as used")
-    if reference is not None:
-        print(f"place: {len(present)} spare cells, ties included, against the release layout, {moved} moved or changed")
-    if offset[1]:
-        print(f"groups: centres within {offset[0]:.2f} um of their listed points (largest {offset[1]})")
-    print(f"{'kind':<7} {'cell':<21} {'per group':>9} {'expected':>9} {'found':>6} {'used':>5} {'left':>5}")
+    print(f"spares: {level}, {layout.path}, {len(groups)} groups listed, {len(centres)} with cells")
+    print(f"{'kind':<7} {'cell':<21} {'per group':>9} {'expected':>9} {'found':>6} {'marked':>7}")
     for kind, cell, count in MIX:
-        print(f"{kind:<7} {cell:<21} {count:>9} {count * len(groups):>9} {found[kind]:>6} "
-              f"{used_kinds[kind]:>5} {found[kind] - used_kinds[kind]:>5}")
-    print(f"{'domain':<7} {'flops':>6} {'used':>5} root")
-    for domain, root in ROOTS.items():
-        print(f"{domain:<7} {domains[domain]:>6} {used_domains[domain]:>5} {root}/{ROOT_PIN}")
+        shown = "-" if kind in UNMARKED_KINDS else sum(
+            1 for name, (_, member_kind, _, _) in present.items() if member_kind == kind and name in marks["instance"])
+        print(f"{kind:<7} {cell:<21} {count:>9} {count * len(groups):>9} {found[kind]:>6} {shown:>7}")
+    domains = Counter(domain for _, kind, _, domain in present.values() if kind == "dff")
+    for domain, (cell, pin) in roots.items():
+        print(f"flops of {domain or 'the one clock'}: {domains[domain]}, root {cell}/{pin}")
     print(f"clock: up to {deepest} tree cells between a spare flop and its root")
-
-    # Groups: place, spread, use
-    print(f"groups: spread is the farthest cell from the centre, reach the worst register that the group "
-          f"serves, to its centre or its farthest cell (Manhattan, um); halo {halo_x:.2f} um east and west, "
-          f"{halo_y:.2f} um north and south")
-    print(f"{'group':<6} {'x_um':>7} {'y_um':>7} {'spread':>7} {'centre':>7} {'far':>7} {'used':>4} {'left':>4}  "
-          f"{'used cells':<24} centre on")
-    in_use = Counter()
-    for name in listed:
-        if name in present and present[name][1] != "tielo":
-            in_use[present[name][0]] += 1
-    for group in groups:
-        if group not in centres:
-            print(f"{group:<6} {'-':>7} {'-':>7} {'-':>7}")
-            continue
-        kinds = Counter(kind if kind != "dff" else f"dff_{domain}"
-                        for name, (member, kind, _, domain) in present.items() if member == group and name in listed)
-        cells = sum(1 for member, kind, _, _ in present.values() if member == group and kind != "tielo")
-        named = " ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())) or "-"
-        x, y = centres[group]
-        print(f"{group:<6} {x:>7.2f} {y:>7.2f} {spreads[group]:>7.2f} {group_reach[group]:>7.2f} "
-              f"{group_far[group]:>7.2f} {in_use[group]:>4} "
-              f"{cells - in_use[group]:>4}  {named:<24} {standing[group]}")
-    total_used = sum(in_use.values())
-    print(f"total: {plural(total_used, 'spare')} used, {counted - total_used} left, ties left out")
-    on_macro = sorted(group for group, place in standing.items() if place != "clear")
-    if spreads:
-        widest = max((spread, group) for group, spread in spreads.items())
-        print(f"spread: widest {widest[1]} at {widest[0]:.2f} um")
-    print(f"centres: {plural(len(on_macro), 'group')} on a macro or its halo"
-          + (f" ({' '.join(on_macro)})" if on_macro else ""))
+    print(f"marks: {marked} spare cells and {len(tie_nets) - sum(1 for line in faults['mark'] if line.startswith('tie net'))}"
+          f" of {len(tie_nets)} tie nets dont_touch, spare flops left free")
     if worst[1]:
         print(f"reach: {registers} registers, worst {worst[1]} at {worst[0]:.2f} um from {worst[2]} "
               f"(limit {REACH_UM:.0f} um, to the centre)")
-    if far_worst[1]:
-        print(f"reach to the farthest cell: worst {far_worst[1]} at {far_worst[0]:.2f} um to the farthest "
-              f"cell of {far_worst[2]}, {far_beyond} registers over {REACH_UM:.0f} um (reported, not judged)")
-    elif centres:
-        faults["spread"].append("no reach to a group's farthest cell was found")
     print(f"count: {counted} spares without ties, {share:.2f} % of {logic_cells} logic cells "
           f"(limit {SHARE_PERCENT[0]:.0f} to {SHARE_PERCENT[1]:.0f} %)")
 
@@ -655,39 +535,29 @@ def check(layout, groups, logic_cells, halo, used, reference):
     failed = {item: len(lines) for item, lines in faults.items() if lines}
     if failed:
         total = sum(failed.values())
-        print(f"FAIL spares: {plural(total, 'fault')} ("
+        print(f"FAIL spares {level}: {plural(total, 'fault')} ("
               + ", ".join(f"{item} {count}" for item, count in failed.items()) + ")")
         return 1
-    print(f"PASS spares: {len(groups)} groups of the full mix, {total_used} used as listed, the rest tied "
-          f"and open, flop clocks on their roots, worst reach {worst[0]:.2f} um, "
-          f"{share:.2f} % of the logic cells")
+    print(f"PASS spares {level}: {len(groups)} groups of the full mix, tied and open, marked dont_touch, "
+          f"flop clocks on their roots, worst reach {worst[0]:.2f} um, {share:.2f} % of the logic cells")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True, choices=sorted(ROOTS))
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--groups", required=True)
     parser.add_argument("--counts", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--marks", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--used", default="")
-    parser.add_argument("--reference-def", default="")
     arguments = parser.parse_args()
 
-    groups = read_groups(arguments.groups)
+    groups = read_groups(arguments.groups, list(ROOTS[arguments.level]))
     logic_cells = read_count(arguments.counts)
-    halo = read_halo(arguments.settings)
-    used = read_used(arguments.used) if arguments.used else []
+    marks = read_marks(arguments.marks)
     layout = Layout(arguments.def_file, read_lef(arguments.lef))
-    reference = None
-    if arguments.reference_def:
-        if os.path.samefile(arguments.reference_def, arguments.def_file):
-            reference = {name: component for name, component in layout.components.items()
-                         if name.startswith("spare_")}
-        else:
-            reference = read_spare_placements(arguments.reference_def)
-    return check(layout, groups, logic_cells, halo, used, reference)
+    return check(arguments.level, layout, groups, logic_cells, marks)
 
 
 if __name__ == "__main__":
