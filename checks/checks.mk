@@ -1,67 +1,76 @@
 # ----------------------------------------------------------------------------
-# checks.mk : project checks beside sign-off, with their failure cases
+# checks.mk : project checks of both levels, with their failure cases
 # ----------------------------------------------------------------------------
 # Run from the repository root, for example make -f checks/checks.mk checks
 
 SHELL := /bin/bash
 
-CHECK_STAGE   ?= eco
-FLOW_BUILD    ?= build/flow
-# The routed stages, the ECO 2 layout among them, leave their extracted wires
-# beside the DEF. The clock tree check estimates wires from placement only
-# for the unrouted stages.
-CHECK_ROUTED  := final eco eco2/layout
-CHECK_SPEF    ?= $(if $(filter $(CHECK_ROUTED),$(CHECK_STAGE)),$(FLOW_BUILD)/$(CHECK_STAGE)/nlc.spef)
-# Stage name in file names
-CHECK_TAG     := $(subst /,_,$(CHECK_STAGE))
+B2_BUILD      ?= build/b2
+BRANCH_BUILD  ?= build/branch
 CHECK_BUILD   ?= build/checks
-CHECK_THREADS ?= 4
+CHECK_THREADS ?= 3
 OPENROAD      ?= openroad
+STA           ?= sta
 PYTHON        ?= python3
+SIGNOFF       ?= signoff
 
 include tools/checks_tools.mk
 
-.PHONY: checks checks-bad check-scan-shift check-reset-x check-reset-x-synth check-reset-x-netlist \
-        check-clock-tree check-vt-utilization check-floorplan-scan check-scan-shift-cut \
-        check-reset-x-unreset check-clock-tree-late-sink check-vt-utilization-slvt \
-        check-floorplan-scan-moved-pin check-occ-netlist check-occ-netlist-and-gate \
-        check-spares check-spares-missing check-spares-open-input check-spares-unlisted \
-        check-floorplan-scan-armed check-integration check-integration-moved-pin \
-        check-mutant-drain check-mutant-drain-bad
+CHECK_TARGETS := check-flat-timing check-clock-tree check-scan-shift check-floorplan-scan check-levels \
+                 check-occ-netlist check-spares check-reset-x check-reset-x-synth check-reset-x-netlist
+CHECK_FAILURE_CASES := check-flat-timing-tight check-clock-tree-no-spef check-clock-tree-estimated \
+                       check-scan-shift-cut check-floorplan-scan-m7 check-floorplan-scan-moved-pin \
+                       check-floorplan-scan-armed check-levels-slvt check-occ-netlist-and-gate \
+                       check-spares-unmarked check-spares-open-input check-reset-x-unreset
 
-checks: check-scan-shift check-reset-x check-reset-x-synth check-reset-x-netlist check-clock-tree \
-        check-vt-utilization check-floorplan-scan check-occ-netlist check-spares
+.PHONY: checks checks-bad $(CHECK_TARGETS) $(CHECK_FAILURE_CASES) check-mutant-drain check-mutant-drain-bad
 
-checks-bad: check-scan-shift-cut check-reset-x-unreset check-clock-tree-late-sink \
-            check-vt-utilization-slvt check-floorplan-scan-moved-pin check-floorplan-scan-armed \
-            check-occ-netlist-and-gate check-spares-missing check-spares-open-input check-spares-unlisted
+checks: $(CHECK_TARGETS)
+
+checks-bad: $(CHECK_FAILURE_CASES)
 
 # ----------------------------------------------------------------------------
-# Inputs
+# Levels and their layouts
 # ----------------------------------------------------------------------------
-# The layout is read from CHECK_STAGE, the repaired one by default
-CHECK_SYNTH_NETLIST := $(FLOW_BUILD)/synth/nlc.v
-CHECK_PLACED_DEF    := $(FLOW_BUILD)/place/nlc.def
-CHECK_LAYOUT_DEF    := $(FLOW_BUILD)/$(CHECK_STAGE)/nlc.def
-CHECK_FLOW_SETTINGS := flow/settings.tcl
-CHECK_SPARE_GROUPS  := $(FLOW_BUILD)/place/spares.rpt
-CHECK_SYNTH_COUNTS  := $(FLOW_BUILD)/synth/counts.rpt
-CHECK_RTL_LIST      := rtl/files.f
+# The top nlc (level nlc_b2) places BRANCHES copies of the partition
+# nlc_branch. The checks read the final layout of each level by default.
+CHECK_TOP          := nlc
+CHECK_BLOCK        := nlc_branch
+CHECK_COPIES       := 2
+CHECK_B2_STAGE     ?= final
+CHECK_BRANCH_STAGE ?= final
 
-# A change in metal on revision B gives its own chain report, netlist and list
-# of the spares that it used. The defaults are revision B's, with no spare used.
-CHECK_SPARES_USED      ?=
-CHECK_CHAINS           ?= $(FLOW_BUILD)/place/scan_chains.rpt
-CHECK_SPARES_REFERENCE ?= $(FLOW_BUILD)/eco/nlc.def
-CHECK_NETLIST          ?=
-# Such a change has no placed DEF, so the floorplan check then reads its layout
-CHECK_FLOORPLAN_DEF    ?= $(if $(CHECK_SPARES_USED),$(CHECK_LAYOUT_DEF),$(CHECK_PLACED_DEF))
+CHECK_B2_DEF     := $(B2_BUILD)/$(CHECK_B2_STAGE)/$(CHECK_TOP).def
+CHECK_BRANCH_DEF := $(BRANCH_BUILD)/$(CHECK_BRANCH_STAGE)/$(CHECK_BLOCK).def
+CHECK_B2_DB      := $(B2_BUILD)/$(CHECK_B2_STAGE)/$(CHECK_TOP).odb
+CHECK_BRANCH_DB  := $(BRANCH_BUILD)/$(CHECK_BRANCH_STAGE)/$(CHECK_BLOCK).odb
 
-CHECK_PLATFORM   ?= $(FLOW_HOME)/platforms/asap7
-CHECK_LEF_FILES  := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-                    $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                    $(CHECK_PLATFORM)/lef/fakeram7_256x32.lef \
-                    $(CHECK_PLATFORM)/lef/fakeram_256x128.lef
+# The partition's abstract, as the top's flow takes it: final, early or stub
+CHECK_BRANCH_VIEWS ?= final
+CHECK_BRANCH_LEF   ?= $(strip $(or $(if $(filter final,$(CHECK_BRANCH_VIEWS)),$(BRANCH_BUILD)/views/$(CHECK_BLOCK).lef),\
+                           $(if $(filter early,$(CHECK_BRANCH_VIEWS)),$(BRANCH_BUILD)/early/$(CHECK_BLOCK).lef),\
+                           $(B2_BUILD)/stub/$(CHECK_BLOCK).lef))
+
+# Synthesis of each level, for the four-state run and the spare count
+CHECK_B2_SYNTH     := $(B2_BUILD)/synth/$(CHECK_TOP).v
+CHECK_BRANCH_SYNTH := $(BRANCH_BUILD)/synth/$(CHECK_BLOCK).v
+
+# Settings, chain reports and spare groups of each level's flow
+CHECK_B2_SETTINGS     := flow/settings.tcl
+CHECK_BRANCH_SETTINGS := flow/branch/settings.tcl
+CHECK_B2_CHAINS       ?= $(B2_BUILD)/place/scan_chains.rpt
+CHECK_BRANCH_CHAINS   ?= $(BRANCH_BUILD)/place/scan_chains.rpt
+
+# Sign-off runs of each level, for the static drop and the power
+CHECK_B2_RUN     ?= build/signoff/nlc_b2
+CHECK_BRANCH_RUN ?= build/signoff/nlc_branch
+
+CHECK_PLATFORM  ?= $(FLOW_HOME)/platforms/asap7
+CHECK_KIT_LEFS  := $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(CHECK_PLATFORM)/lef/fakeram7_256x32.lef \
+                   $(CHECK_PLATFORM)/lef/fakeram_256x128.lef
+CHECK_LEF_FILES := $(CHECK_KIT_LEFS) $(CHECK_BRANCH_LEF)
 
 # Kit Liberty files by group and date, the versions that the platform reads
 CHECK_LIB_GROUPS := AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SEQ_220123.lib SIMPLE_211120.lib.gz
@@ -72,9 +81,61 @@ check_libs       = $(foreach vt,LVT RVT SLVT,$(foreach group,$(CHECK_LIB_GROUPS)
 CHECK_LIBS_ss    := $(call check_libs,SS)
 CHECK_LIBS_ff    := $(call check_libs,FF)
 
-# A check never passes on a missing layout: it says so and fails
-$(FLOW_BUILD)/%:
-	@echo "FAIL checks: missing input $@, run the flow first"; exit 1
+# A check never passes on a missing input: it says so and fails
+$(B2_BUILD)/% $(BRANCH_BUILD)/%:
+	@echo "FAIL checks: missing input $@, build that level first"; exit 1
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics of the layouts
+# ----------------------------------------------------------------------------
+# The final stage writes its netlist, and the views give the parasitics that
+# OpenROAD extracts from the final DEF, one file for each corner, as sign-off
+# does. An unrouted stage gets its netlist written from its DEF here, and
+# with CHECK_PARASITICS=estimated its wires estimated from placement; a
+# routed layout is never timed so.
+CHECK_PARASITICS        ?= extracted
+CHECK_B2_PARASITICS     ?= $(CHECK_PARASITICS)
+CHECK_BRANCH_PARASITICS ?= $(CHECK_PARASITICS)
+CHECK_B2_NETLIST ?= $(strip $(if $(filter final,$(CHECK_B2_STAGE)),$(B2_BUILD)/final/$(CHECK_TOP).v,\
+                      $(CHECK_BUILD)/layouts/$(CHECK_TOP)_$(CHECK_B2_STAGE).v))
+CHECK_BRANCH_NETLIST ?= $(strip $(if $(filter final,$(CHECK_BRANCH_STAGE)),$(BRANCH_BUILD)/final/$(CHECK_BLOCK).v,\
+                          $(CHECK_BUILD)/layouts/$(CHECK_BLOCK)_$(CHECK_BRANCH_STAGE).v))
+
+# $(call spef,LEVEL BUILD,TOP,STAGE,CORNER,PARASITICS)
+spef = $(strip $(if $(filter estimated,$(5)),$(CHECK_BUILD)/layouts/$(2)_$(3)_estimated.spef,\
+         $(if $(filter final,$(3)),$(1)/views/$(2)_$(4).spef)))
+CHECK_B2_SPEF_ss     ?= $(call spef,$(B2_BUILD),$(CHECK_TOP),$(CHECK_B2_STAGE),SS,$(CHECK_B2_PARASITICS))
+CHECK_B2_SPEF_ff     ?= $(call spef,$(B2_BUILD),$(CHECK_TOP),$(CHECK_B2_STAGE),FF,$(CHECK_B2_PARASITICS))
+CHECK_BRANCH_SPEF_ss ?= $(call spef,$(BRANCH_BUILD),$(CHECK_BLOCK),$(CHECK_BRANCH_STAGE),SS,$(CHECK_BRANCH_PARASITICS))
+CHECK_BRANCH_SPEF_ff ?= $(call spef,$(BRANCH_BUILD),$(CHECK_BLOCK),$(CHECK_BRANCH_STAGE),FF,$(CHECK_BRANCH_PARASITICS))
+
+# Netlist and estimated wires of a DEF, without taps, fillers and decaps
+define layout_views_tcl
+$(foreach lib,$(CHECK_LIBS_ss),read_liberty $(lib)
+)$(foreach lef,$(CHECK_LEF_FILES),read_lef $(lef)
+)read_def $$::env(CHECK_DEF)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $$::env(CHECK_NETLIST_OUT)
+source $(CHECK_PLATFORM)/setRC.tcl
+estimate_parasitics -placement -spef_file $$::env(CHECK_SPEF_OUT)
+endef
+
+$(CHECK_BUILD)/layouts/views.tcl: checks/checks.mk
+	$(shell mkdir -p $(@D))$(file > $@,$(layout_views_tcl))
+
+# $(call layout_views,DEF,NETLIST,SPEF)
+layout_views = @mkdir -p $(CHECK_BUILD)/layouts; \
+  CHECK_DEF=$(1) CHECK_NETLIST_OUT=$(2) CHECK_SPEF_OUT=$(3) \
+  $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit $(CHECK_BUILD)/layouts/views.tcl \
+    > $(basename $(2)).log 2>&1 || { tail -5 $(basename $(2)).log; rm -f $(2) $(3); exit 1; }
+
+# Both are written in one session, as pattern rules with two targets
+$(CHECK_BUILD)/layouts/$(CHECK_TOP)_%.v $(CHECK_BUILD)/layouts/$(CHECK_TOP)_%_estimated.spef: \
+    $(B2_BUILD)/%/$(CHECK_TOP).def $(CHECK_BUILD)/layouts/views.tcl
+	$(call layout_views,$<,$(CHECK_BUILD)/layouts/$(CHECK_TOP)_$*.v,$(CHECK_BUILD)/layouts/$(CHECK_TOP)_$*_estimated.spef)
+
+$(CHECK_BUILD)/layouts/$(CHECK_BLOCK)_%.v $(CHECK_BUILD)/layouts/$(CHECK_BLOCK)_%_estimated.spef: \
+    $(BRANCH_BUILD)/%/$(CHECK_BLOCK).def $(CHECK_BUILD)/layouts/views.tcl
+	$(call layout_views,$<,$(CHECK_BUILD)/layouts/$(CHECK_BLOCK)_$*.v,$(CHECK_BUILD)/layouts/$(CHECK_BLOCK)_$*_estimated.spef)
 
 # ----------------------------------------------------------------------------
 # Verdicts
@@ -83,13 +144,11 @@ $(FLOW_BUILD)/%:
 # $(call run_check,NAME,LOG,COMMAND)
 define run_check
 @mkdir -p $(dir $(2)); set -o pipefail; \
-if $(3) 2>&1 | tee $(2) | grep -v -e '^\[INFO' -e '^\[WARNING'; then status=0; else status=1; fi; \
+if $(3) 2>&1 | tee $(2) | grep -v -e '^\[INFO' -e '^\[WARNING' -e '^Warning' -e '^ *[A-Za-z0-9_]*_ASAP7_75t_[LRS]*$$'; \
+then status=0; else status=1; fi; \
 if [ $$status = 0 ] && grep -q '^PASS' $(2); then exit 0; fi; \
 grep -q '^FAIL' $(2) || echo "FAIL $(1): no verdict, see $(2)"; exit 1
 endef
-
-# A comma inside an argument of call
-comma := ,
 
 # A bad input must fail the check, and for the planted fault
 # $(call expect_failure,NAME,LOG,PATTERN,COMMAND)
@@ -100,6 +159,74 @@ grep -e '^FAIL' -e '$(3)' $(2) | head -n 4; \
 if grep -q -e '$(3)' $(2); then echo "PASS $(1): the check fails the bad input, as it must"; \
 else echo "FAIL $(1): the check failed, but not on the planted fault ($(3)), see $(2)"; exit 1; fi
 endef
+
+comma := ,
+
+# ----------------------------------------------------------------------------
+# Flat timing and the clock trees across both levels
+# ----------------------------------------------------------------------------
+CHECK_MODES   := func shift capture
+CHECK_CORNERS := ss ff
+
+# Environment of a run on the linked netlists: $(call linked,MODE,CORNER)
+linked = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=$(CHECK_SDC_DIR)/nlc_$(1).sdc \
+         CHECK_LIB_FILES="$(CHECK_LIBS_$(2))" \
+         CHECK_TOP_PARASITICS=$(CHECK_B2_PARASITICS) CHECK_BLOCK_PARASITICS=$(CHECK_BRANCH_PARASITICS) \
+         CHECK_TOP_NAME=$(CHECK_TOP) CHECK_TOP_NETLIST=$(CHECK_B2_NETLIST) CHECK_TOP_DEF=$(CHECK_B2_DEF) \
+         CHECK_TOP_SPEF=$(CHECK_B2_SPEF_$(2)) \
+         CHECK_BLOCK_MASTER=$(CHECK_BLOCK) CHECK_BLOCK_COPIES=$(CHECK_COPIES) CHECK_BLOCK_NETLIST=$(CHECK_BRANCH_NETLIST) \
+         CHECK_BLOCK_DEF=$(CHECK_BRANCH_DEF) CHECK_BLOCK_SPEF=$(CHECK_BRANCH_SPEF_$(2))
+
+CHECK_SDC_DIR ?= constraints
+CHECK_LINKED_INPUTS = $(CHECK_B2_NETLIST) $(CHECK_BRANCH_NETLIST) $(CHECK_B2_DEF) $(CHECK_BRANCH_DEF)
+
+# $(call flat_timing,MODE,CORNER,REPORT,MORE ENVIRONMENT)
+flat_timing = env $(call linked,$(1),$(2)) CHECK_REPORT=$(3) $(4) \
+              $(STA) -threads $(CHECK_THREADS) -no_init -no_splash -exit checks/flat_timing.tcl
+
+# $(call clock_tree,MODE,CORNER,MORE ENVIRONMENT)
+clock_tree = env $(call linked,$(1),$(2)) $(3) $(STA) -threads $(CHECK_THREADS) -no_init -no_splash -exit checks/clock_tree.tcl
+
+CHECK_FLAT_RUNS  := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-flat-timing-$(mode)-$(corner)))
+CHECK_CLOCK_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-clock-tree-$(mode)-$(corner)))
+.PHONY: $(CHECK_FLAT_RUNS) $(CHECK_CLOCK_RUNS)
+
+check-flat-timing: $(CHECK_FLAT_RUNS)
+check-clock-tree: $(CHECK_CLOCK_RUNS)
+
+define linked_rules
+check-flat-timing-$(1)-$(2): $(CHECK_LINKED_INPUTS) $(CHECK_B2_SPEF_$(2)) $(CHECK_BRANCH_SPEF_$(2))
+	$$(call run_check,flat_timing $(1) $(2),$(CHECK_BUILD)/flat_timing/$(1)_$(2).log,\
+	  $$(call flat_timing,$(1),$(2),$(CHECK_BUILD)/flat_timing/$(1)_$(2).rpt))
+
+check-clock-tree-$(1)-$(2): $(CHECK_LINKED_INPUTS) $(CHECK_B2_SPEF_$(2)) $(CHECK_BRANCH_SPEF_$(2))
+	$$(call run_check,clock_tree $(1) $(2),$(CHECK_BUILD)/clock_tree/$(1)_$(2).log,$$(call clock_tree,$(1),$(2)))
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call linked_rules,$(mode),$(corner)))))
+
+# The constraints with a clk_smp period of 400 ps, which no smp path of the
+# layouts meets
+CHECK_TIGHT_SDC := $(CHECK_BUILD)/bad/constraints
+
+$(CHECK_TIGHT_SDC)/nlc_func.sdc: $(wildcard constraints/*.sdc constraints/*.tcl)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp constraints/*.sdc constraints/*.tcl $(@D)/
+	@sed -i -e 's/^set smp_period .*/set smp_period   400.0/' $(@D)/clocks.tcl
+	@grep -q '^set smp_period   400.0' $(@D)/clocks.tcl || { echo "FAIL flat_timing tight: no smp period to change"; exit 1; }
+
+check-flat-timing-tight: $(CHECK_TIGHT_SDC)/nlc_func.sdc $(CHECK_LINKED_INPUTS) $(CHECK_B2_SPEF_ss) $(CHECK_BRANCH_SPEF_ss)
+	$(call expect_failure,flat_timing tight clock,$(CHECK_BUILD)/bad/flat_timing.log,FAIL flat_timing func ss: setup slack,\
+	  $(call flat_timing,func,ss,$(CHECK_BUILD)/bad/flat_timing.rpt,CHECK_SDC=$(CHECK_TIGHT_SDC)/nlc_func.sdc))
+
+# The routed top given without its extracted parasitics
+check-clock-tree-no-spef: $(CHECK_LINKED_INPUTS)
+	$(call expect_failure,clock_tree without parasitics,$(CHECK_BUILD)/bad/clock_tree_no_spef.log,no parasitics of $(CHECK_TOP),\
+	  $(call clock_tree,func,ss,CHECK_TOP_SPEF=$(CHECK_BUILD)/bad/none.spef))
+
+# The routed layouts offered for wires estimated from placement
+check-clock-tree-estimated: $(CHECK_LINKED_INPUTS) $(CHECK_B2_SPEF_ss) $(CHECK_BRANCH_SPEF_ss)
+	$(call expect_failure,clock_tree estimated wires,$(CHECK_BUILD)/bad/clock_tree_estimated.log,is routed$(comma) and a routed layout,\
+	  $(call clock_tree,func,ss,CHECK_TOP_PARASITICS=estimated CHECK_BLOCK_PARASITICS=estimated))
 
 # ----------------------------------------------------------------------------
 # Simulation views
@@ -119,64 +246,57 @@ $(CHECK_BUILD)/cells/SL_%.v: $(CHECK_PLATFORM)/verilog/stdcell/%.v
 	@mkdir -p $(@D)
 	@sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# Scan netlist of the layout, since chains are stitched in placement, unless
-# CHECK_NETLIST names the one that the layout stage wrote
-CHECK_LAYOUT_NETLIST := $(or $(CHECK_NETLIST),$(CHECK_BUILD)/netlist/nlc_$(CHECK_TAG).v)
-
-$(CHECK_BUILD)/netlist/nlc_$(CHECK_TAG).v: $(CHECK_LAYOUT_DEF)
-	@mkdir -p $(@D)
-	@{ $(foreach lef,$(CHECK_LEF_FILES),echo "read_lef $(lef)";) \
-	   echo "read_def $<"; \
-	   echo "write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@"; } > $(@D)/write_$(CHECK_TAG).tcl
-	@$(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit $(@D)/write_$(CHECK_TAG).tcl \
-	  > $(@D)/write_$(CHECK_TAG).log 2>&1 || { tail -5 $(@D)/write_$(CHECK_TAG).log; rm -f $@; exit 1; }
+# The linked layout netlist: the top's, then the partition's
+CHECK_LAYOUT_NETLISTS = $(CHECK_B2_NETLIST) $(CHECK_BRANCH_NETLIST)
 
 # ----------------------------------------------------------------------------
-# Scan shift through every chain
+# Scan shift through every chain of the linked netlist
 # ----------------------------------------------------------------------------
 CHECK_SCAN_WORK := $(CHECK_BUILD)/scan_shift
 
-# $(call scan_shift,NETLIST,WORK)
-scan_shift = $(PYTHON) checks/scan_shift.py --netlist $(1) --lef $(CHECK_LEF_FILES) --work $(2) \
-             $(if $(CHECK_SPARES_USED),--used $(CHECK_SPARES_USED)) -- \
+# $(call scan_shift,NETLISTS,WORK)
+scan_shift = $(PYTHON) checks/scan_shift.py --netlist $(1) --top $(CHECK_TOP) --lef $(CHECK_KIT_LEFS) --work $(2) -- \
              $(call check_simulation,$(1) $(CHECK_SRAM_MODELS) $(CHECK_CELL_MODELS) checks/scan_shift_tb.sv,\
              scan_shift_tb,+patterns=$(2)/patterns.hex +responses=$(2)/responses.txt)
 
-check-scan-shift: $(CHECK_LAYOUT_NETLIST) $(CHECK_CELL_COPIES) $(CHECK_SPARES_USED)
-	$(call run_check,scan_shift,$(CHECK_SCAN_WORK)/check.log,$(call scan_shift,$(CHECK_LAYOUT_NETLIST),$(CHECK_SCAN_WORK)))
+check-scan-shift: $(CHECK_LAYOUT_NETLISTS) $(CHECK_CELL_COPIES)
+	$(call run_check,scan_shift,$(CHECK_SCAN_WORK)/check.log,$(call scan_shift,$(CHECK_LAYOUT_NETLISTS),$(CHECK_SCAN_WORK)))
 
-# One chain cut: the 5000th scan input in the netlist is tied low
-$(CHECK_BUILD)/bad/nlc_cut_chain.v: $(CHECK_LAYOUT_NETLIST)
+# One chain of the partition cut: its 500th scan input tied low, which
+# breaks that chain in both copies
+$(CHECK_BUILD)/bad/$(CHECK_BLOCK)_cut_chain.v: $(CHECK_BRANCH_NETLIST)
 	@mkdir -p $(@D)
-	@perl -pe 's/\.SI\([^)]*\)/.SI(1\x27b0)/ if /\.SI\(/ && ++$$count == 5000' $< > $@
+	@perl -pe 's/\.SI\([^)]*\)/.SI(1\x27b0)/ if /\.SI\(/ && ++$$count == 500' $< > $@
 	@! cmp -s $< $@ || { echo "FAIL scan_shift cut: no scan input to cut"; exit 1; }
 
-check-scan-shift-cut: $(CHECK_BUILD)/bad/nlc_cut_chain.v $(CHECK_CELL_COPIES) $(CHECK_SPARES_USED)
+check-scan-shift-cut: $(CHECK_BUILD)/bad/$(CHECK_BLOCK)_cut_chain.v $(CHECK_B2_NETLIST) $(CHECK_CELL_COPIES)
 	$(call expect_failure,scan_shift cut chain,$(CHECK_BUILD)/bad/scan_shift.log,chains broken,\
-	  $(call scan_shift,$<,$(CHECK_BUILD)/bad/scan_shift))
+	  $(call scan_shift,$(CHECK_B2_NETLIST) $<,$(CHECK_BUILD)/bad/scan_shift))
 
 # ----------------------------------------------------------------------------
-# OCC pulses of the scan netlist
+# OCC pulses of the layout netlist
 # ----------------------------------------------------------------------------
-# $(call occ_netlist,NETLIST)
+# $(call occ_netlist,NETLISTS)
 occ_netlist = $(call check_simulation,$(1) $(CHECK_SRAM_MODELS) $(CHECK_CELL_MODELS) checks/occ_netlist_tb.sv,occ_netlist_tb)
 
-check-occ-netlist: $(CHECK_LAYOUT_NETLIST) $(CHECK_CELL_COPIES)
-	$(call run_check,occ_netlist,$(CHECK_BUILD)/occ_netlist.log,$(call occ_netlist,$(CHECK_LAYOUT_NETLIST)))
+check-occ-netlist: $(CHECK_LAYOUT_NETLISTS) $(CHECK_CELL_COPIES)
+	$(call run_check,occ_netlist,$(CHECK_BUILD)/occ_netlist.log,$(call occ_netlist,$(CHECK_LAYOUT_NETLISTS)))
 
 # The smp OCC's output OR becomes an AND, so neither leg passes alone
-$(CHECK_BUILD)/bad/nlc_occ_and.v: $(CHECK_LAYOUT_NETLIST)
+$(CHECK_BUILD)/bad/$(CHECK_TOP)_occ_and.v: $(CHECK_B2_NETLIST)
 	@mkdir -p $(@D)
 	@perl -pe 's/^(\s*)OR2x(\d+)_ASAP7_75t_(\w+)(\s+\\u_occ_smp\.u_clock_or\.u_cell)/$$1AND2x$$2_ASAP7_75t_$$3$$4/' $< > $@
 	@! cmp -s $< $@ || { echo "FAIL occ_netlist and gate: no smp clock OR to change"; exit 1; }
 
-check-occ-netlist-and-gate: $(CHECK_BUILD)/bad/nlc_occ_and.v $(CHECK_CELL_COPIES)
+check-occ-netlist-and-gate: $(CHECK_BUILD)/bad/$(CHECK_TOP)_occ_and.v $(CHECK_BRANCH_NETLIST) $(CHECK_CELL_COPIES)
 	$(call expect_failure,occ_netlist and gate,$(CHECK_BUILD)/bad/occ_netlist.log,smp and,\
-	  $(call occ_netlist,$<))
+	  $(call occ_netlist,$< $(CHECK_BRANCH_NETLIST)))
 
 # ----------------------------------------------------------------------------
 # Four-state reset run
 # ----------------------------------------------------------------------------
+CHECK_RTL_LIST      := rtl/files.f
+CHECK_RTL_DEFINES   := +define+NLC_BRANCHES=$(CHECK_COPIES)
 CHECK_RESET_SOURCES := $(CHECK_SRAM_MODELS) $(CHECK_CELL_MODELS) checks/reset_x_tb.sv
 
 # $(call reset_x,LABEL,SOURCES,LOG)
@@ -185,15 +305,15 @@ reset_x = $(PYTHON) checks/reset_x.py --label $(1) --log $(3) -- \
 
 check-reset-x: $(CHECK_CELL_COPIES)
 	$(call run_check,reset_x rtl,$(CHECK_BUILD)/reset_x/rtl.log,\
-	  $(call reset_x,rtl,-f $(CHECK_RTL_LIST),$(CHECK_BUILD)/reset_x/rtl_simulation.log))
+	  $(call reset_x,rtl,$(CHECK_RTL_DEFINES) -f $(CHECK_RTL_LIST),$(CHECK_BUILD)/reset_x/rtl_simulation.log))
 
-check-reset-x-synth: $(CHECK_SYNTH_NETLIST) $(CHECK_CELL_COPIES)
+check-reset-x-synth: $(CHECK_B2_SYNTH) $(CHECK_BRANCH_SYNTH) $(CHECK_CELL_COPIES)
 	$(call run_check,reset_x synth,$(CHECK_BUILD)/reset_x/synth.log,\
-	  $(call reset_x,synth,$(CHECK_SYNTH_NETLIST),$(CHECK_BUILD)/reset_x/synth_simulation.log))
+	  $(call reset_x,synth,$(CHECK_B2_SYNTH) $(CHECK_BRANCH_SYNTH),$(CHECK_BUILD)/reset_x/synth_simulation.log))
 
-check-reset-x-netlist: $(CHECK_LAYOUT_NETLIST) $(CHECK_CELL_COPIES)
+check-reset-x-netlist: $(CHECK_LAYOUT_NETLISTS) $(CHECK_CELL_COPIES)
 	$(call run_check,reset_x netlist,$(CHECK_BUILD)/reset_x/netlist.log,\
-	  $(call reset_x,netlist,$(CHECK_LAYOUT_NETLIST),$(CHECK_BUILD)/reset_x/netlist_simulation.log))
+	  $(call reset_x,netlist,$(CHECK_LAYOUT_NETLISTS),$(CHECK_BUILD)/reset_x/netlist_simulation.log))
 
 # A copy of the RTL whose cor_valid register is left out of reset
 CHECK_UNRESET_RTL := $(CHECK_BUILD)/bad/rtl
@@ -201,126 +321,69 @@ CHECK_UNRESET_RTL := $(CHECK_BUILD)/bad/rtl
 $(CHECK_UNRESET_RTL)/files.f: $(CHECK_RTL_LIST) $(shell sed -e 's://.*::' $(CHECK_RTL_LIST) 2>/dev/null)
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@cp $(shell sed -e 's://.*::' $(CHECK_RTL_LIST)) $(@D)/
-	@perl -0pi -e 's/(transport_valid\s+<= 1.b0;\n)\s+cor_valid\s+<= 1.b0;\n/$$1/' $(@D)/nlc_correct.sv
+	@perl -0pi -e 's/(\n\s+)cor_valid(\s+)<= 1.b0;\n/\n/' $(@D)/nlc_correct.sv
 	@! cmp -s rtl/nlc_correct.sv $(@D)/nlc_correct.sv || { echo "FAIL reset_x unreset: cor_valid reset not found"; exit 1; }
 	@sed -e 's:^rtl/:$(@D)/:' $(CHECK_RTL_LIST) > $@
 
 check-reset-x-unreset: $(CHECK_UNRESET_RTL)/files.f $(CHECK_CELL_COPIES)
 	$(call expect_failure,reset_x unreset cor_valid,$(CHECK_BUILD)/bad/reset_x.log,cor_valid unknown,\
-	  $(call reset_x,unreset,-f $<,$(CHECK_BUILD)/bad/reset_x_simulation.log))
+	  $(call reset_x,unreset,$(CHECK_RTL_DEFINES) -f $<,$(CHECK_BUILD)/bad/reset_x_simulation.log))
 
 # ----------------------------------------------------------------------------
-# Clock insertion delay, skew and slew
+# Floorplan, layer and scan targets of each level
 # ----------------------------------------------------------------------------
-CHECK_CLOCK_MODES   := func shift capture
-CHECK_CLOCK_CORNERS := ss ff
-CHECK_CLOCK_RUNS    := $(foreach mode,$(CHECK_CLOCK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),check-clock-tree-$(mode)-$(corner)))
-
-# $(call clock_tree,MODE,CORNER,DEF)
-clock_tree = env CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_DEF=$(3) CHECK_SDC=constraints/nlc_$(1).sdc \
-               CHECK_SPEF="$(CHECK_SPEF)" CHECK_PLATFORM_DIR=$(CHECK_PLATFORM) \
-               CHECK_LEF_FILES="$(CHECK_LEF_FILES)" CHECK_LIB_FILES="$(CHECK_LIBS_$(2))" \
-             $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit checks/clock_tree.tcl
-
-.PHONY: $(CHECK_CLOCK_RUNS)
-check-clock-tree: $(CHECK_CLOCK_RUNS)
-
-define clock_tree_rule
-check-clock-tree-$(1)-$(2): $(CHECK_LAYOUT_DEF) $(CHECK_SPEF)
-	$$(call run_check,clock_tree $(1) $(2),$(CHECK_BUILD)/clock_tree/$(1)_$(2).log,$$(call clock_tree,$(1),$(2),$(CHECK_LAYOUT_DEF)))
-endef
-$(foreach mode,$(CHECK_CLOCK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),$(eval $(call clock_tree_rule,$(mode),$(corner)))))
-
-# Twelve buffers planted ahead of the cor_valid register's clock pin
-define late_sink_tcl
-$(foreach lef,$(CHECK_LEF_FILES),read_lef $(lef)
-)read_def $(CHECK_LAYOUT_DEF)
-set block [ord::get_db_block]
-set target ""
-foreach inst [$$block getInsts] {
-  if {[string match u_correct.cor_valid* [$$inst getName]]} {
-    set target $$inst
-  }
-}
-if {$$target eq ""} {
-  error "no cor_valid register"
-}
-set sink [$$target findITerm CLK]
-set net  [$$sink getNet]
-$$sink disconnect
-for {set index 0} {$$index < 12} {incr index} {
-  set buffer [odb::dbInst_create $$block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] late_sink_buffer_$$index]
-  $$buffer setLocation {*}[$$target getLocation]
-  $$buffer setPlacementStatus PLACED
-  [$$buffer findITerm A] connect $$net
-  set net [odb::dbNet_create $$block late_sink_net_$$index]
-  [$$buffer findITerm Y] connect $$net
-}
-$$sink connect $$net
-write_def $(CHECK_BUILD)/bad/late_sink.def
-endef
-
-$(CHECK_BUILD)/bad/late_sink.def: $(CHECK_LAYOUT_DEF)
-	$(shell mkdir -p $(@D))$(file > $(@D)/late_sink.tcl,$(late_sink_tcl))
-	@$(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit $(@D)/late_sink.tcl > $(@D)/late_sink.log 2>&1 \
-	  || { tail -5 $(@D)/late_sink.log; rm -f $@; exit 1; }
-
-check-clock-tree-late-sink: $(CHECK_BUILD)/bad/late_sink.def
-	$(call expect_failure,clock_tree late sink,$(CHECK_BUILD)/bad/clock_tree.log,smp skew,\
-	  $(call clock_tree,func,ss,$<))
-
-# ----------------------------------------------------------------------------
-# Threshold mix and utilization
-# ----------------------------------------------------------------------------
-# $(call vt_utilization,DEF)
-vt_utilization = env CHECK_DEF=$(1) CHECK_LEF_FILES="$(CHECK_LEF_FILES)" \
-                 $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit checks/vt_utilization.tcl
-
-check-vt-utilization: $(CHECK_LAYOUT_DEF)
-	$(call run_check,vt_utilization,$(CHECK_BUILD)/vt_utilization.log,$(call vt_utilization,$(CHECK_LAYOUT_DEF)))
-
-# Every L cell turned SL, which leaves the geometry as it is
-$(CHECK_BUILD)/bad/all_slvt.def: $(CHECK_LAYOUT_DEF)
-	@mkdir -p $(@D)
-	@sed -e 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $< > $@
-
-check-vt-utilization-slvt: $(CHECK_BUILD)/bad/all_slvt.def
-	$(call expect_failure,vt_utilization all SLVT,$(CHECK_BUILD)/bad/vt_utilization.log,SLVT share,\
-	  $(call vt_utilization,$<))
-
-# ----------------------------------------------------------------------------
-# Floorplan and scan targets of the placed design
-# ----------------------------------------------------------------------------
-# $(call floorplan_scan,DEF,CHAIN REPORT)
-floorplan_scan = env CHECK_DEF=$(1) CHECK_CHAINS=$(2) CHECK_SPARES_USED=$(CHECK_SPARES_USED) \
-                   CHECK_SETTINGS=$(CHECK_FLOW_SETTINGS) CHECK_LEF_FILES="$(CHECK_LEF_FILES)" \
+# The layout DEF of CHECK_*_STAGE holds the floorplan, the chains and, once
+# routed, the wires whose layers are judged. The top counts the partition's
+# cells from the partition's DEF.
+# $(call floorplan_scan,LEVEL,DEF,CHAINS,SETTINGS,BLOCK DEF)
+floorplan_scan = env CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_CHAINS=$(3) CHECK_SETTINGS=$(4) CHECK_BLOCK_DEF=$(5) \
+                   CHECK_LEF_FILES="$(CHECK_LEF_FILES)" \
                  $(OPENROAD) -threads $(CHECK_THREADS) -no_init -no_splash -exit checks/floorplan_scan.tcl
 
-check-floorplan-scan: $(CHECK_FLOORPLAN_DEF) $(CHECK_CHAINS) $(CHECK_SPARES_USED)
-	$(call run_check,floorplan_scan,$(CHECK_BUILD)/floorplan_scan.log,\
-	  $(call floorplan_scan,$(CHECK_FLOORPLAN_DEF),$(CHECK_CHAINS)))
+.PHONY: check-floorplan-scan-b2 check-floorplan-scan-branch
+check-floorplan-scan: check-floorplan-scan-b2 check-floorplan-scan-branch
 
-# cor_valid moved from the east edge to the west edge
-$(CHECK_BUILD)/bad/moved_pin.def: $(CHECK_FLOORPLAN_DEF)
+check-floorplan-scan-b2: $(CHECK_B2_DEF) $(CHECK_B2_CHAINS) $(CHECK_BRANCH_DEF)
+	$(call run_check,floorplan_scan nlc_b2,$(CHECK_BUILD)/floorplan_scan/nlc_b2.log,\
+	  $(call floorplan_scan,nlc_b2,$(CHECK_B2_DEF),$(CHECK_B2_CHAINS),$(CHECK_B2_SETTINGS),$(CHECK_BRANCH_DEF)))
+
+check-floorplan-scan-branch: $(CHECK_BRANCH_DEF) $(CHECK_BRANCH_CHAINS)
+	$(call run_check,floorplan_scan nlc_branch,$(CHECK_BUILD)/floorplan_scan/nlc_branch.log,\
+	  $(call floorplan_scan,nlc_branch,$(CHECK_BRANCH_DEF),$(CHECK_BRANCH_CHAINS),$(CHECK_BRANCH_SETTINGS),))
+
+# A partition wire on M7: the first M5 segment of a signal net's routing
+# moved to M7, which the top keeps free over the partition
+$(CHECK_BUILD)/bad/$(CHECK_BLOCK)_m7.def: $(CHECK_BRANCH_DEF)
+	@mkdir -p $(@D)
+	@perl -pe '$$nets = 1 if /^NETS /; $$nets = 0 if /^END NETS/;' \
+	      -e 'if ($$nets && !$$done && s/(\bNEW |\+ ROUTED )M5 \(/$${1}M7 (/) { $$done = 1 }' $< > $@
+	@! cmp -s $< $@ || { echo "FAIL floorplan_scan m7: no M5 wire to move"; exit 1; }
+
+check-floorplan-scan-m7: $(CHECK_BUILD)/bad/$(CHECK_BLOCK)_m7.def $(CHECK_BRANCH_CHAINS)
+	$(call expect_failure,floorplan_scan partition wire on M7,$(CHECK_BUILD)/bad/floorplan_scan_m7.log,above M6,\
+	  $(call floorplan_scan,nlc_branch,$<,$(CHECK_BRANCH_CHAINS),$(CHECK_BRANCH_SETTINGS),))
+
+# cor_valid moved from the east edge to the west edge of the top
+$(CHECK_BUILD)/bad/moved_pin.def: $(CHECK_B2_DEF)
 	@mkdir -p $(@D)
 	@perl -0pe 's/(- cor_valid .*?\+ (?:FIXED|PLACED) \( )\d+/$${1}42/s' $< > $@
 	@! cmp -s $< $@ || { echo "FAIL floorplan_scan moved pin: no cor_valid pin to move"; exit 1; }
 
-check-floorplan-scan-moved-pin: $(CHECK_BUILD)/bad/moved_pin.def $(CHECK_CHAINS) $(CHECK_SPARES_USED)
+check-floorplan-scan-moved-pin: $(CHECK_BUILD)/bad/moved_pin.def $(CHECK_B2_CHAINS) $(CHECK_BRANCH_DEF)
 	$(call expect_failure,floorplan_scan moved pin,$(CHECK_BUILD)/bad/floorplan_scan.log,cor_valid on edge west,\
-	  $(call floorplan_scan,$<,$(CHECK_CHAINS)))
+	  $(call floorplan_scan,nlc_b2,$<,$(CHECK_B2_CHAINS),$(CHECK_B2_SETTINGS),$(CHECK_BRANCH_DEF)))
 
-# The arm register turned into its scan twin and put at the head of the first
-# smp chain, between the chain's first flop and its scan input, in the DEF and
-# in the chain report
+# The first arm register turned into its scan twin and put at the head of the
+# top's first smp chain, between the chain's first flop and its scan input,
+# in the DEF and in the chain report
 CHECK_ARMED_DEF    := $(CHECK_BUILD)/bad/armed_on_chain.def
 CHECK_ARMED_CHAINS := $(CHECK_BUILD)/bad/armed_on_chain.rpt
 
-$(CHECK_ARMED_DEF) $(CHECK_ARMED_CHAINS) &: $(CHECK_FLOORPLAN_DEF) $(CHECK_CHAINS)
+$(CHECK_ARMED_DEF) $(CHECK_ARMED_CHAINS) &: $(CHECK_B2_DEF) $(CHECK_B2_CHAINS)
 	@mkdir -p $(@D)
 	@arm=$$(awk '/^COMPONENTS/ { inside = 1 } inside && $$1 == "-" && $$2 ~ /u_cal_store\.cal_armed/ { print $$2; exit }' $<); \
-	 chain=$$(awk '$$2 == "smp" { print $$1; exit }' $(CHECK_CHAINS)); \
-	 head=$$(awk '$$2 == "smp" { print $$4; exit }' $(CHECK_CHAINS)); \
+	 chain=$$(awk '$$2 == "smp" { print $$1; exit }' $(CHECK_B2_CHAINS)); \
+	 head=$$(awk '$$2 == "smp" { print $$4; exit }' $(CHECK_B2_CHAINS)); \
 	 [ -n "$$arm" ] && [ -n "$$head" ] || { echo "FAIL floorplan_scan armed: no arm register or smp chain"; exit 1; }; \
 	 ARM="$$arm" HEAD="$$head" perl -pe \
 	   's/^(\s*- \Q$$ENV{ARM}\E )DFFHQNx(\d+)_/$${1}SDFHx$$2_/; s/\( \Q$$ENV{HEAD}\E SI \)/( $$ENV{ARM} SI )/; s/(\( \Q$$ENV{ARM}\E QN \))/$$1 ( $$ENV{HEAD} SI )/' \
@@ -329,100 +392,102 @@ $(CHECK_ARMED_DEF) $(CHECK_ARMED_CHAINS) &: $(CHECK_FLOORPLAN_DEF) $(CHECK_CHAIN
 	   { echo "FAIL floorplan_scan armed: the arm register was not put on chain $$chain"; rm -f $(CHECK_ARMED_DEF); exit 1; }; \
 	 ARM="$$arm" awk -v chain=$$chain -v format='%-6s %-6s %7s  %-40s %s\n' \
 	   'NR == 1 { print; next } $$1 == chain { $$3 += 1; $$4 = ENVIRON["ARM"] } { printf format, $$1, $$2, $$3, $$4, $$5 }' \
-	   $(CHECK_CHAINS) > $(CHECK_ARMED_CHAINS)
+	   $(CHECK_B2_CHAINS) > $(CHECK_ARMED_CHAINS)
 
-check-floorplan-scan-armed: $(CHECK_ARMED_DEF) $(CHECK_ARMED_CHAINS) $(CHECK_SPARES_USED)
+check-floorplan-scan-armed: $(CHECK_ARMED_DEF) $(CHECK_ARMED_CHAINS) $(CHECK_BRANCH_DEF)
 	$(call expect_failure,floorplan_scan armed on chain,$(CHECK_BUILD)/bad/floorplan_scan_armed.log,kept register .*cal_armed.* on a chain,\
-	  $(call floorplan_scan,$(CHECK_ARMED_DEF),$(CHECK_ARMED_CHAINS)))
+	  $(call floorplan_scan,nlc_b2,$(CHECK_ARMED_DEF),$(CHECK_ARMED_CHAINS),$(CHECK_B2_SETTINGS),$(CHECK_BRANCH_DEF)))
 
 # ----------------------------------------------------------------------------
-# Spare cells
+# Threshold mix, utilization, static drop and power of both levels
 # ----------------------------------------------------------------------------
-CHECK_SPARE_INPUTS := $(CHECK_SPARE_GROUPS) $(CHECK_SYNTH_COUNTS) $(CHECK_SPARES_REFERENCE)
+# $(call levels,BLOCK DEF)
+levels = $(PYTHON) checks/levels.py --top-def $(CHECK_B2_DEF) --block-def $(1) --block-master $(CHECK_BLOCK) \
+           --copies $(CHECK_COPIES) --lef $(CHECK_LEF_FILES) --top-run $(CHECK_B2_RUN) --block-run $(CHECK_BRANCH_RUN) \
+           --top-limits signoff/nlc_b2.limits.toml --block-limits signoff/nlc_branch.limits.toml
 
-# $(call spares,DEF,USED LIST)
-spares = $(PYTHON) checks/spares.py --def $(1) --groups $(CHECK_SPARE_GROUPS) --counts $(CHECK_SYNTH_COUNTS) \
-           --settings $(CHECK_FLOW_SETTINGS) --reference-def $(CHECK_SPARES_REFERENCE) $(if $(2),--used $(2)) \
-           --lef $(CHECK_LEF_FILES)
+check-levels: $(CHECK_B2_DEF) $(CHECK_BRANCH_DEF)
+	$(call run_check,levels,$(CHECK_BUILD)/levels.log,$(call levels,$(CHECK_BRANCH_DEF)))
 
-check-spares: $(CHECK_LAYOUT_DEF) $(CHECK_SPARE_INPUTS) $(CHECK_SPARES_USED)
-	$(call run_check,spares,$(CHECK_BUILD)/spares.log,$(call spares,$(CHECK_LAYOUT_DEF),$(CHECK_SPARES_USED)))
-
-# The first group's second NAND2 taken out, and its pins off the nets
-$(CHECK_BUILD)/bad/spare_missing.def: $(CHECK_LAYOUT_DEF)
+# Every L cell of the partition turned SL, which leaves the geometry as it is.
+# The sign-off report then no longer names this layout, so the check must
+# fail on the share before it reads the reports.
+$(CHECK_BUILD)/bad/$(CHECK_BLOCK)_slvt.def: $(CHECK_BRANCH_DEF)
 	@mkdir -p $(@D)
-	@grep -q -e '^ *- spare_g000_nand2_1 ' $< || { echo "FAIL spares missing: no spare_g000_nand2_1 to take out"; exit 1; }
-	@perl -pe 's/^COMPONENTS (\d+)/"COMPONENTS " . ($$1 - 1)/e;' \
-	      -e '$$_ = "" if /^\s*- spare_g000_nand2_1 /;' \
-	      -e 's/\( spare_g000_nand2_1 \S+ \) ?//g' $< > $@
+	@sed -e 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $< > $@
 
-check-spares-missing: $(CHECK_BUILD)/bad/spare_missing.def $(CHECK_SPARE_INPUTS) $(CHECK_SPARES_USED)
-	$(call expect_failure,spares missing cell,$(CHECK_BUILD)/bad/spares_missing.log,spare_g000_nand2_1 missing,\
-	  $(call spares,$<,$(CHECK_SPARES_USED)))
+check-levels-slvt: $(CHECK_BUILD)/bad/$(CHECK_BLOCK)_slvt.def $(CHECK_B2_DEF)
+	$(call expect_failure,levels all SLVT,$(CHECK_BUILD)/bad/levels.log,SLVT share,$(call levels,$<))
 
-# Input B of the first group's first NOR2 taken off its tie net
-$(CHECK_BUILD)/bad/spare_open_input.def: $(CHECK_LAYOUT_DEF)
+# ----------------------------------------------------------------------------
+# Spare cells of each level
+# ----------------------------------------------------------------------------
+# The dont_touch marks stand in the layout database alone, which the
+# router's own session reads
+CHECK_B2_MARKS     := $(CHECK_BUILD)/marks/$(CHECK_TOP)_$(CHECK_B2_STAGE).txt
+CHECK_BRANCH_MARKS := $(CHECK_BUILD)/marks/$(CHECK_BLOCK)_$(CHECK_BRANCH_STAGE).txt
+
+# $(call marks,DATABASE,MARKS)
+marks = @mkdir -p $(dir $(2)); \
+  CHECK_DB=$(1) CHECK_MARKS=$(2) $(call check_database,checks/dont_touch.tcl,$(basename $(2)).log) || \
+  { tail -5 $(basename $(2)).log; exit 1; }
+
+$(CHECK_B2_MARKS): $(CHECK_B2_DB) checks/dont_touch.tcl
+	$(call marks,$<,$@)
+
+$(CHECK_BRANCH_MARKS): $(CHECK_BRANCH_DB) checks/dont_touch.tcl
+	$(call marks,$<,$@)
+
+# $(call spares,LEVEL,DEF GROUPS COUNTS,MARKS)
+spares = $(PYTHON) checks/spares.py --level $(1) --def $(word 1,$(2)) --groups $(word 2,$(2)) --counts $(word 3,$(2)) \
+           --marks $(3) --lef $(CHECK_LEF_FILES)
+
+CHECK_B2_SPARES     := $(CHECK_B2_DEF) $(B2_BUILD)/place/spares.rpt $(B2_BUILD)/synth/counts.rpt
+CHECK_BRANCH_SPARES := $(CHECK_BRANCH_DEF) $(BRANCH_BUILD)/place/spares.rpt $(BRANCH_BUILD)/synth/counts.rpt
+
+.PHONY: check-spares-b2 check-spares-branch
+check-spares: check-spares-b2 check-spares-branch
+
+check-spares-b2: $(CHECK_B2_SPARES) $(CHECK_B2_MARKS)
+	$(call run_check,spares nlc_b2,$(CHECK_BUILD)/spares/nlc_b2.log,$(call spares,nlc_b2,$(CHECK_B2_SPARES),$(CHECK_B2_MARKS)))
+
+check-spares-branch: $(CHECK_BRANCH_SPARES) $(CHECK_BRANCH_MARKS)
+	$(call run_check,spares nlc_branch,$(CHECK_BUILD)/spares/nlc_branch.log,\
+	  $(call spares,nlc_branch,$(CHECK_BRANCH_SPARES),$(CHECK_BRANCH_MARKS)))
+
+# The partition's database with the mark of spare_g000_nand2_1 taken off
+define unmarked_tcl
+read_db $(CHECK_BRANCH_DB)
+set inst [[ord::get_db_block] findInst spare_g000_nand2_1]
+if {$$inst eq "NULL" || ![$$inst isDoNotTouch]} {
+  puts "FAIL spares unmarked: no marked spare_g000_nand2_1"
+  exit 1
+}
+$$inst setDoNotTouch 0
+write_db $(CHECK_BUILD)/bad/$(CHECK_BLOCK)_unmarked.odb
+endef
+
+$(CHECK_BUILD)/bad/$(CHECK_BLOCK)_unmarked.odb: $(CHECK_BRANCH_DB)
+	$(shell mkdir -p $(@D))$(file > $(@D)/unmarked.tcl,$(unmarked_tcl))
+	@$(call check_database,$(@D)/unmarked.tcl,$(@D)/unmarked.log) || { tail -5 $(@D)/unmarked.log; rm -f $@; exit 1; }
+	@test -f $@ || { tail -5 $(@D)/unmarked.log; exit 1; }
+
+$(CHECK_BUILD)/bad/$(CHECK_BLOCK)_unmarked.txt: $(CHECK_BUILD)/bad/$(CHECK_BLOCK)_unmarked.odb checks/dont_touch.tcl
+	$(call marks,$<,$@)
+
+check-spares-unmarked: $(CHECK_BUILD)/bad/$(CHECK_BLOCK)_unmarked.txt $(CHECK_BRANCH_SPARES)
+	$(call expect_failure,spares unmarked,$(CHECK_BUILD)/bad/spares_unmarked.log,spare_g000_nand2_1 (nand2) has no dont_touch mark,\
+	  $(call spares,nlc_branch,$(CHECK_BRANCH_SPARES),$<))
+
+# Input B of the top's first NOR2 spare taken off its tie net
+$(CHECK_BUILD)/bad/spare_open_input.def: $(CHECK_B2_DEF)
 	@mkdir -p $(@D)
 	@perl -pe 's/\( spare_g000_nor2_0 B \) ?//' $< > $@
 	@! cmp -s $< $@ || { echo "FAIL spares open input: no tie on spare_g000_nor2_0 B"; exit 1; }
 
-check-spares-open-input: $(CHECK_BUILD)/bad/spare_open_input.def $(CHECK_SPARE_INPUTS) $(CHECK_SPARES_USED)
+check-spares-open-input: $(CHECK_BUILD)/bad/spare_open_input.def $(B2_BUILD)/place/spares.rpt $(B2_BUILD)/synth/counts.rpt $(CHECK_B2_MARKS)
 	$(call expect_failure,spares open input,$(CHECK_BUILD)/bad/spares_open_input.log,spare_g000_nor2_0 B open,\
-	  $(call spares,$<,$(CHECK_SPARES_USED)))
-
-# Inputs A of g005's first NAND2 and NOR2 moved off their tie net onto
-# smp_valid, and a used list that adds the NAND2 alone to the given one
-$(CHECK_BUILD)/bad/spare_unlisted.def: $(CHECK_LAYOUT_DEF)
-	@mkdir -p $(@D)
-	@perl -pe 's/\( spare_g005_(nand2|nor2)_0 A \) ?//g;' \
-	      -e 's/(\( PIN smp_valid \))/$$1 ( spare_g005_nand2_0 A ) ( spare_g005_nor2_0 A )/' $< > $@
-	@test $$(grep -c -F -e '( spare_g005_nand2_0 A )' -e '( spare_g005_nor2_0 A )' $@) = 1 && \
-	 grep -q -F '( PIN smp_valid ) ( spare_g005_nand2_0 A )' $@ || \
-	 { echo "FAIL spares unlisted: the g005 inputs were not moved onto smp_valid"; rm -f $@; exit 1; }
-
-# The list follows CHECK_SPARES_USED, so it is written on every run
-.PHONY: $(CHECK_BUILD)/bad/spares_used_nand2.txt
-$(CHECK_BUILD)/bad/spares_used_nand2.txt: $(CHECK_SPARES_USED)
-	@mkdir -p $(@D)
-	@{ echo '# spares used in the layout spare_unlisted.def, the NOR2 left out'; \
-	   $(if $(CHECK_SPARES_USED),grep -v -x -e spare_g005_nand2_0 -e spare_g005_nor2_0 $(CHECK_SPARES_USED);) \
-	   echo spare_g005_nand2_0; } > $@
-
-check-spares-unlisted: $(CHECK_BUILD)/bad/spare_unlisted.def $(CHECK_BUILD)/bad/spares_used_nand2.txt $(CHECK_SPARE_INPUTS)
-	$(call expect_failure,spares unlisted,$(CHECK_BUILD)/bad/spares_unlisted.log,spare_g005_nor2_0 used$(comma) not listed,\
-	  $(call spares,$<,$(CHECK_BUILD)/bad/spares_used_nand2.txt))
-
-# ----------------------------------------------------------------------------
-# Integration of a release
-# ----------------------------------------------------------------------------
-# The release's layout DEF and LEF abstract have no default and are given on
-# the command line, INTEGRATION_REFERENCE_DEF=FILE INTEGRATION_REFERENCE_LEF=FILE
-VIEWS_DIR       ?= build/views
-INTEGRATION_LEF ?= $(VIEWS_DIR)/nlc.lef
-
-# $(call integration,DEF,ABSTRACT OPTIONS)
-integration = $(PYTHON) checks/same_integration.py --def $(1) --reference-def $(INTEGRATION_REFERENCE_DEF) $(2)
-
-# $(call need_reference,VARIABLES)
-need_reference = @$(foreach variable,$(1),[ -n "$($(variable))" ] || \
-                   { echo "FAIL integration: $(variable) is not set, give the release's file on the command line"; exit 1; };)
-
-check-integration: $(CHECK_LAYOUT_DEF)
-	$(call need_reference,INTEGRATION_REFERENCE_DEF INTEGRATION_REFERENCE_LEF)
-	$(call run_check,integration,$(CHECK_BUILD)/integration.log,\
-	  $(call integration,$(CHECK_LAYOUT_DEF),--lef $(INTEGRATION_LEF) --reference-lef $(INTEGRATION_REFERENCE_LEF)))
-
-# cor_valid moved up the east edge by one M4 track (48 nm)
-$(CHECK_BUILD)/bad/integration_moved_pin.def: $(CHECK_LAYOUT_DEF)
-	@mkdir -p $(@D)
-	@perl -pe '$$pins = 1 if /^PINS /; $$pins = 0 if /^END PINS/; $$pin = 1 if $$pins && /^\s*- cor_valid /;' \
-	      -e '$$pin = 0 if $$pin && s/\+ (FIXED|PLACED) \( (\d+) (\d+) \)/"+ $$1 ( $$2 " . ($$3 + 48) . " )"/e;' $< > $@
-	@! cmp -s $< $@ || { echo "FAIL integration moved pin: no cor_valid pin to move"; exit 1; }
-
-check-integration-moved-pin: $(CHECK_BUILD)/bad/integration_moved_pin.def
-	$(call need_reference,INTEGRATION_REFERENCE_DEF)
-	$(call expect_failure,integration moved pin,$(CHECK_BUILD)/bad/integration.log,pin cor_valid moved,\
-	  $(call integration,$<))
+	  $(call spares,nlc_b2,$< $(B2_BUILD)/place/spares.rpt $(B2_BUILD)/synth/counts.rpt,$(CHECK_B2_MARKS)))
 
 # ----------------------------------------------------------------------------
 # Proof that the converter's drain compare mutant changes no output
