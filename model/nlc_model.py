@@ -134,8 +134,8 @@ def branch_estimate(y: int, coef_set: "CoefSet") -> int:
 
 
 def correct_detail(x: int, estimates, bypass: bool = False):
-    """Corrected sample, and whether it was clamped at the branch sum (stage 8)
-    and at the subtraction from the scaled sample (stage 9)."""
+    """Corrected sample, and whether it was clamped at the branch sum (stage 9)
+    and at the subtraction from the scaled sample (stage 10)."""
     if bypass:
         total = 0
         sum_clamped = False

@@ -668,6 +668,41 @@ def test_clamp_sets_of_the_bench():
         assert not any(any(lane_clamps([low, low] + extra, x)) for x in range(-255, 256))
 
 
+def test_clamps_of_one_word():
+    # branch estimates a0 + 2|y| and a0 - 2|y|, the third branch |y| / 4
+    def v_set(a0, weight):
+        coef_set, flag = convert(CanonicalState.from_values(taps=[2047, 0, 0, 0], a0=a0, w=[weight] * 8))
+        assert not flag
+        return coef_set
+
+    high = [v_set(14000, 1024), v_set(14000, 1024), v_set(0, 128)]
+    low = [v_set(-14000, -1024), v_set(-14000, -1024), v_set(0, -128)]
+    for branches in (2, 3):
+        assert lane_clamps(high[:branches], 2047) == (True, False)
+        assert lane_clamps(high[:branches], -2048) == (True, True)
+        assert lane_clamps(high[:branches], -1000) == (False, True)
+        assert not any(any(lane_clamps(high[:branches], x)) for x in range(0, 256))
+        assert lane_clamps(low[:branches], -2048) == (True, False)
+        assert lane_clamps(low[:branches], 2047) == (True, True)
+        assert lane_clamps(low[:branches], 1000) == (False, True)
+        assert not any(any(lane_clamps(low[:branches], x)) for x in range(-255, 1))
+    assert lane_clamps(high[:1], 2047) == (False, False)
+    assert lane_clamps(high[:1], -2048) == (False, True)
+
+    # one word with all three kinds sets COR_SAT once
+    datapath = Datapath(2)
+    for branch in range(2):
+        datapath.write_shadow(branch, high[branch])
+    datapath.set_swap_enable(True)
+    datapath.step(1, 0)
+    datapath.step(1, join_word([2047, -2048, -1000, 37, -2048, 2047, -1000, 0]))
+    assert datapath.clamped
+    out = [datapath.step(0, 0) for _ in range(LATENCY)]
+    assert out[-1][0] == 1
+    assert split_word(out[-1][1], 16) == [-15, -32768, -32768, -27556, -32768, -15, -32768, -28000]
+    assert datapath.cor_sat
+
+
 def clamping_datapath():
     datapath = Datapath(1)
     datapath.write_shadow(0, clamp_sets()[0][0])
