@@ -262,11 +262,11 @@ scan_shift = $(PYTHON) checks/scan_shift.py --netlist $(1) --top $(CHECK_TOP) --
 check-scan-shift: $(CHECK_LAYOUT_NETLISTS) $(CHECK_CELL_COPIES)
 	$(call run_check,scan_shift,$(CHECK_SCAN_WORK)/check.log,$(call scan_shift,$(CHECK_LAYOUT_NETLISTS),$(CHECK_SCAN_WORK)))
 
-# One chain of the partition cut: its 500th scan input tied low, which
-# breaks that chain in both copies
+# One chain of the partition cut: the 500th scan input that is not a spare's
+# tied low, which breaks that chain in both copies
 $(CHECK_BUILD)/bad/$(CHECK_BLOCK)_cut_chain.v: $(CHECK_BRANCH_NETLIST)
 	@mkdir -p $(@D)
-	@perl -pe 's/\.SI\([^)]*\)/.SI(1\x27b0)/ if /\.SI\(/ && ++$$count == 500' $< > $@
+	@perl -pe 's/\.SI\([^)]*\)/.SI(1\x27b0)/ if /\.SI\((?!spare_)/ && ++$$count == 500' $< > $@
 	@! cmp -s $< $@ || { echo "FAIL scan_shift cut: no scan input to cut"; exit 1; }
 
 check-scan-shift-cut: $(CHECK_BUILD)/bad/$(CHECK_BLOCK)_cut_chain.v $(CHECK_B2_NETLIST) $(CHECK_CELL_COPIES)

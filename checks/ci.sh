@@ -33,76 +33,83 @@ step_fails() {
   step "$name" bash -c '! "$@"' _ "$@"
 }
 
-mkdir -p build/signoff build/ci
-
-# The full-size layout flow runs beside the model and the function checks,
-# which read only the sources. Placement ends first, and the early sign-off
-# of the placed design then runs beside the rest of the flow.
-rm -f build/ci/placed
-( make place NUM="$NUM" > build/ci/place.log 2>&1 && touch build/ci/placed && \
-  make eco NUM="$NUM" > build/ci/flow.log 2>&1 && \
-  make eco2-sources eco2-plan eco2-layout NUM="$NUM" > build/ci/eco2.log 2>&1 ) &
-flow_pid=$!
-
-( until [ -f build/ci/placed ] || ! kill -0 "$flow_pid" 2> /dev/null; do
+# $1 flag file, $2 flow pid: waits until the flow has placed a level
+wait_placed() {
+  until [ -f "$1" ] || ! kill -0 "$2" 2> /dev/null; do
     sleep 10
   done
-  signoff run signoff/nlc.toml -j 4 --early build/flow/place/nlc.def \
-    --out build/signoff/ci_early > build/ci/early.log 2>&1 ) &
-early_pid=$!
+  [ -f "$1" ]
+}
+
+mkdir -p build/signoff build/ci
+
+# The full-size flow of both levels runs beside the model and the function
+# checks, which read only the sources. The partition goes to its final views,
+# which the top places, and the top to detailed routing. Each level's early
+# sign-off runs once that level is placed.
+rm -f build/ci/placed_branch build/ci/placed_b2
+( make branch-place NUM="$NUM" > build/ci/branch_place.log 2>&1 && touch build/ci/placed_branch && \
+  make branch-views NUM="$NUM" > build/ci/branch_flow.log 2>&1 && \
+  make b2-place NUM="$NUM" > build/ci/b2_place.log 2>&1 && touch build/ci/placed_b2 && \
+  make b2-route NUM="$NUM" > build/ci/b2_flow.log 2>&1 ) &
+flow_pid=$!
+
+( wait_placed build/ci/placed_branch "$flow_pid" && \
+  signoff run signoff/nlc_branch.toml -j 2 --early build/branch/place/nlc_branch.def \
+    --out build/signoff/ci_early_branch > build/ci/early_branch.log 2>&1 ) &
+early_branch_pid=$!
+
+( wait_placed build/ci/placed_b2 "$flow_pid" && \
+  signoff run signoff/nlc_b2.toml -j 2 --early build/b2/place/nlc.def \
+    --out build/signoff/ci_early_b2 > build/ci/early_b2.log 2>&1 ) &
+early_b2_pid=$!
 
 # Reference model
 step model python3 -m pytest -q model/test_model.py
 
-# Sign-off function checks
-step signoff-function signoff run signoff/nlc.toml -j "${FUNCTION_CORES:-6}" \
+# Sign-off function checks; the top's bench tests both partition copies
+step signoff-function signoff run signoff/nlc_b2.toml -j "${FUNCTION_CORES:-6}" \
   --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # The bench at the other BRANCHES values
 step branches-bench make branches-bench
 
-# Layout flow result: slack and router gates after detailed routing and after
-# the repair rounds
+# Layout flow result: slack and router gates after detailed routing, at
+# each level
 step flow wait "$flow_pid"
-tail -n 40 build/ci/flow.log
-step layout-gates-route python3 checks/layout_gates.py build/flow/route/timing.rpt build/flow/route/route.rpt \
-  signoff/pending
-step layout-gates python3 checks/layout_gates.py build/flow/eco/timing.rpt build/flow/route/route.rpt signoff/pending
+tail -n 20 build/ci/branch_flow.log build/ci/b2_flow.log
+for level in branch b2; do
+  step layout-gates-$level python3 checks/layout_gates.py build/$level/route/timing.rpt build/$level/route/route.rpt \
+    signoff/pending
+done
 step_fails layout-gates-bad python3 checks/layout_gates.py tests/cases/layout_gates/bad_timing.rpt \
   tests/cases/layout_gates/bad_route.rpt signoff/pending
 
-# Equivalence of the last netlist with the RTL and its planted fault, beside the
-# netlist checks
-step eco2-start make eco2-start eco2-start-bad
-tail -n 30 build/ci/eco2.log
-step eco2-layout-gates python3 checks/layout_gates.py build/flow/eco2/layout/timing.rpt \
-  build/flow/eco2/layout/route.rpt signoff/pending
-
+# Equivalence of the last netlist with the RTL and its planted fault, beside
+# the project's checks
 make equivalence NUM=4 > build/ci/equivalence.log 2>&1 &
 equivalence_pid=$!
 
-# Floorplan, scan, Vt and spare targets
-step floorplan-scan make -f checks/checks.mk check-floorplan-scan check-vt-utilization
-step floorplan-scan-bad make -f checks/checks.mk check-floorplan-scan-moved-pin check-floorplan-scan-armed
-step spares make -f checks/checks.mk check-spares
-step spares-bad make -f checks/checks.mk check-spares-missing check-spares-open-input check-spares-unlisted
-
-# OCC pulses on the layout netlist at the clock OR cells
-step eco2-spares make -f checks/checks.mk check-spares check-floorplan-scan CHECK_STAGE=eco2/layout \
-  CHECK_SPARES_USED=build/flow/eco2/layout/spares_used.txt CHECK_CHAINS=build/flow/eco2/layout/scan_chains.rpt \
-  CHECK_BUILD=build/checks_eco2
-step eco2-bench signoff run signoff/nlc_eco2.toml -j "${FUNCTION_CORES:-6}" --only design,bench \
-  --out build/signoff/ci_eco2_bench
-
-step occ-netlist make -f checks/checks.mk check-occ-netlist
-step occ-netlist-bad make -f checks/checks.mk check-occ-netlist-and-gate
+# Floorplan, layer, scan and spare targets of each routed level, and the scan
+# shift and OCC pulses on the linked netlists of the routed levels
+CHECKS=(make -f checks/checks.mk CHECK_B2_STAGE=route CHECK_BRANCH_STAGE=route CHECK_THREADS=2)
+step floorplan-scan "${CHECKS[@]}" check-floorplan-scan
+step floorplan-scan-bad "${CHECKS[@]}" check-floorplan-scan-m7 check-floorplan-scan-moved-pin \
+  check-floorplan-scan-armed
+step spares "${CHECKS[@]}" check-spares
+step spares-bad "${CHECKS[@]}" check-spares-unmarked check-spares-open-input
+step scan-shift "${CHECKS[@]}" check-scan-shift
+step occ-netlist "${CHECKS[@]}" check-occ-netlist
+step occ-netlist-bad "${CHECKS[@]}" check-occ-netlist-and-gate
 
 step equivalence wait "$equivalence_pid"
 tail -n 12 build/ci/equivalence.log
 
-# Constraints and taps on the placed design
-step signoff-early wait "$early_pid"
-cat build/ci/early.log
+# Constraints and taps on the placed design of each level
+step signoff-early-branch wait "$early_branch_pid"
+cat build/ci/early_branch.log
+step signoff-early-b2 wait "$early_b2_pid"
+cat build/ci/early_b2.log
 
 for name in "${failures[@]}"; do
   echo "failed step: $name"

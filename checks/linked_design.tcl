@@ -50,7 +50,7 @@ foreach {key level} $levels {
     }
     if {![file exists $path]} {
       if {$item eq "SPEF"} {
-        fail "no parasitics of $level: $path is missing, and wires are never estimated for a layout that has them"
+        fail "no parasitics of $level: $path is missing, and the check never estimates wires in their place"
       }
       fail "missing input $path"
     }
