@@ -1653,14 +1653,14 @@ shared as shown below.
 The top's registers that meet a partition pin sit in the west and east blocks
 beside the partitions, so no pin lies more than about 100 um (Manhattan) from
 its register. On an input the top's 300 ps hold the register's clock to
-output (about 55 ps at SS), up to 60 ps by which the top register's clock
-may differ from the partition's mean arrival under the skew target, and
-185 ps for up to 100 um of route and its buffers. On an output the top's
-350 ps hold the same route, the top register's setup (about 37 ps) and the
-60 ps of skew, with about 70 ps to spare. Inside, an input needs only a
-wire and a setup before its register, and an output only a clock to output
-and a wire after it. The clock to output and setup figures are those of the
-partition's trial placement in run 19. The partition's sign-off configuration holds these
+output (50 to 105 ps at SS, by threshold and load), up to 60 ps by which the
+top register's clock may differ from the partition's mean arrival under the
+skew target, and at least 135 ps for up to 100 um of route and its buffers.
+On an output the top's 350 ps hold the top register's setup (23 to 42 ps)
+and the 60 ps of skew, which leaves about 250 ps for the route. Inside, an
+input needs only a wire and a setup before its register, and an output only
+a clock to output and a wire after it. The clock to output and setup figures
+are those of the worst paths of the partition's trial placement in run 19. The partition's sign-off configuration holds these
 budgets, and the top is timed with the partition's Liberty, so both sides of
 every boundary path are checked.
 
