@@ -1631,7 +1631,7 @@ would be a dead pin, so the partition has no such port.
 The budgets split one clk_smp period between the levels. A path from a top
 register to a partition input register, or from a partition output register to
 a top register, has 646.6 ps (666.6 ps less the 20 ps setup uncertainty),
-shared as shown below.
+split as shown below.
 
 .. list-table:: Budget split of a boundary path
    :header-rows: 1
@@ -1868,7 +1868,7 @@ would need another one.
 Supply and static drop of the levels
 ------------------------------------
 
-The static drop limit of 3% per rail is shared between the levels, because
+The static drop limit of 3% per rail is divided between the levels, because
 their drops add. The shares are listed below.
 
 .. list-table:: Drop shares per rail at SS
