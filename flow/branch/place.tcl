@@ -35,6 +35,11 @@ insert_spare_cells
 # load and drive on each pin
 buffer_ports -inputs -outputs
 
+# buffer_ports leaves out scan_en, which case analysis holds in this mode.
+# The pin's own net is kept as it is, or the repairs hang more cells on it.
+insert_buffer -buffer_cell $port_buffer_cell -net $scan_enable_port -buffer_name scan_en_port -net_name scan_en_port
+set_dont_touch [get_nets $scan_enable_port]
+
 estimate_parasitics -placement
 # scan_en stays under case analysis, yet needs a buffer tree
 repair_design {*}$::env(PARTITION_DESIGN_REPAIR_OPTIONS)

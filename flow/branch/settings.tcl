@@ -120,6 +120,7 @@ set clock_port         clk
 # ----------------------------------------------------------------------------
 set place_density      0.74
 set place_seed         1
+set port_buffer_cell   BUFx4_ASAP7_75t_R
 
 # Spare cells, by group: name, cell, count
 set spare_mix {
