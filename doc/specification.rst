@@ -1387,7 +1387,7 @@ Levels
 NLC-B2 is the block at the planned ``BRANCHES`` = 2, with 26 SRAM macros.
 Its function, ports, pin edges, clocks, modes, 12-cycle latency and every
 target of the sections above are those of the one-branch block. Its first
-synthesis gives 118,698 cells over both levels (run 19), more than the
+synthesis gives 118,691 cells over both levels (run 19), more than the
 sign-off command fits in one level on ASAP7 (about 110,000), so it is built
 in two levels. A branch is hardened once as the partition ``nlc_branch`` and
 placed twice, and the top level ``nlc_b2`` holds the rest. The levels are
@@ -1415,7 +1415,7 @@ listed below.
        both calibration stores (``g_branch[b].u_cal_store``) with their
        fakeram_256x128, register file, sequencer, handshake, AHB-Lite slave,
        bus pipeline, OCCs and resets
-     - 12,570 with the 26 macros, 4,182 registers
+     - 12,563 with the 26 macros, 4,184 registers
      - once, as the block that the chip places
 
 The flat netlist at ``BRANCHES`` = 2 had 116,391 cells (run 08). Each level
@@ -1754,17 +1754,20 @@ derivative NLC-B2).
      - none
      - two cycles. The sequencer judges ``convert_busy`` three cycles after a
        conversion starts, the calibration store writes each word two steps
-       after asking for it (a STORE takes 6 cycles instead of 4), and no swap
-       is armed while a conversion runs.
+       after asking for it (a STORE takes 6 cycles instead of 4), the top
+       registers the ready bits before the swap arm, and no swap is armed
+       while a conversion runs.
    * - Scan chains
      - 26 smp, 3 acq, 3 fab, stitched in one layout
      - 10 smp in each partition copy, and 6 smp, 3 acq and 3 fab at the top
        (section Scan chains of the levels)
 
-Because no swap is armed in the sequencer's CONVERT state, the ready bits
-that fall two cycles after a conversion starts can never arm a copy of a
-shadow in its fall. An assertion in ``nlc_coef_bank`` checks that every copy
-finds its shadow ready.
+The top registers the branches' ready bits before they reach the swap arm,
+so that no path leaves a partition and enters one in the same cycle, and it
+sees them two cycles late. Because no swap is armed in the sequencer's
+CONVERT state, a ready bit in its fall can never arm a copy of a shadow. An
+assertion in ``nlc_coef_bank`` checks that every copy finds its shadow
+ready.
 
 Clock tree across the levels
 ----------------------------
@@ -1958,15 +1961,15 @@ times its east and west edges. With run 19's figures it comes out as below.
 
 ::
 
-    cells      = 2,217.0 + 2 * 7,999.2                  = 18,215.4 um2
+    cells      = 2,218.9 + 2 * 7,999.2                  = 18,217.3 um2
     macros     = 24 * 8.36 * 42.0 + 2 * 16.72 * 84.0    = 11,235.8 um2
-    core area  = (18,215.4 * 1.11 + 11,235.8) / 0.63    = 49,928 um2
+    core area  = (18,217.3 * 1.11 + 11,235.8) / 0.63    = 49,932 um2
     die height = 178.41 um, core rounded to 653 rows     = 176.310 um
     die        = 176.310 + 2 * 1.08                     = 178.470 um high
     die width  = 1.6 * 178.470 = 285.552 um, core 283.392 um = 5,248 sites
     core       = 283.392 x 176.310 um                   = 49,964.8 um2
 
-The rule's outline holds 58.9% at the synthesized area and 63.0% with the
+The rule's outline holds 59.0% at the synthesized area and 63.0% with the
 growth. The trial floorplan of the top (run 19) needs two least sizes beside
 it. The stack of two partitions, the 20 um channel between them and the two
 bus stage bands need a die 181.16 um high. The west block, the partitions and
