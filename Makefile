@@ -24,11 +24,12 @@ all: b2-place
 # The top places nlc_branch twice from one set of views: final (the routed
 # partition), early (its floorplan and placement) or stub (the port budgets,
 # sized 168 x 74 um, for trials before the partition has a floorplan).
+# BRANCH_DIR can name a copy of such views, which make then takes as it is.
 HARD_BLOCKS   := nlc_branch
 BRANCH_VIEWS  ?= final
 BRANCH_BUILD  ?= build/branch
 BRANCH_RTL    := rtl/nlc_branch.sv
-BRANCH_DIR    := $(or $(if $(filter final,$(BRANCH_VIEWS)),$(BRANCH_BUILD)/views),\
+BRANCH_DIR    ?= $(or $(if $(filter final,$(BRANCH_VIEWS)),$(BRANCH_BUILD)/views),\
                       $(if $(filter early,$(BRANCH_VIEWS)),$(BRANCH_BUILD)/early),\
                       $(if $(filter stub,$(BRANCH_VIEWS)),$(BUILD)/stub),\
                       $(error BRANCH_VIEWS is final, early or stub, not $(BRANCH_VIEWS)))

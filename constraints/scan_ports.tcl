@@ -41,19 +41,21 @@ if {[llength $chain_clocks]} {
 # Scan enable in capture
 # ----------------------------------------------------------------------------
 if {$mode eq "capture"} {
-  # Scan enables of the PLL domains, the SRAM clock gates' test enables, and
-  # the OCC synchronizers of scan_en
+  # Scan enables of the PLL domains, the partitions' scan enable pins, the
+  # SRAM clock gates' test enables, and the OCC synchronizers of scan_en
   set pll_registers [all_registers -cells -clock [get_clocks {clk_smp_occ clk_acq_occ}]]
   set scan_en_loads [concat [get_pins -of_objects $pll_registers -filter "name == SE"] \
+                            [get_pins g_branch*.u_branch/scan_en] \
                             [get_pins *.u_clock_gate.u_cell/SE] \
                             [get_pins u_occ_*.u_scan_en_sync.first_stage*/D]]
 
-  # scan_en reaches the scan enables of the PLL domains, the SRAM clock gates
-  # and the OCC synchronizers. The gates are clocked from the OCC output, which
-  # stays low from the last shift pulse to the launch pulse. After scan_en
-  # falls, each OCC waits for the synchronizer and eight more PLL cycles, so its
-  # launch pulse comes at least ten PLL cycles after the fall reaches the pin.
-  # The bound is the tester budget plus two clk_smp periods.
+  # scan_en reaches the scan enables of the PLL domains, in the partitions
+  # too, the SRAM clock gates and the OCC synchronizers. The gates are clocked
+  # from the OCC output, which stays low from the last shift pulse to the
+  # launch pulse. After scan_en falls, each OCC waits for the synchronizer and
+  # eight more PLL cycles, so its launch pulse comes at least ten PLL cycles
+  # after the fall reaches the pin. The bound is the tester budget plus two
+  # clk_smp periods.
   set_max_delay [expr {$scan_budget + 2 * $smp_period}] -ignore_clock_latency -from [get_ports scan_en] -to $scan_en_loads
 
   # scan_en changes only while the OCCs keep the PLL legs closed, so it has no

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
 
 # ----------------------------------------------------------------------------
 # Stage settings
@@ -64,7 +65,7 @@ set dbu   [$block getDefUnits]
 # some, which slowed the 3,086 registers below them by up to 29 ps.
 set sram_gates {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $partition_master} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isClocked] || [$iterm getNet] eq "NULL"} continue
     set gate ""
@@ -90,7 +91,9 @@ puts "cts.tcl: [llength $sram_gates] SRAM clock gates placed at their macros"
 # Clock trees
 # ----------------------------------------------------------------------------
 # The tool's own options hold the skew within the specification's limit, which
-# the builder would otherwise spend on data paths.
+# the builder would otherwise spend on data paths. Each partition's clock pin
+# is a sink whose registers lie behind the clock tree delay of its timing
+# view, so the builder reaches that pin early by as much.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $tree_root_cell {*}$::env(TREE_OPTIONS)
 report_cts -out_file $stage_dir/cts.rpt
@@ -156,71 +159,6 @@ foreach mode $modes {
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 
-# Worst and total slack and failing ends of each clock in each scene
-proc timing_summary {file} {
-  set summary [open $file w]
-  puts $summary [format "%-8s %-6s %-12s %10s %10s %8s %10s %10s %8s" \
-    mode corner clock setup_wns setup_tns setup_n hold_wns hold_tns hold_n]
-  foreach mode $::modes {
-    set_mode $mode
-    foreach corner {slow fast} {
-      foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-        set line [format "%-8s %-6s %-12s" $mode $corner $clock]
-        foreach kind {max min} {
-          set worst ""
-          set total 0.0
-          set failing 0
-          foreach path [find_timing_paths -path_group $clock -path_delay $kind -scenes ${mode}_$corner \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} {
-              set worst $slack
-            }
-            if {$slack < 0} {
-              set total [expr {$total + $slack}]
-              incr failing
-            }
-          }
-          append line [format " %10s %10.1f %8d" [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $total $failing]
-        }
-        puts $summary $line
-      }
-    }
-  }
-  set_mode [lindex $::modes 0]
-  close $summary
-}
-
-# Earliest and latest clock arrival at the registers and SRAMs, derates
-# included, and the skew between registers that share paths, after CRPR and
-# without uncertainty, from the timer's own clock reports
-proc clock_summary {file} {
-  set details [open [file rootname $file]_scenes.rpt w]
-  set report [open $file w]
-  puts $report [format "%-8s %-6s %-12s %12s %12s %10s" mode corner clock earliest_ps latest_ps skew_ps]
-  foreach mode $::modes {
-    set_mode $mode
-    foreach corner {slow fast} {
-      foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-        with_output_to_variable latency [list report_clock_latency -clocks $clock -scenes ${mode}_$corner -digits 1]
-        with_output_to_variable skew [list report_clock_skew -clocks $clock -scenes ${mode}_$corner -digits 1]
-        puts $details "==== $mode $corner $clock\n$latency\n$skew"
-        set earliest none
-        set latest   none
-        regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $latency -> earliest latest
-        set spread none
-        if {[regexp {([-0-9.]+) source latency.*?([-0-9.]+) target latency.*?([-0-9.]+) CRPR} $skew -> source target crpr]} {
-          set spread [format %.1f [expr {$source + $target + $crpr}]]
-        }
-        puts $report [format "%-8s %-6s %-12s %12s %12s %10s" $mode $corner $clock $earliest $latest $spread]
-      }
-    }
-  }
-  set_mode [lindex $::modes 0]
-  close $report
-  close $details
-}
-
 # Buffers and largest fanout in the tree that a port drives. The walk passes
 # buffers and inverters, and the first gate after the port, which for a reset
 # is the bypass select behind its synchronizer.
@@ -259,6 +197,8 @@ proc port_tree_summary {report port} {
 
 timing_summary $stage_dir/timing.rpt
 clock_summary $stage_dir/clocks.rpt
+partition_paths $stage_dir/partitions.rpt func_slow
+worst_paths $stage_dir func_slow
 
 set report [open $stage_dir/port_trees.rpt w]
 puts $report [format "%-12s %8s %8s %8s" port cells sinks fanout]

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
 
 # ----------------------------------------------------------------------------
 # Stage settings
@@ -85,73 +86,10 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $stage_dir/$design_top.spef
 read_spef $stage_dir/$design_top.spef
 
-# Worst and total slack and failing ends of each clock in each scene
-proc timing_summary {file} {
-  set summary [open $file w]
-  puts $summary [format "%-8s %-6s %-12s %10s %10s %8s %10s %10s %8s" \
-    mode corner clock setup_wns setup_tns setup_n hold_wns hold_tns hold_n]
-  foreach mode $::modes {
-    set_mode $mode
-    foreach corner {slow fast} {
-      foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-        set line [format "%-8s %-6s %-12s" $mode $corner $clock]
-        foreach kind {max min} {
-          set worst ""
-          set total 0.0
-          set failing 0
-          foreach path [find_timing_paths -path_group $clock -path_delay $kind -scenes ${mode}_$corner \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} {
-              set worst $slack
-            }
-            if {$slack < 0} {
-              set total [expr {$total + $slack}]
-              incr failing
-            }
-          }
-          append line [format " %10s %10.1f %8d" [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $total $failing]
-        }
-        puts $summary $line
-      }
-    }
-  }
-  set_mode [lindex $::modes 0]
-  close $summary
-}
-
-# Earliest and latest clock arrival at the registers and SRAMs, derates
-# included, and the skew between registers that share paths, after CRPR and
-# without uncertainty, from the timer's own clock reports
-proc clock_summary {file} {
-  set details [open [file rootname $file]_scenes.rpt w]
-  set report [open $file w]
-  puts $report [format "%-8s %-6s %-12s %12s %12s %10s" mode corner clock earliest_ps latest_ps skew_ps]
-  foreach mode $::modes {
-    set_mode $mode
-    foreach corner {slow fast} {
-      foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-        with_output_to_variable latency [list report_clock_latency -clocks $clock -scenes ${mode}_$corner -digits 1]
-        with_output_to_variable skew [list report_clock_skew -clocks $clock -scenes ${mode}_$corner -digits 1]
-        puts $details "==== $mode $corner $clock\n$latency\n$skew"
-        set earliest none
-        set latest   none
-        regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $latency -> earliest latest
-        set spread none
-        if {[regexp {([-0-9.]+) source latency.*?([-0-9.]+) target latency.*?([-0-9.]+) CRPR} $skew -> source target crpr]} {
-          set spread [format %.1f [expr {$source + $target + $crpr}]]
-        }
-        puts $report [format "%-8s %-6s %-12s %12s %12s %10s" $mode $corner $clock $earliest $latest $spread]
-      }
-    }
-  }
-  set_mode [lindex $::modes 0]
-  close $report
-  close $details
-}
-
 timing_summary $stage_dir/timing.rpt
 clock_summary $stage_dir/clocks.rpt
+partition_paths $stage_dir/partitions.rpt func_slow
+worst_paths $stage_dir func_slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
 
 # ----------------------------------------------------------------------------
@@ -163,10 +101,13 @@ set cells 0
 set slvt 0
 set cell_area 0.0
 set macro_area 0.0
+set partition_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
+  if {[$master getName] eq $partition_master} {
+    set partition_area [expr {$partition_area + $area}]
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getName] ni $filler_cells} {
     set cell_area [expr {$cell_area + $area}]
@@ -182,8 +123,9 @@ set report [open $stage_dir/utilization.rpt w]
 puts $report [format "%-28s %10d" "cells with taps" $cells]
 puts $report [format "%-28s %10.1f um2" "cell area with taps" $cell_area]
 puts $report [format "%-28s %10.1f um2" "macro area" $macro_area]
+puts $report [format "%-28s %10.1f um2" "partition outlines" $partition_area]
 puts $report [format "%-28s %10.1f um2" "core area" $core_area]
-puts $report [format "%-28s %10.2f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "%-28s %10.2f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area + $partition_area) / $core_area}]]
 puts $report [format "%-28s %10.2f %%" "SLVT share of cells" [expr {100.0 * $slvt / $cells}]]
 puts $report [format "%-28s %10d" "router violations" $violations]
 close $report

@@ -162,23 +162,127 @@ proc fence {name box insts} {
   }
 }
 
-# The bands lie between the partitions' stack and the south and north edges,
-# over the width of the stack
-set south_cells [matching_insts $south_band_cells]
-set north_cells [matching_insts $north_band_cells]
-if {![llength $south_cells] || ![llength $north_cells]} {
-  error "floorplan.tcl: no bus stage cells match $south_band_cells or $north_band_cells"
+# ----------------------------------------------------------------------------
+# Bus stages in line with their pins
+# ----------------------------------------------------------------------------
+# The placer's density field pushes the thin bands' cells out from under the
+# partitions towards the band ends, 100 um from their pins, so each stage's
+# register and the gate that drives it are placed by script under the pin of
+# their bit, packed into the rows nearest the edge, and fixed.
+proc row_sites {y} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y} {
+      return [list $row [$box xMin] [$box xMax]]
+    }
+  }
+  error "floorplan.tcl: no row at y [expr {$y / double($::dbu)}] um"
 }
-fence bus_south [list $stack_west $core_bottom $stack_east $stack_bottom] $south_cells
-fence bus_north [list $stack_west $stack_top $stack_east $core_top] $north_cells
 
-# The smp OCC drives the whole smp tree, so it stays next to clk_smp
+# Spans that taps and earlier cells hold in a row
+proc row_taken {y} {
+  set taken {}
+  foreach inst [$::block getInsts] {
+    if {![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] <= $y && [$box yMax] > $y} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  lsort -integer -index 0 $taken
+}
+
+proc free_x {x width taken} {
+  foreach span $taken {
+    lassign $span low high
+    if {$x + $width > $low && $x < $high} {
+      set x $high
+    }
+  }
+  return $x
+}
+
+# Places bit by bit the register STAGE[i] and the single-load gate at its D
+# under the pin PORT[i], in rows from the edge inward (direction 1 or -1)
+proc place_bus_stage {stage port first_y direction} {
+  set site [expr {round($::site_width * $::dbu)}]
+  set row_step [expr {round($::row_height * $::dbu) * $direction}]
+  set groups {}
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp "^u_bus_pipe\\.${stage}\\\[(\\d+)\\\]" $name -> bit]} continue
+    set bterm [$::block findBTerm "$port\[$bit\]"]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set members [list $inst]
+    set driver [net_driver [[$inst findITerm D] getNet]]
+    if {$driver ne "" && [llength [[$driver getNet] getITerms]] == 2 && ![[[$driver getInst] getMaster] isBlock]} {
+      lappend members [$driver getInst]
+    }
+    set width 0
+    foreach member $members {
+      incr width [[$member getMaster] getWidth]
+    }
+    lappend groups [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2}] $width $members]
+  }
+  if {![llength $groups]} {
+    error "floorplan.tcl: no register of u_bus_pipe.$stage"
+  }
+
+  # Each group goes to the first row where it lands within two of its widths
+  # of its target, else to a new row
+  set cursors {}
+  foreach group [lsort -integer -index 0 $groups] {
+    lassign $group target width members
+    set best ""
+    for {set index 0} {$index <= [dict size $cursors]} {incr index} {
+      set y [expr {$first_y + $index * $row_step}]
+      if {$index == [dict size $cursors]} {
+        lassign [row_sites $y] row row_low row_high
+        dict set cursors $index [list $row_low $row_low [row_taken $y] [$row getOrient]]
+      }
+      lassign [dict get $cursors $index] cursor row_low taken orient
+      set x [expr {$row_low + max(0, ($target - $row_low + $site - 1) / $site) * $site}]
+      set x [free_x [expr {max($x, $cursor)}] $width $taken]
+      if {$x - $target <= 2 * $width} {
+        set best [list $index $x $y $orient]
+        break
+      }
+    }
+    lassign $best index x y orient
+    foreach member $members {
+      $member setOrient $orient
+      $member setLocation $x $y
+      $member setPlacementStatus FIRM
+      incr x [[$member getMaster] getWidth]
+    }
+    dict set cursors $index [list $x $row_low $taken $orient]
+  }
+  return [dict size $cursors]
+}
+
+set south_rows [place_bus_stage south_stage acq_bus_in [expr {round($core_bottom * $dbu)}] 1]
+set north_rows [place_bus_stage north_stage acq_bus_out [expr {round(($core_top - $row_height) * $dbu)}] -1]
+puts "floorplan.tcl: bus stages in $south_rows rows along the south edge and $north_rows along the north edge"
+
+# ----------------------------------------------------------------------------
+# Clock controllers beside their clock pins
+# ----------------------------------------------------------------------------
+# Each OCC drives its whole tree, so it stays next to its pin: the smp one at
+# the west edge, the acq one over the bus rows at the south edge
 set clock_pin [[lindex [[$block findBTerm clk_smp] getBPins] 0] getBBox]
 set clock_y   [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2.0 / $dbu}]
 lassign $smp_occ_box occ_width occ_height
 fence smp_occ [list $core_left [expr {$clock_y - $occ_height / 2}] \
                     [expr {$core_left + $occ_width}] [expr {$clock_y + $occ_height / 2}]] \
   [matching_insts $smp_occ_cells]
+
+set clock_pin [[lindex [[$block findBTerm clk_acq] getBPins] 0] getBBox]
+set clock_x   [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}]
+set rows_top  [expr {$core_bottom + $south_rows * $row_height}]
+lassign $acq_occ_box occ_width occ_height
+fence acq_occ [list [expr {$clock_x - $occ_width / 2}] $rows_top \
+                    [expr {$clock_x + $occ_width / 2}] [expr {$rows_top + $occ_height}]] \
+  [matching_insts $acq_occ_cells]
 
 # ----------------------------------------------------------------------------
 # Save

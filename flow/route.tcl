@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
 
 # ----------------------------------------------------------------------------
 # Stage settings
@@ -53,41 +54,6 @@ set_mode [lindex $modes 0]
 
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 set_wire_rc -clock -layer $clock_wire_layer
-
-# Worst and total slack and failing ends of each clock in each scene
-proc timing_summary {file} {
-  set summary [open $file w]
-  puts $summary [format "%-8s %-6s %-12s %10s %10s %8s %10s %10s %8s" \
-    mode corner clock setup_wns setup_tns setup_n hold_wns hold_tns hold_n]
-  foreach mode $::modes {
-    set_mode $mode
-    foreach corner {slow fast} {
-      foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-        set line [format "%-8s %-6s %-12s" $mode $corner $clock]
-        foreach kind {max min} {
-          set worst ""
-          set total 0.0
-          set failing 0
-          foreach path [find_timing_paths -path_group $clock -path_delay $kind -scenes ${mode}_$corner \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} {
-              set worst $slack
-            }
-            if {$slack < 0} {
-              set total [expr {$total + $slack}]
-              incr failing
-            }
-          }
-          append line [format " %10s %10.1f %8d" [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $total $failing]
-        }
-        puts $summary $line
-      }
-    }
-  }
-  set_mode [lindex $::modes 0]
-  close $summary
-}
 
 # Gcell edges over capacity, from the congestion report that global_route
 # writes only where some are left
@@ -152,6 +118,7 @@ if {$overflow > 0} {
 write_db $stage_dir/${design_top}_global.odb
 estimate_parasitics -global_routing
 timing_summary $stage_dir/timing_global.rpt
+partition_paths $stage_dir/partitions_global.rpt func_slow
 
 # ----------------------------------------------------------------------------
 # Detailed route and antennas
@@ -189,6 +156,9 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $stage_dir/$design_top.spef
 read_spef $stage_dir/$design_top.spef
 timing_summary $stage_dir/timing.rpt
+clock_summary $stage_dir/clocks.rpt
+partition_paths $stage_dir/partitions.rpt func_slow
+worst_paths $stage_dir func_slow
 
 set report [open $stage_dir/route.rpt w]
 puts $report [format "%-28s %10d" "overflow gcell edges" $overflow]

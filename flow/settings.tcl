@@ -74,15 +74,14 @@ set partition_channel  20.0
 set partition_grid_x   1.728
 set partition_grid_y   8.64
 
-# Bus stages in bands under and over the partitions. Each band is a fence
-# for the stage's registers, drawn as tall as their area needs at this
-# density.
-set south_band_cells   {u_bus_pipe.south_stage* u_occ_acq.* u_rst_acq.*}
-set north_band_cells   {u_bus_pipe.north_stage*}
-set band_density       0.5
+# Bus stages in bands under and over the partitions, their registers
+# placed under their pins. A fence keeps every other cell out, so only the
+# clock controllers get one, a small box beside their clock pin.
 set band_least_height  5.4
 set smp_occ_cells      {u_occ_smp.*}
 set smp_occ_box        {6.0 10.0}
+set acq_occ_cells      {u_occ_acq.*}
+set acq_occ_box        {10.0 10.0}
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -88,6 +88,27 @@ proc pin_clock_arrival {pin clock scene} {
   return [list $early $late]
 }
 
+# Earliest and latest arrival of a clock's rising edge at the top's own
+# registers, macros and clock gates aside, {earliest latest} in ps
+proc register_arrivals {clock scene} {
+  set low ""
+  set high ""
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master] || [string match fakeram* $master] || $master eq $::partition_master} continue
+    set arrival [pin_clock_arrival [get_full_name $pin] $clock $scene]
+    if {$arrival eq ""} continue
+    lassign $arrival early late
+    if {$low eq "" || $early < $low} {
+      set low $early
+    }
+    if {$high eq "" || $late > $high} {
+      set high $late
+    }
+  }
+  return [list $low $high]
+}
+
 # Earliest and latest arrival of each clock at the registers and SRAMs of
 # the top, and at the registers inside each partition, which is the arrival
 # at its clock pin plus its own insertion delay. The skew of the last column
@@ -96,7 +117,7 @@ proc clock_summary {file} {
   set details [open [file rootname $file]_scenes.rpt w]
   set report [open $file w]
   puts $report [format "%-8s %-6s %-12s %12s %12s %10s %12s %12s %10s" \
-    mode corner clock earliest_ps latest_ps skew_ps partition_ps inside_ps levels_skew]
+    mode corner clock earliest_ps latest_ps skew_ps partition_ps inside_ps levels_ps]
   foreach mode $::modes {
     set_mode $mode
     foreach corner {slow fast} {
@@ -117,6 +138,7 @@ proc clock_summary {file} {
         # the partition's own tree, whose view carries its own derates
         set pin_arrivals {}
         set inside {}
+        set registers {}
         foreach inst [get_cells -filter "ref_name == $::partition_master"] {
           set pin [get_pins -of_objects $inst -filter "direction == input && is_clock == 1"]
           set arrival [pin_clock_arrival [get_full_name $pin] $clock $scene]
@@ -134,8 +156,9 @@ proc clock_summary {file} {
           set low  [tcl::mathfunc::min {*}$inside]
           set high [tcl::mathfunc::max {*}$inside]
           set inside_text [format "%.1f-%.1f" $low $high]
-          if {$earliest ne "none"} {
-            set levels [format %.1f [expr {max($high, $latest) - min($low, $earliest)}]]
+          lassign [register_arrivals $clock $scene] top_low top_high
+          if {$top_low ne ""} {
+            set levels [format %.1f [expr {max($high, $top_high) - min($low, $top_low)}]]
           }
         }
         puts $report [format "%-8s %-6s %-12s %12s %12s %10s %12s %12s %10s" $mode $corner $clock $earliest $latest \
@@ -192,4 +215,15 @@ proc partition_paths {file {scenes {}}} {
   }
   close $details
   close $summary
+}
+
+# Worst setup paths of each clock in one scene, in full
+proc worst_paths {directory scene} {
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    with_output_to_variable text [list report_checks -path_group $clock -path_delay max -group_path_count 5 \
+      -scenes $scene -fields {fanout cap slew} -digits 1]
+    set channel [open $directory/paths_$clock.rpt w]
+    puts $channel $text
+    close $channel
+  }
 }
