@@ -34,18 +34,49 @@ sdc  = ["constraints/branch/nlc_branch_capture.sdc"]
 # 350 ps before the next edge. Seremban-NLC Specification, section Partition
 # ports, derives both.
 [[timing.port]]
-name      = "*"
-modes     = ["func", "capture"]
-input_ns  = [0.0, 0.300]
-output_ns = [0.0, 0.350]
-driver    = "BUFx4_ASAP7_75t_L"
-load_ff   = 5
-
-[[timing.port]]
 name      = "scan_*"
 modes     = ["shift", "capture"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.300]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.300]
+
+[[timing.port]]
+name      = "adapt_*"
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name      = "state_*"
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name      = "cal_*"
+modes     = ["func", "capture"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name      = "est_*"
+modes     = ["func", "capture"]
+output_ns = [0.0, 0.350]
+
+# Every pin is driven and loaded by the top's cells alike in every mode
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5
 
 # ----------------------------------------------------------------------------
 # Test pins
