@@ -674,3 +674,108 @@ both levels. The tests and runs that have not run yet are named as such.
        top's M8 and M9 mesh.
      - Floorplan check on the partition's routed layout, with a failure case,
        and the top's route of the bus. Neither has run yet.
+
+Review of the derived floorplans and budgets
+--------------------------------------------
+
+Before the routed layouts of record, the derivative's section of the
+specification, with run 19's derived outlines and budgets, was reviewed once by
+one reader who had only the statement of work and the specification. The
+findings are DB-5 to DB-12 below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 31 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - DB-5
+     - At the rule's outline the core is 283.392 um wide, and the partition
+       takes 178.794 um of it, which leaves 104.6 um for both side blocks. A
+       row of three back-to-back capture pairs needs 68.5 um, so the two
+       sides need 137 um. The trial outline of run 19 therefore holds
+       31,457 / 66,223.5 um2 = 47.5 %, against 63 %.
+     - serious
+     - The capture macros stand in columns of back-to-back pairs, four pairs
+       high (172.3 um within the 176.3 um core), and the top is drawn at the
+       rule's outline.
+     - The top's trial floorplan at the rule's outline, and the utilization
+       check over both levels. Not run yet.
+   * - DB-6
+     - Copy 1 at y = 111.26 um lies on no row (408.07 rows), no M4 track
+       (2,317.9) and no M6 track (1,738.4), so its 664 west and east pins are
+       off the top's tracks, while copy 0 at 17.28 um is on all three grids.
+     - moderate
+     - The partition origins are snapped to 8.64 um in y, the common
+       multiple of the row height and the M4 and M6 pitches, and to 1.728 um
+       in x.
+     - The top's floorplan script and the floorplan check of the top. Not run
+       yet.
+   * - DB-7
+     - The budget split leaves no room for the 5 % derates: with the top
+       using its 300 ps to the partition inputs and the partition using its
+       346.6 ps, the path needs 676.6 ps against 646.6 ps. At the outputs the
+       stage-9 branch-sum adder lies on the top's side of the path.
+     - moderate
+     - No change of the budgets. The budgets bound each side's share for its
+       own sign-off, but the top's sign-off times every boundary path whole,
+       through the partition's models, which carry its derates, and the flat
+       timing check times it through both netlists and parasitics. A path that
+       does not fit fails there. The partition's boundary paths use little of
+       their share: its input registers sit at the pins, and its outputs leave
+       registers.
+     - The top's sign-off (slack in every mode and corner) and the flat timing
+       check over both levels. Not run yet on the layouts of record.
+   * - DB-8
+     - Each level can meet 60 ps alone, with its registers within 30 ps of
+       its own mean, and the partition's clock pin balanced to within about
+       10 ps by its model, which together spread 70 ps.
+     - moderate
+     - Shares: 30 ps inside the partition, 20 ps over the top's registers and
+       the balanced partition pins, 10 ps for the model and the copies. The
+       clock tree check over both levels holds the whole 60 ps.
+     - Clock tree check over both levels, every mode, SS. Not run yet on the
+       layouts of record.
+   * - DB-9
+     - The partition's scan_in and scan_out budgets of 4 ns count from clk_smp
+       in capture mode (-3.35 ns of slack), and in shift mode the block's own
+       4 ns leaves no time for the top's route to copy 1's west edge.
+     - moderate
+     - Already in the partition's constraints: at speed the chain ends are
+       bounded by one clk_shift period, with the reason written beside the
+       bound. In shift mode the top times each route from its scan port through
+       the partition's model to the first flop, against the block's own 4 ns.
+     - Partition sign-off (constrained, exceptions, slack), the top's sign-off
+       in shift mode.
+   * - DB-10
+     - The two levels take the whole 3 % (2.0 % and 1.0 %), and release
+       2.1's plan had kept 1.0 % of the chip's drop outside the block.
+     - moderate
+     - None in the limits. The statement of work sets 3 % per rail for the
+       block, from its supply pins, and the locked shares add up to it. The
+       integration notes give the measured drop of each level, so that the
+       chip's grid budget can be drawn from it.
+     - Drop of each level in its sign-off, and their sum in the own check.
+   * - DB-11
+     - The partition's drop is taken from its whole M7 straps, which treats
+       them as ideal along their length, while the top feeds them only where
+       its M8 crosses, every 10.8 um per net. About 0.1 % is counted by neither
+       level.
+     - minor
+     - Accepted as a known gap of the method. It is listed among the
+       weaknesses, with the estimate.
+     - None.
+   * - DB-12
+     - The top tree reaches 1.7 times release 2.1's distance from the OCC,
+       and the partition tree gets 140 ps on M1 to M6 alone, with 7 ps of
+       margin on 380 ps.
+     - moderate
+     - A trial tree on both levels before the layouts of record: the
+       partition's tree measured 119.7 to 150.0 ps at SS with the derates
+       (run 19). The top's tree is built to the partition's insertion delay,
+       and the clock tree check over both levels holds the 380 ps.
+     - Clock tree check over both levels. Not run yet on the layouts of
+       record.

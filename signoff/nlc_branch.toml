@@ -87,13 +87,6 @@ from   = ["scan_en"]
 modes  = ["capture"]
 reason = "scan_en changes only while the top's smp OCC keeps the PLL leg closed: the launch pulse comes at least ten PLL cycles after it falls, and the tester raises it only after the capture pulses; set_max_delay bounds the path and a testbench assertion checks the spacing"
 
-[[crossing]]
-scheme = "other"
-from   = ["*"]
-to     = ["scan_out"]
-modes  = ["func", "capture"]
-reason = "scan_out is read by the tester only while the chains shift, in shift mode, where the chain tail and the port share clk_shift; in functional and capture mode nothing strobes it"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
