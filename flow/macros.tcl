@@ -65,7 +65,8 @@ if {$stack_west < $core_left + $west_need - 0.01} {
 set stack_bottom [expr {round(($core_bottom + ($core_top - $core_bottom - $stack_height) / 2.0) / $partition_grid_y)
                         * $partition_grid_y}]
 set stack_east [expr {$stack_west + $partition_width}]
-set stack_top  [expr {$stack_bottom + $stack_height}]
+set stack_top  [expr {ceil(($stack_bottom + $stack_height - $partition_height) / $partition_grid_y - 1e-6)
+                      * $partition_grid_y + $partition_height}]
 if {$stack_bottom - $core_bottom < $band_least_height || $core_top - $stack_top < $band_least_height} {
   error "macros.tcl: the bus bands under and over the partitions are less than $band_least_height um tall"
 }
@@ -73,7 +74,8 @@ if {$stack_bottom - $core_bottom < $band_least_height || $core_top - $stack_top 
 set partition_boxes {}
 foreach entry $partitions {
   lassign $entry branch inst
-  set y [expr {$stack_bottom + $branch * ($partition_height + $partition_channel)}]
+  set y [expr {ceil(($stack_bottom + $branch * ($partition_height + $partition_channel)) / $partition_grid_y - 1e-6)
+               * $partition_grid_y}]
   place_macro -macro_name [$inst getName] -location [list $stack_west $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   lappend partition_boxes [list $y [expr {$y + $partition_height}]]

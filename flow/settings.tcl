@@ -68,11 +68,10 @@ set tap_halo_y         0.54
 # Partitions in the middle, one above the other, copy 0 to the south
 set partition_master   nlc_branch
 set partition_channel  20.0
-# A partition's origin lies on a common multiple of the row height and of the
-# M4 to M7 track pitches, so its pins and rows meet the top's tracks and rows
-# exactly
+# A partition's origin lies on a common multiple of the site width and of
+# the M4 to M7 track pitches, so that its pins meet the top's tracks
 set partition_grid_x   1.728
-set partition_grid_y   8.64
+set partition_grid_y   0.192
 
 # Bus stages in bands under and over the partitions, their registers
 # placed under their pins. A fence keeps every other cell out, so only the
@@ -113,7 +112,7 @@ set pair_gap           0.108
 # its SRAM's pin side.
 set capture_per_row    6
 set ingress_strip_min  16.0
-set cal_store_gap      12.0
+set cal_store_gap      22.0
 set block_gap          6.0
 set east_strip         5.0
 

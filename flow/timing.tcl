@@ -89,10 +89,12 @@ proc pin_clock_arrival {pin clock scene} {
 }
 
 # Earliest and latest arrival of a clock's rising edge at the top's own
-# registers, macros and clock gates aside, {earliest latest} in ps
+# registers, macros and clock gates aside, {earliest latest earliest_late}
+# in ps, the last being the earliest arrival at the late derate
 proc register_arrivals {clock scene} {
   set low ""
   set high ""
+  set late_low ""
   foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match ICG* $master] || [string match fakeram* $master] || $master eq $::partition_master} continue
@@ -102,22 +104,27 @@ proc register_arrivals {clock scene} {
     if {$low eq "" || $early < $low} {
       set low $early
     }
+    if {$late_low eq "" || $late < $late_low} {
+      set late_low $late
+    }
     if {$high eq "" || $late > $high} {
       set high $late
     }
   }
-  return [list $low $high]
+  return [list $low $high $late_low]
 }
 
 # Earliest and latest arrival of each clock at the registers and SRAMs of
 # the top, and at the registers inside each partition, which is the arrival
-# at its clock pin plus its own insertion delay. The skew of the last column
-# spans both levels, as the specification counts it.
+# at its clock pin plus its own insertion delay. The last two columns span
+# the registers of both levels: from the earliest early arrival to the latest
+# late one, and between late arrivals alone, which leaves the derates' spread
+# out as a skew between registers that share the tree would.
 proc clock_summary {file} {
   set details [open [file rootname $file]_scenes.rpt w]
   set report [open $file w]
-  puts $report [format "%-8s %-6s %-12s %12s %12s %10s %12s %12s %10s" \
-    mode corner clock earliest_ps latest_ps skew_ps partition_ps inside_ps levels_ps]
+  puts $report [format "%-8s %-6s %-12s %12s %12s %10s %12s %12s %13s %10s %10s" \
+    mode corner clock earliest_ps latest_ps skew_ps partition_ps inside_ps top_regs_ps levels_ps late_ps]
   foreach mode $::modes {
     set_mode $mode
     foreach corner {slow fast} {
@@ -138,7 +145,7 @@ proc clock_summary {file} {
         # the partition's own tree, whose view carries its own derates
         set pin_arrivals {}
         set inside {}
-        set registers {}
+        set inside_late {}
         foreach inst [get_cells -filter "ref_name == $::partition_master"] {
           set pin [get_pins -of_objects $inst -filter "direction == input && is_clock == 1"]
           set arrival [pin_clock_arrival [get_full_name $pin] $clock $scene]
@@ -148,21 +155,27 @@ proc clock_summary {file} {
           lassign [partition_tree_delay [partition_lib $corner] $slew] tree_early tree_late
           lappend pin_arrivals [format %.1f $late]
           lappend inside [expr {$early + $tree_early}] [expr {$late + $tree_late}]
+          lappend inside_late [list [expr {$late + $tree_early}]]
         }
         set pins_text [expr {[llength $pin_arrivals] ? [join $pin_arrivals /] : "-"}]
         set inside_text "-"
+        set top_text "-"
         set levels "-"
+        set late_levels "-"
         if {[llength $inside]} {
           set low  [tcl::mathfunc::min {*}$inside]
           set high [tcl::mathfunc::max {*}$inside]
+          set late_low [tcl::mathfunc::min {*}[lmap value $inside_late { lindex $value 0 }]]
           set inside_text [format "%.1f-%.1f" $low $high]
-          lassign [register_arrivals $clock $scene] top_low top_high
+          lassign [register_arrivals $clock $scene] top_low top_high top_late_low
           if {$top_low ne ""} {
+            set top_text [format "%.1f-%.1f" $top_low $top_high]
             set levels [format %.1f [expr {max($high, $top_high) - min($low, $top_low)}]]
+            set late_levels [format %.1f [expr {max($high, $top_high) - min($late_low, $top_late_low)}]]
           }
         }
-        puts $report [format "%-8s %-6s %-12s %12s %12s %10s %12s %12s %10s" $mode $corner $clock $earliest $latest \
-          $spread $pins_text $inside_text $levels]
+        puts $report [format "%-8s %-6s %-12s %12s %12s %10s %12s %12s %13s %10s %10s" $mode $corner $clock \
+          $earliest $latest $spread $pins_text $inside_text $top_text $levels $late_levels]
       }
     }
   }
