@@ -90,9 +90,10 @@ $(B2_BUILD)/% $(BRANCH_BUILD)/%:
 # ----------------------------------------------------------------------------
 # The final stage writes its netlist, and the views give the parasitics that
 # OpenROAD extracts from the final DEF, one file for each corner, as sign-off
-# does. An unrouted stage gets its netlist written from its DEF here, and
-# with CHECK_PARASITICS=estimated its wires estimated from placement; a
-# routed layout is never timed so.
+# does. Another stage gets its netlist written from its DEF here. The routing
+# stage's own SPEF serves for it, and with CHECK_PARASITICS=estimated an
+# unrouted stage gets its wires estimated from placement; a routed layout is
+# never timed so.
 CHECK_PARASITICS        ?= extracted
 CHECK_B2_PARASITICS     ?= $(CHECK_PARASITICS)
 CHECK_BRANCH_PARASITICS ?= $(CHECK_PARASITICS)
@@ -103,7 +104,7 @@ CHECK_BRANCH_NETLIST ?= $(strip $(if $(filter final,$(CHECK_BRANCH_STAGE)),$(BRA
 
 # $(call spef,LEVEL BUILD,TOP,STAGE,CORNER,PARASITICS)
 spef = $(strip $(if $(filter estimated,$(5)),$(CHECK_BUILD)/layouts/$(2)_$(3)_estimated.spef,\
-         $(if $(filter final,$(3)),$(1)/views/$(2)_$(4).spef)))
+         $(if $(filter final,$(3)),$(1)/views/$(2)_$(4).spef,$(1)/$(3)/$(2).spef)))
 CHECK_B2_SPEF_ss     ?= $(call spef,$(B2_BUILD),$(CHECK_TOP),$(CHECK_B2_STAGE),SS,$(CHECK_B2_PARASITICS))
 CHECK_B2_SPEF_ff     ?= $(call spef,$(B2_BUILD),$(CHECK_TOP),$(CHECK_B2_STAGE),FF,$(CHECK_B2_PARASITICS))
 CHECK_BRANCH_SPEF_ss ?= $(call spef,$(BRANCH_BUILD),$(CHECK_BLOCK),$(CHECK_BRANCH_STAGE),SS,$(CHECK_BRANCH_PARASITICS))
