@@ -22,6 +22,26 @@ def lef_macros(paths):
     return names
 
 
+def copy_layout(target, target_cell, source, source_cell, shared):
+    """Copies a cell's shapes and instances. Children whose names are in shared
+    become instances of the target's cell of that name, so that a hardened
+    block's layout uses the same cell layouts as the top."""
+    for layer in source.layer_indexes():
+        target_layer = target.layer(source.get_info(layer))
+        target_cell.shapes(target_layer).insert(source_cell.shapes(layer))
+    for instance in source_cell.each_inst():
+        child = source.cell(instance.cell_index)
+        if child.name in shared:
+            target_child = target.cell(child.name)
+        else:
+            target_child = target.cell(child.name) if target.has_cell(child.name) else target.create_cell(child.name)
+            if target_child.is_empty():
+                copy_layout(target, target_child, source, child, shared)
+        array = instance.cell_inst.dup()
+        array.cell_index = target_child.cell_index()
+        target_cell.insert(array)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Stream a routed DEF to GDS with the cells' own layouts.")
     parser.add_argument("--def", dest="def_file", required=True)
@@ -50,17 +70,23 @@ def main():
 
     # Cell layouts replace the abstracts that the DEF reader made from the LEFs
     library_cells = lef_macros(args.lef)
+    # A file's top cell is a hardened block whose own cells come from the
+    # files before it, so the cell layouts are read first and blocks last
     wanted = {layout.cell(index).name for index in top.each_child_cell()} & library_cells
     found = set()
     for path in args.gds:
         source = db.Layout()
         source.read(path)
+        block_names = {cell.name for cell in source.top_cells()} & wanted
         for name in sorted(wanted - found):
             if not source.has_cell(name):
                 continue
             target = layout.cell(name)
             target.clear()
-            target.copy_tree(source.cell(name))
+            if name in block_names:
+                copy_layout(layout, target, source, source.cell(name), found)
+            else:
+                target.copy_tree(source.cell(name))
             found.add(name)
 
     missing = sorted(wanted - found)
