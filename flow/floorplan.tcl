@@ -22,7 +22,9 @@ proc master_area {master} {
 # ----------------------------------------------------------------------------
 # Areas
 # ----------------------------------------------------------------------------
-# Flops count at the area of their scan twins, which replace them before placement
+# Flops count at the area of their scan twins, which replace them before
+# placement. A partition counts by the cells of its own layout, which its
+# timing view gives as its area, and its outline is reported beside.
 set cell_area      0.0
 set macro_area     0.0
 set partition_area 0.0
@@ -50,12 +52,17 @@ foreach inst [$block getInsts] {
 if {[llength $partitions] != $::env(BRANCHES)} {
   error "floorplan.tcl: [llength $partitions] instances of $partition_master for BRANCHES = $::env(BRANCHES)"
 }
+set partition_cell_area [get_property [lindex [get_lib_cells */$partition_master] 0] area]
+if {$partition_cell_area eq "" || $partition_cell_area <= 0} {
+  error "floorplan.tcl: the timing view of $partition_master gives no cell area"
+}
+set partition_cells [expr {[llength $partitions] * $partition_cell_area}]
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 # Die height for the area rule at the edge ratio, margins included
-set core_area [expr {($cell_area * $layout_growth + $macro_area + $partition_area) / $core_utilization}]
+set core_area [expr {($cell_area * $layout_growth + $macro_area + $partition_cells) / $core_utilization}]
 set margin $core_margin
 set b [expr {-(2.0 * $edge_ratio + 2.0) * $margin}]
 set c [expr {4.0 * $margin * $margin - $core_area}]
@@ -68,21 +75,27 @@ set partition_height [expr {[$partition_master_object getHeight] / double($dbu)}
 set capture_master [[ord::get_db] findMaster fakeram7_256x32]
 set cal_master     [[ord::get_db] findMaster fakeram_256x128]
 set capture_width  [expr {[$capture_master getWidth] / double($dbu)}]
-set cal_width      [expr {[$cal_master getWidth] / double($dbu)}]
-set row_width      [expr {$capture_per_row * $capture_width + $capture_per_row / 2 * $pair_gap
-                          + ($capture_per_row / 2 - 1) * $pair_channel}]
-set west_need      [expr {max($pair_channel + $row_width + $block_gap,
-                              $ingress_strip_min + 2.0 * $cal_width + $pair_channel + $cal_store_gap)}]
-set east_need      [expr {$block_gap + $row_width + $east_strip}]
-set width_need     [expr {$west_need + $partition_width + $east_need + $partition_grid_x}]
 set capture_height [expr {[$capture_master getHeight] / double($dbu)}]
+set cal_width      [expr {[$cal_master getWidth] / double($dbu)}]
 set cal_height     [expr {[$cal_master getHeight] / double($dbu)}]
-set height_need    [expr {max([llength $partitions] * $partition_height
-                              + ([llength $partitions] - 1) * $partition_channel + 2.0 * $band_least_height,
-                              2.0 * ($capture_height + $pair_channel) + $cal_height)}]
+
+set west_need  [expr {2.0 * $capture_width + $pair_channel + $pair_gap + $cal_width + $cal_store_gap}]
+set east_need  [expr {$east_gap + 4.0 * $capture_width + 2.0 * $pair_gap + $pair_channel + $east_strip}]
+set width_need [expr {$west_need + $partition_width + $east_need + $partition_grid_x}]
+
+# The stack on its grid: the first origin above the south band, then one
+# partition pitch per copy
+proc grid_ceil {value step} { expr {ceil($value / $step - 1e-6) * $step} }
+set partition_pitch [grid_ceil [expr {$partition_height + $partition_channel}] $partition_grid_y]
+set first_origin    [grid_ceil [expr {$margin + $band_least_height}] $partition_grid_y]
+set stack_need      [expr {$first_origin + ([llength $partitions] - 1) * $partition_pitch + $partition_height
+                           + $band_least_height - $margin}]
+set column_need     [expr {$column_macros * $capture_height + ($column_macros - 1) * $column_gap}]
+set cal_need        [expr {[llength $partitions] * $cal_height + ([llength $partitions] - 1) * $column_gap}]
+set height_need     [expr {max($stack_need, $column_need, $cal_need)}]
 
 set die_height [expr {max($rule_height, $height_need + 2.0 * $margin, ($width_need + 2.0 * $margin) / $edge_ratio)}]
-set core_rows  [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
+set core_rows  [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height - 1e-6))}]
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set core_sites [expr {int(round(($edge_ratio * $die_height - 2.0 * $margin) / $site_width))}]
@@ -98,12 +111,18 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set report [open $stage_dir/outline.rpt w]
+set core_area [expr {$core_width * $core_height}]
 puts $report [format "%-26s %10.1f um2" "cell area with scan" $cell_area]
+puts $report [format "%-26s %10.1f um2" "partition cells" $partition_cells]
 puts $report [format "%-26s %10.1f um2" "macro area" $macro_area]
 puts $report [format "%-26s %10.1f um2" "partition outlines" $partition_area]
-puts $report [format "%-26s %10.1f um2" "core area" [expr {$core_width * $core_height}]]
+puts $report [format "%-26s %10.1f um2" "core area" $core_area]
 puts $report [format "%-26s %10.2f %%" "utilization" \
-  [expr {100.0 * ($cell_area + $macro_area + $partition_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($cell_area + $macro_area + $partition_cells) / $core_area}]]
+puts $report [format "%-26s %10.2f %%" "utilization with growth" \
+  [expr {100.0 * ($cell_area * $layout_growth + $macro_area + $partition_cells) / $core_area}]]
+puts $report [format "%-26s %10.2f %%" "top occupancy" \
+  [expr {100.0 * ($cell_area + $macro_area + $partition_area) / $core_area}]]
 puts $report [format "%-26s %10.3f x %.3f um" "die" $die_width $die_height]
 puts $report [format "%-26s %10.3f x %.3f um" "core" $core_width $core_height]
 puts $report [format "%-26s %10.4f" "edge ratio" [expr {$die_width / $die_height}]]
@@ -265,23 +284,25 @@ set north_rows [place_bus_stage north_stage acq_bus_out [expr {round(($core_top 
 puts "floorplan.tcl: bus stages in $south_rows rows along the south edge and $north_rows along the north edge"
 
 # ----------------------------------------------------------------------------
-# Clock controllers beside their clock pins
+# Clock controllers
 # ----------------------------------------------------------------------------
-# Each OCC drives its whole tree, so it stays next to its pin: the smp one at
-# the west edge, the acq one over the bus rows at the south edge
-set clock_pin [[lindex [[$block findBTerm clk_smp] getBPins] 0] getBBox]
-set clock_y   [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2.0 / $dbu}]
+# The smp OCC drives both partitions' clock pins and every capture macro, so
+# it stands at the west end of the channel between the copies, from where the
+# tree runs east along the channel. The clk_smp pin is level with it.
 lassign $smp_occ_box occ_width occ_height
-fence smp_occ [list $core_left [expr {$clock_y - $occ_height / 2}] \
-                    [expr {$core_left + $occ_width}] [expr {$clock_y + $occ_height / 2}]] \
+set occ_left [expr {$stack_west + [lindex $partition_halo 0] + 0.1}]
+fence smp_occ [list $occ_left [expr {$channel_centre - $occ_height / 2}] \
+                    [expr {$occ_left + $occ_width}] [expr {$channel_centre + $occ_height / 2}]] \
   [matching_insts $smp_occ_cells]
 
+# The acq OCC stands over the south bus rows beside its pin, west of the
+# partitions
 set clock_pin [[lindex [[$block findBTerm clk_acq] getBPins] 0] getBBox]
 set clock_x   [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}]
 set rows_top  [expr {$core_bottom + $south_rows * $row_height}]
 lassign $acq_occ_box occ_width occ_height
-fence acq_occ [list [expr {$clock_x - $occ_width / 2}] $rows_top \
-                    [expr {$clock_x + $occ_width / 2}] [expr {$rows_top + $occ_height}]] \
+set occ_right [expr {min($clock_x + $occ_width / 2, $stack_west - [lindex $partition_halo 0])}]
+fence acq_occ [list [expr {$occ_right - $occ_width}] $rows_top $occ_right [expr {$rows_top + $occ_height}]] \
   [matching_insts $acq_occ_cells]
 
 # ----------------------------------------------------------------------------

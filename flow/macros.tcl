@@ -50,110 +50,103 @@ proc macro_height {inst} { expr {[[$inst getMaster] getHeight] / double($::dbu)}
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
+# The west and east blocks take what their columns need, and share the rest
+# of the width evenly
 set first [lindex $partitions 0 1]
 set partition_width  [macro_width $first]
 set partition_height [macro_height $first]
-set stack_height [expr {$branch_count * $partition_height + ($branch_count - 1) * $partition_channel}]
-
-# The west and east blocks take what the capture rows and the calibration
-# SRAMs need, and share the rest of the width evenly
 set spare_width [expr {$core_right - $core_left - $west_need - $partition_width - $east_need}]
 set stack_west [expr {floor(($core_left + $west_need + $spare_width / 2.0) / $partition_grid_x) * $partition_grid_x}]
 if {$stack_west < $core_left + $west_need - 0.01} {
   set stack_west [expr {$stack_west + $partition_grid_x}]
 }
-set stack_bottom [expr {round(($core_bottom + ($core_top - $core_bottom - $stack_height) / 2.0) / $partition_grid_y)
-                        * $partition_grid_y}]
 set stack_east [expr {$stack_west + $partition_width}]
-set stack_top  [expr {ceil(($stack_bottom + $stack_height - $partition_height) / $partition_grid_y - 1e-6)
-                      * $partition_grid_y + $partition_height}]
-if {$stack_bottom - $core_bottom < $band_least_height || $core_top - $stack_top < $band_least_height} {
+
+# The stack's middle lies as near the core's middle as the grid and the bands allow
+set stack_height [expr {($branch_count - 1) * $partition_pitch + $partition_height}]
+set stack_bottom [expr {round(($core_bottom + $core_top - $stack_height) / 2.0 / $partition_grid_y) * $partition_grid_y}]
+set stack_bottom [expr {max($stack_bottom, $first_origin)}]
+while {$stack_bottom + $stack_height > $core_top - $band_least_height + 1e-6 && $stack_bottom > $first_origin} {
+  set stack_bottom [expr {$stack_bottom - $partition_grid_y}]
+}
+set stack_top [expr {$stack_bottom + $stack_height}]
+if {$stack_bottom - $core_bottom < $band_least_height - 1e-6 || $core_top - $stack_top < $band_least_height - 1e-6} {
   error "macros.tcl: the bus bands under and over the partitions are less than $band_least_height um tall"
 }
 
 set partition_boxes {}
 foreach entry $partitions {
   lassign $entry branch inst
-  set y [expr {ceil(($stack_bottom + $branch * ($partition_height + $partition_channel)) / $partition_grid_y - 1e-6)
-               * $partition_grid_y}]
+  set y [expr {$stack_bottom + $branch * $partition_pitch}]
   place_macro -macro_name [$inst getName] -location [list $stack_west $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   lappend partition_boxes [list $y [expr {$y + $partition_height}]]
 }
-
-# ----------------------------------------------------------------------------
-# Calibration SRAMs in the west block
-# ----------------------------------------------------------------------------
-# Both SRAMs turn their pins east (FN), copy 0's next to the partitions and
-# copy 1's west of it across a channel, level with the partitions' channel.
-# Each calibration store sits in the channel on its SRAM's pin side.
-set cal_width  [macro_width [lindex $cal_rams 0 1]]
-set cal_height [macro_height [lindex $cal_rams 0 1]]
-set cal_y [snap_y [expr {($stack_bottom + $stack_top - $cal_height) / 2.0}]]
-set x [expr {$stack_west - $cal_store_gap - $cal_width}]
-set cal_boxes {}
-foreach entry $cal_rams {
-  lassign $entry branch inst
-  set x [snap_x $x]
-  place_macro -macro_name [$inst getName] -location [list $x $cal_y] -orientation MY
-  $inst setPlacementStatus FIRM
-  lappend cal_boxes [list $x $cal_y]
-  set x [expr {$x - $pair_channel - $cal_width}]
-}
-set ingress_strip [expr {$x + $pair_channel + $cal_width - $core_left}]
-if {$ingress_strip < $ingress_strip_min - 0.5} {
-  error "macros.tcl: [format %.1f $ingress_strip] um west of the calibration SRAMs for the ingress, less than $ingress_strip_min um"
+if {$branch_count > 1} {
+  set channel_centre [expr {$stack_bottom + $partition_height + ($partition_pitch - $partition_height) / 2.0}]
+} else {
+  set channel_centre [expr {$stack_bottom + $partition_height / 2.0}]
 }
 
 # ----------------------------------------------------------------------------
-# Capture rows
+# Columns
 # ----------------------------------------------------------------------------
-# Each pair stands back to back: N keeps its pins on the west side, FN turns them east,
-# so every channel between pairs is shared by the pins of two macros.
-proc place_row {rams x y} {
-  set position 0
-  foreach entry [lsort -integer -index 0 $rams] {
-    set inst   [lindex $entry 1]
-    set width  [macro_width $inst]
-    set orient [expr {$position % 2 ? "MY" : "R0"}]
-    # No -exact: the placer then sets the macro on the M4 track grid, where every pin has an access point
-    place_macro -macro_name [$inst getName] -location [list [snap_x $x] $y] -orientation $orient
+# R0 keeps a macro's pins on its west edge, MY turns them east. Without
+# -exact the placer sets each macro on the M4 track grid, where every pin has
+# an access point.
+proc place_column {rams x orient first_y pitch} {
+  set y $first_y
+  foreach inst $rams {
+    place_macro -macro_name [$inst getName] -location [list [snap_x $x] [snap_y $y]] -orientation $orient
     $inst setPlacementStatus FIRM
-    set x [expr {[snap_x $x] + $width}]
-    incr position
-    if {$position % 2 == 0} {
-      set x [expr {$x + $::pair_channel}]
-    } else {
-      set x [expr {$x + $::pair_gap}]
+    set y [expr {$y + $pitch}]
+  }
+  expr {[snap_x $x] + [macro_width [lindex $rams 0]]}
+}
+
+# Bank b in row b from the south, slice s of a kind in one column
+proc slice_column {rams slice} {
+  set column {}
+  foreach entry [lsort -integer -index 0 $rams] {
+    lassign $entry index inst
+    if {$index % 3 == $slice} {
+      lappend column $inst
     }
   }
-  return [expr {$x - $::pair_channel}]
+  return $column
 }
 
-# Input capture in the west block, banks 0 and 1 along the north edge and 2
-# and 3 along the south edge; error capture likewise in the east block, out
-# to the east edge
+set capture_width  [macro_width [lindex $input_rams 0 1]]
 set capture_height [macro_height [lindex $input_rams 0 1]]
-set north_y [snap_y [expr {$core_top - $capture_height}]]
-set south_y $core_bottom
-set input_rams [lsort -integer -index 0 $input_rams]
-set error_rams [lsort -integer -index 0 $error_rams]
-set half [expr {$capture_per_row - 1}]
-set west_x [expr {$core_left + $pair_channel}]
-set east_x [expr {$core_right - $east_strip - $row_width}]
-set west_end [place_row [lrange $input_rams 0 $half] $west_x $north_y]
-place_row [lrange $input_rams [expr {$half + 1}] end] $west_x $south_y
-place_row [lrange $error_rams 0 $half] $east_x $north_y
-set east_end [place_row [lrange $error_rams [expr {$half + 1}] end] $east_x $south_y]
+set capture_pitch  [expr {$capture_height + $column_gap}]
+set column_height  [expr {$column_macros * $capture_height + ($column_macros - 1) * $column_gap}]
+set column_y       [expr {$core_bottom + ($core_top - $core_bottom - $column_height) / 2.0}]
 
-if {$west_end > $stack_west - $block_gap + 0.01} {
-  error "macros.tcl: input capture rows end at [format %.1f $west_end] um, closer than $block_gap um to the partitions"
+# West: input slices 0 and 1 face each other across the channel by the west
+# edge, which also takes the ingress registers
+set x [place_column [slice_column $input_rams 0] $core_left MY $column_y $capture_pitch]
+set x [place_column [slice_column $input_rams 1] [expr {$x + $pair_channel}] R0 $column_y $capture_pitch]
+
+# Calibration SRAMs back to back with input slice 1, pins east, stacked
+# around the channel between the partitions
+set cal_width  [macro_width [lindex $cal_rams 0 1]]
+set cal_height [macro_height [lindex $cal_rams 0 1]]
+set cal_y [expr {$channel_centre - ($branch_count * $cal_height + ($branch_count - 1) * $column_gap) / 2.0}]
+set cal_y [expr {max($core_bottom, min($cal_y, $core_top - $branch_count * $cal_height - ($branch_count - 1) * $column_gap))}]
+set cal_x [expr {$x + $pair_gap}]
+set west_end [place_column [lmap entry $cal_rams { lindex $entry 1 }] $cal_x MY $cal_y [expr {$cal_height + $column_gap}]]
+if {$west_end > $stack_west - $cal_store_gap + 0.01} {
+  error "macros.tcl: the calibration SRAMs end at [format %.1f $west_end] um, closer than $cal_store_gap um to the partitions"
 }
-if {$east_x < $stack_east + $block_gap - 0.01 || $east_end > $core_right + 0.01} {
-  error "macros.tcl: error capture rows from [format %.1f $east_x] to [format %.1f $east_end] um leave the east block"
-}
-if {$cal_y < $south_y + $capture_height + $pair_channel || $cal_y + $cal_height > $north_y - $pair_channel} {
-  error "macros.tcl: calibration SRAMs closer than $pair_channel um to the capture rows"
+
+# East: input slice 2 faces the partitions' outputs, error slices 0 and 1
+# face each other across a channel, and error slice 2 faces the east edge
+set x [place_column [slice_column $input_rams 2] [expr {$stack_east + $east_gap}] R0 $column_y $capture_pitch]
+set x [place_column [slice_column $error_rams 0] [expr {$x + $pair_gap}] MY $column_y $capture_pitch]
+set x [place_column [slice_column $error_rams 1] [expr {$x + $pair_channel}] R0 $column_y $capture_pitch]
+set east_end [place_column [slice_column $error_rams 2] [expr {$x + $pair_gap}] MY $column_y $capture_pitch]
+if {$east_end > $core_right - $east_strip + 0.01} {
+  error "macros.tcl: the east columns end at [format %.1f $east_end] um, less than $east_strip um from the core's east edge"
 }
 
 set report [open $stage_dir/macros.rpt w]

@@ -65,17 +65,21 @@ set tap_distance       25
 set tap_halo_x         1.0
 set tap_halo_y         0.54
 
-# Partitions in the middle, one above the other, copy 0 to the south
+# Partitions in the middle, one above the other, copy 0 to the south. An
+# origin lies on a common multiple of the site width and the M5 and M7 pitches
+# in x, and of the row height and the M4 and M6 pitches in y, so that the
+# partition's rows and pins meet the top's rows and tracks. The channel
+# between the copies is the least one, grown to the next step of that grid.
 set partition_master   nlc_branch
 set partition_channel  20.0
-# A partition's origin lies on a common multiple of the site width and of
-# the M4 to M7 track pitches, so that its pins meet the top's tracks
 set partition_grid_x   1.728
-set partition_grid_y   0.192
+set partition_grid_y   8.64
 
 # Bus stages in bands under and over the partitions, their registers
 # placed under their pins. A fence keeps every other cell out, so only the
-# clock controllers get one, a small box beside their clock pin.
+# clock controllers get one: the smp one at the west end of the partitions'
+# channel, where its tree runs east along the channel, the acq one over the
+# south band's rows west of the partitions.
 set band_least_height  5.4
 set smp_occ_cells      {u_occ_smp.*}
 set smp_occ_box        {6.0 10.0}
@@ -91,8 +95,7 @@ set south_layers       {M5 M7}
 set north_layers       {M5 M7}
 set strap_clearance    0.15
 
-# Edge spans as shares of the edge, from south to north. The capture rows
-# run out to the east edge, so the error and output pins lie between them.
+# Edge spans as shares of the edge, from south to north
 set smp_span           {0.30 0.70}
 set err_span           {0.25 0.42}
 set cor_span           {0.46 0.76}
@@ -103,18 +106,25 @@ set pin_corner_margin  2.0
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# Capture macros stand in columns of four, one bank to a row, and the columns
+# in back-to-back pairs. Two columns face each other across a pin channel.
+set column_macros      4
 set pair_channel       5.5
 # Back-to-back macros keep apart by the M1 to M4 spacing of their edge pins
 set pair_gap           0.108
-# Capture rows along the south and north edges of the west and east blocks,
-# six macros each, and the calibration SRAMs in the west block's middle
-# band, east of the ingress. Each calibration store sits in the channel on
-# its SRAM's pin side.
-set capture_per_row    6
-set ingress_strip_min  16.0
-set cal_store_gap      22.0
+# Stacked macros keep apart by the taps' halo above and below
+set column_gap         1.08
+# West block: input capture slices 0 and 1 across a channel, then both
+# calibration SRAMs stacked with their pins east, each level with its
+# partition. Each calibration store sits in the gap on its SRAM's pin side.
+set cal_store_gap      18.0
+# East block: input capture slice 2 facing the partitions' outputs, then the
+# three error capture slices, the last one facing the error port registers
+# along the east edge
+set east_gap           9.0
+set east_strip         5.5
+# Pins of the south edge keep this far east of the partitions
 set block_gap          6.0
-set east_strip         5.0
 
 # ----------------------------------------------------------------------------
 # Power grid
