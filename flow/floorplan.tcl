@@ -265,6 +265,58 @@ set north_rows [place_bus_stage north_stage acq_bus_out [expr {round(($core_top 
 puts "floorplan.tcl: bus stages in $south_rows rows along the south edge and $north_rows along the north edge"
 
 # ----------------------------------------------------------------------------
+# Read registers at the ends of the channel
+# ----------------------------------------------------------------------------
+# The host read word gathers the partitions' state and calibration words and
+# the input capture from the west block, and the error capture from the east
+# block. Its registers stand at the west end of the channel, next to most of
+# its sources, so that only the error capture word and the registered word on
+# its way to the handshake cross to the east. Left to the placer, they went
+# east beside the handshake, and the paths from the error capture ran to the
+# read select in the west and back, 380 um in all. The error capture's read
+# word stands at the channel's east end between its two rows of macros,
+# which it then reaches in the SRAMs' slow read cycle; pulled west by its
+# readers, it once took 100 ps of wire after the macros' 240 ps.
+proc place_group {insts x y} {
+  set site  [expr {round($::site_width * $::dbu)}]
+  set pitch [expr {round($::row_height * $::dbu)}]
+  set x [expr {round($x * $::dbu)}]
+  set centre [expr {round(($y - $::core_bottom) / $::row_height) * $pitch + round($::core_bottom * $::dbu)}]
+  set row 0
+  set cursor ""
+  foreach inst $insts {
+    set width [[$inst getMaster] getWidth]
+    while 1 {
+      if {$cursor eq ""} {
+        set offset [expr {($row + 1) / 2 * ($row % 2 ? 1 : -1) * $pitch}]
+        set y_row [expr {$centre + $offset}]
+        lassign [row_sites $y_row] row_object row_low row_high
+        set taken [row_taken $y_row]
+        set cursor [expr {$row_low + max(0, ($x - $row_low) / $site) * $site}]
+        set limit [expr {$cursor + $::group_width * $::dbu}]
+      }
+      set place_x [free_x $cursor $width $taken]
+      if {$place_x + $width <= $limit} break
+      incr row
+      set cursor ""
+    }
+    $inst setOrient [$row_object getOrient]
+    $inst setLocation $place_x $y_row
+    $inst setPlacementStatus FIRM
+    set cursor [expr {$place_x + $width}]
+  }
+  return [expr {$row + 1}]
+}
+
+set read_registers [matching_insts $host_read_cells]
+set read_rows [place_group $read_registers [expr {$stack_west - $cal_store_gap + $block_gap}] \
+                 [expr {($stack_bottom + $stack_top) / 2.0}]]
+puts "floorplan.tcl: [llength $read_registers] host read registers in $read_rows rows at the channel's west end"
+set read_registers [matching_insts $error_read_cells]
+set read_rows [place_group $read_registers [expr {$stack_east + $block_gap}] [expr {($stack_bottom + $stack_top) / 2.0}]]
+puts "floorplan.tcl: [llength $read_registers] error read registers in $read_rows rows at the channel's east end"
+
+# ----------------------------------------------------------------------------
 # Clock controllers beside their clock pins
 # ----------------------------------------------------------------------------
 # Each OCC drives its whole tree, so it stays next to its pin: the smp one at

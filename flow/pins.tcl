@@ -117,8 +117,12 @@ set bus_east [expr {$stack_east - $bus_inset}]
 place_edge_pins [bus_bits acq_bus_in 0 543] south $south_layers $bus_west $bus_east
 place_edge_pins [bus_bits acq_bus_out 0 543] north $north_layers $bus_west $bus_east
 
-# The acq clock enters beside the first stage's band, west of the bus pins
-place_edge_pins clk_acq south [lrange $south_layers end end] [expr {$stack_west - $block_gap}] [expr {$bus_west - 0.5}]
+# The acq clock enters beside the first stage's band, west of the bus pins.
+# The shift clock enters beside it, between the acq OCC and the smp OCC at
+# the west edge, since it feeds both. At the south-east corner it put the smp
+# registers 424 ps behind it in shift mode.
+place_edge_pins {clk_acq clk_shift} south [lrange $south_layers end end] [expr {$stack_west - $block_gap}] \
+  [expr {$bus_west - 0.5}]
 
 # ----------------------------------------------------------------------------
 # South-east: scan, test, resets, fabric clock and AHB-Lite
@@ -127,7 +131,7 @@ set south_east_ports {}
 for {set chain 0} {$chain < 32} {incr chain} {
   lappend south_east_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-lappend south_east_ports scan_en test_mode clk_shift rst_acq_n rst_smp_n rst_fab_n clk_fab
+lappend south_east_ports scan_en test_mode rst_acq_n rst_smp_n rst_fab_n clk_fab
 lappend south_east_ports ahb_hsel {*}[bus_bits ahb_haddr 0 15] {*}[bus_bits ahb_htrans 0 1] ahb_hwrite
 lappend south_east_ports {*}[bus_bits ahb_hsize 0 2] {*}[bus_bits ahb_hburst 0 2] {*}[bus_bits ahb_hprot 0 3]
 lappend south_east_ports ahb_hmastlock ahb_hready {*}[bus_bits ahb_hwdata 0 31]

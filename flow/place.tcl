@@ -22,6 +22,19 @@ global_placement -density $place_density -random_seed $place_seed -skip_io
 source $flow_dir/scan.tcl
 stitch_scan_chains
 
+# Bus nets over the partitions
+# Each first-stage register drives its bit to the second stage on M7 over the
+# partitions, about 190 um without a buffer, since no buffer can stand over a
+# partition. Left to repair, these nets took ten buffers each on a way round
+# the partitions.
+set bus_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {u_bus_pipe.south_stage*} [string map {\\ {}} [$inst getName]]]} continue
+  [[$inst findITerm QN] getNet] setDoNotTouch 1
+  incr bus_nets
+}
+puts "place.tcl: $bus_nets bus nets kept from repair"
+
 # ----------------------------------------------------------------------------
 # Timing-driven placement and repair
 # ----------------------------------------------------------------------------

@@ -79,8 +79,13 @@ set partition_grid_y   0.192
 set band_least_height  5.4
 set smp_occ_cells      {u_occ_smp.*}
 set smp_occ_box        {6.0 10.0}
-set acq_occ_cells      {u_occ_acq.*}
+set acq_occ_cells      {u_occ_acq.* u_rst_acq.*}
 set acq_occ_box        {10.0 10.0}
+# Registers placed as groups in rows of this width: the host read word at
+# the channel's west end, the error capture's read word at its east end
+set host_read_cells    {u_smp_regs.hs_rdata*}
+set error_read_cells   {u_capture.read_error_data*}
+set group_width        8.0
 
 # ----------------------------------------------------------------------------
 # Pins
