@@ -203,14 +203,18 @@ proc free_x {x width taken} {
 }
 
 # Places bit by bit the register STAGE[i] and the single-load gate at its D
-# under the pin PORT[i], in rows from the edge inward (direction 1 or -1)
-proc place_bus_stage {stage port first_y direction} {
+# under the pin PORT[i], in rows from the edge inward (direction 1 or -1).
+# A register master other than the one of the netlist can be given.
+proc place_bus_stage {stage port first_y direction {master ""}} {
   set site [expr {round($::site_width * $::dbu)}]
   set row_step [expr {round($::row_height * $::dbu) * $direction}]
   set groups {}
   foreach inst [$::block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {![regexp "^u_bus_pipe\\.${stage}\\\[(\\d+)\\\]" $name -> bit]} continue
+    if {$master ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
     set bterm [$::block findBTerm "$port\[$bit\]"]
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set members [list $inst]
@@ -260,7 +264,7 @@ proc place_bus_stage {stage port first_y direction} {
   return [dict size $cursors]
 }
 
-set south_rows [place_bus_stage south_stage acq_bus_in [expr {round($core_bottom * $dbu)}] 1]
+set south_rows [place_bus_stage south_stage acq_bus_in [expr {round($core_bottom * $dbu)}] 1 $bus_driver_cell]
 set north_rows [place_bus_stage north_stage acq_bus_out [expr {round(($core_top - $row_height) * $dbu)}] -1]
 puts "floorplan.tcl: bus stages in $south_rows rows along the south edge and $north_rows along the north edge"
 

@@ -77,6 +77,9 @@ set partition_grid_y   0.192
 # placed under their pins. A fence keeps every other cell out, so only the
 # clock controllers get one, a small box beside their clock pin.
 set band_least_height  5.4
+# The first stage drives its bit over the partitions on M7, some 45 fF with
+# no buffer on the way, which took the x1 flop's output to 740 ps of slew
+set bus_driver_cell    SDFHx4_ASAP7_75t_R
 set smp_occ_cells      {u_occ_smp.*}
 set smp_occ_box        {6.0 10.0}
 set acq_occ_cells      {u_occ_acq.* u_rst_acq.*}
