@@ -2,8 +2,9 @@
 # ----------------------------------------------------------------------------
 # floorplan_picture.py : floorplan picture of a placed DEF
 # ----------------------------------------------------------------------------
-# Draws doc/nlc_layout.png for the README from the ECO layout: outline, macro
-# groups, bus column, lane band, cell density and pins, without routing.
+# Draws doc/nlc_layout.png for the README from the final layout: outline,
+# partitions, macro groups, bus stages, channel, cell density and pins,
+# without routing.
 
 import argparse
 import re
@@ -17,10 +18,15 @@ import klayout.lay as lay
 # ----------------------------------------------------------------------------
 # Macro groups by the instance names that the floorplan places
 MACRO_GROUPS = [
+    ("partition", r"g_branch\[\d+\]\.u_branch$", 0xd9d2e9),
     ("input capture", r"g_in_bank\[\d+\]\.g_in_slice\[\d+\]", 0xa9c8ec),
     ("error capture", r"g_err_bank\[\d+\]\.g_err_slice\[\d+\]", 0xf2c38f),
-    ("calibration", r"g_branch\[\d+\]", 0xa8d8a0),
+    ("calibration", r"g_branch\[\d+\]\.u_cal_store", 0xa8d8a0),
 ]
+
+# Bus stage registers, by stage
+BUS_STAGES = [("bus stage 1", re.compile(r"u_bus_pipe\.south_stage")),
+              ("bus stage 2", re.compile(r"u_bus_pipe\.north_stage"))]
 
 PIN_GROUPS = [
     ("smp", r"smp_", 0x1f5fbf),
@@ -36,8 +42,8 @@ PIN_GROUPS = [
 # Share of each bin covered by standard cells, lower bounds of the shades
 DENSITY_SHADES = [(0.05, 0xf0f0f0), (0.25, 0xdedede), (0.50, 0xc6c6c6), (0.75, 0xa9a9a9)]
 
-COLUMN_COLOUR = 0x7b3fa8
-BAND_COLOUR = 0x1f5fbf
+STAGE_COLOUR = 0x7b3fa8
+CHANNEL_COLOUR = 0x1f5fbf
 OUTLINE_COLOUR = 0x202020
 CORE_COLOUR = 0x808080
 
@@ -264,6 +270,7 @@ def main():
     rows = int(die_height / args.bin) + 1
     area = [[0.0] * columns for _ in range(rows)]
     macros = []
+    stage_boxes = {label: db.DBox() for label, _ in BUS_STAGES}
     for name, master, (x, y), orient in design["components"]:
         if master not in sizes:
             sys.exit(f"floorplan_picture.py: no LEF size for {master}")
@@ -276,6 +283,9 @@ def main():
             continue
         if PHYSICAL_CELLS.search(master):
             continue
+        for label, pattern in BUS_STAGES:
+            if pattern.match(name):
+                stage_boxes[label] += db.DBox(x, y, x + width, y + height)
         column = min(int((x + width / 2 - die_x1) / args.bin), columns - 1)
         row = min(int((y + height / 2 - die_y1) / args.bin), rows - 1)
         area[row][column] += width * height
@@ -310,19 +320,12 @@ def main():
     die = picture.style(0xffffff, OUTLINE_COLOUR, pattern=1, width=2)
     picture.box(die, die_x1, die_y1, die_x2, die_y2)
 
-    # Bus column: the stage fences and the blockage between them
-    stage_boxes = [box_in_um(corners, dbu) for name, corners in design["regions"].items() if name.startswith("bus_")]
-    blockage_boxes = [box_in_um(corners, dbu) for kind, corners in design["blockages"] if kind == "PLACEMENT"]
-    if not stage_boxes:
-        sys.exit("floorplan_picture.py: no bus stage regions in the DEF")
-    column = db.DBox()
-    for box in stage_boxes + blockage_boxes:
-        column += box
-    stages = picture.style(COLUMN_COLOUR, COLUMN_COLOUR, pattern=5, width=1)
-    for box in stage_boxes:
+    # Bus stages: the rows of their registers along the south and north edges
+    if any(box.empty() for box in stage_boxes.values()):
+        sys.exit("floorplan_picture.py: no bus stage registers in the DEF")
+    stages = picture.style(STAGE_COLOUR, STAGE_COLOUR, pattern=5, width=1)
+    for box in stage_boxes.values():
         picture.box(stages, box.left, box.bottom, box.right, box.top)
-    column_frame = picture.style(0xffffff, COLUMN_COLOUR, pattern=1, width=2)
-    picture.box(column_frame, column.left, column.bottom, column.right, column.top)
 
     # ------------------------------------------------------------------------
     # Macros by group
@@ -337,16 +340,16 @@ def main():
         picture.box(group_layers[label], box.left, box.bottom, box.right, box.top)
         group_boxes[label] += box
 
-    # Lane band: between the capture rows, from the column to the calibration SRAMs
-    south_row = group_boxes["error capture"]
-    north_row = group_boxes["input capture"]
-    calibration = group_boxes["calibration"]
-    band_east = calibration.left if calibration.bottom < north_row.bottom else core_x2
-    band = db.DBox(column.right, south_row.top, band_east, north_row.bottom)
-    band_frame = picture.style(0xffffff, BAND_COLOUR, pattern=1, line=3, width=2)
-    picture.box(band_frame, band.left + 0.6, band.bottom + 0.6, band.right - 0.6, band.top - 0.6)
+    # Channel between the partitions, stacked one above the other
+    partitions = sorted((box for name, _, box in macros if group_of(name, MACRO_GROUPS)[0] == "partition"),
+                        key=lambda box: box.bottom)
+    if len(partitions) < 2:
+        sys.exit("floorplan_picture.py: fewer than two partitions in the DEF")
+    channel = db.DBox(partitions[0].left, partitions[0].top, partitions[0].right, partitions[1].bottom)
+    channel_frame = picture.style(0xffffff, CHANNEL_COLOUR, pattern=1, line=3, width=2)
+    picture.box(channel_frame, channel.left + 0.6, channel.bottom + 0.6, channel.right - 0.6, channel.top - 0.6)
 
-    # smp OCC fence
+    # Clock controller fences
     occ_frame = picture.style(0xffffff, PIN_GROUPS[5][2], pattern=1, width=2)
     for name, corners in design["regions"].items():
         if name.endswith("occ"):
@@ -407,15 +410,24 @@ def main():
         label = group_of(name, MACRO_GROUPS)[0]
         counts[label] += 1
         masters[label].add(master)
+    for index, box in enumerate(partitions):
+        plate_label(f"partition {', '.join(sorted(masters['partition']))}, copy {index}", box.center().x,
+                    box.center().y)
+    # Each capture group stands in two rows, labelled apart
     for label in ("input capture", "error capture"):
-        box = group_boxes[label]
-        plate_label(f"{label}: {counts[label]} x {', '.join(sorted(masters[label]))}", box.center().x, box.center().y)
-    plate_label(f"calibration: {', '.join(sorted(masters['calibration']))}", calibration.center().x, calibration.center().y, rotate=True)
-    plate_label("acq bus column", column.center().x, column.center().y, rotate=True)
-    for box in stage_boxes:
-        stage = "bus stage 1" if box.center().y < column.center().y else "bus stage 2"
-        plate_label(stage, box.center().x, box.center().y)
-    plate_label("lane band", band.center().x, band.center().y)
+        rows = {}
+        for name, _, box in macros:
+            if group_of(name, MACRO_GROUPS)[0] == label:
+                rows.setdefault(box.bottom, db.DBox())
+                rows[box.bottom] += box
+        for row in rows.values():
+            plate_label(f"{label} ({counts[label] // len(rows)})", row.center().x, row.center().y)
+    calibration = group_boxes["calibration"]
+    plate_label(f"calibration ({counts['calibration']})", calibration.center().x, calibration.center().y,
+                rotate=True)
+    for label, box in stage_boxes.items():
+        plate_label(label, box.center().x, box.center().y)
+    plate_label("channel", channel.center().x, channel.center().y)
 
     # ------------------------------------------------------------------------
     # Legend
@@ -437,7 +449,7 @@ def main():
     y -= line
     legend_row(y, "macros", [(group_layers[label], label) for label, _, _ in MACRO_GROUPS])
     y -= line
-    legend_row(y, "regions", [(column_frame, "bus column"), (stages, "bus stages"), (band_frame, "lane band"), (occ_frame, "smp OCC")])
+    legend_row(y, "regions", [(stages, "bus stages"), (channel_frame, "channel"), (occ_frame, "clock controllers")])
     y -= line
     bounds = [least for least, _ in DENSITY_SHADES] + [1.0]
     legend_row(y, "cells", [(layer, f"{bounds[index] * 100:.0f} to {bounds[index + 1] * 100:.0f} %")
