@@ -70,8 +70,8 @@ proc overflow_edges {file} {
 # ----------------------------------------------------------------------------
 # Global route and repair on its wires
 # ----------------------------------------------------------------------------
-# Layer capacity is not reduced. Detailed routing closes without a reserve,
-# and any reserve left overflow at the south band of the bus column.
+# Layer capacity is not reduced. Detailed routing closes without a reserve
+# (in the flat block any reserve left overflow at the bus stage bands).
 file delete -force $stage_dir/congestion.rpt
 global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
 set overflow [overflow_edges $stage_dir/congestion.rpt]
