@@ -222,14 +222,18 @@ proc free_x {x width taken} {
 }
 
 # Places bit by bit the register STAGE[i] and the single-load gate at its D
-# under the pin PORT[i], in rows from the edge inward (direction 1 or -1)
-proc place_bus_stage {stage port first_y direction} {
+# under the pin PORT[i], in rows from the edge inward (direction 1 or -1).
+# A register master other than the one of the netlist can be given.
+proc place_bus_stage {stage port first_y direction {master ""}} {
   set site [expr {round($::site_width * $::dbu)}]
   set row_step [expr {round($::row_height * $::dbu) * $direction}]
   set groups {}
   foreach inst [$::block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {![regexp "^u_bus_pipe\\.${stage}\\\[(\\d+)\\\]" $name -> bit]} continue
+    if {$master ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
     set bterm [$::block findBTerm "$port\[$bit\]"]
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
     set members [list $inst]
@@ -279,9 +283,73 @@ proc place_bus_stage {stage port first_y direction} {
   return [dict size $cursors]
 }
 
-set south_rows [place_bus_stage south_stage acq_bus_in [expr {round($core_bottom * $dbu)}] 1]
+set south_rows [place_bus_stage south_stage acq_bus_in [expr {round($core_bottom * $dbu)}] 1 $bus_driver_cell]
 set north_rows [place_bus_stage north_stage acq_bus_out [expr {round(($core_top - $row_height) * $dbu)}] -1]
 puts "floorplan.tcl: bus stages in $south_rows rows along the south edge and $north_rows along the north edge"
+
+# ----------------------------------------------------------------------------
+# Read registers
+# ----------------------------------------------------------------------------
+# The host read word gathers the partitions' state and calibration words and
+# the input capture from the west block, and the error capture from the east
+# block. Its registers stand at the west end of the channel, next to most of
+# its sources, so that only the error capture word and the registered word on
+# its way to the handshake cross to the east. Left to the placer, they went
+# east beside the handshake, and the paths from the error capture ran to the
+# read select in the west and back, 380 um in all. The error capture's read
+# word stands in the pin channel between error slices 0 and 1, which it then
+# reaches in the SRAMs' slow read cycle. Left to the placer, its bank select
+# went to the east mouth of the partitions' channel, where it crowded the
+# pin edge of input slice 2.
+proc place_group {insts x y width} {
+  set site  [expr {round($::site_width * $::dbu)}]
+  set pitch [expr {round($::row_height * $::dbu)}]
+  set x [expr {round($x * $::dbu)}]
+  set centre [expr {round(($y - $::core_bottom) / $::row_height) * $pitch + round($::core_bottom * $::dbu)}]
+  set row 0
+  set cursor ""
+  foreach inst $insts {
+    set cell_width [[$inst getMaster] getWidth]
+    while 1 {
+      if {$cursor eq ""} {
+        set offset [expr {($row + 1) / 2 * ($row % 2 ? 1 : -1) * $pitch}]
+        set y_row [expr {$centre + $offset}]
+        lassign [row_sites $y_row] row_object row_low row_high
+        set taken [row_taken $y_row]
+        set cursor [expr {$row_low + max(0, ($x - $row_low + $site - 1) / $site) * $site}]
+        set limit [expr {$cursor + round($width * $::dbu)}]
+      }
+      set place_x [free_x $cursor $cell_width $taken]
+      if {$place_x + $cell_width <= $limit} break
+      incr row
+      set cursor ""
+    }
+    $inst setOrient [$row_object getOrient]
+    $inst setLocation $place_x $y_row
+    $inst setPlacementStatus FIRM
+    set cursor [expr {$place_x + $cell_width}]
+  }
+  return [expr {$row + 1}]
+}
+
+set read_registers [matching_insts $host_read_cells]
+set read_rows [place_group $read_registers [expr {$stack_west - $cal_store_gap + $block_gap}] \
+                 [expr {($stack_bottom + $stack_top) / 2.0}] $group_width]
+puts "floorplan.tcl: [llength $read_registers] host read registers in $read_rows rows at the channel's west end"
+
+set error_channel {}
+foreach slice {0 1} {
+  set inst [$block findInst "u_capture.g_err_bank\\\[0\\\].g_err_slice\\\[$slice\\\].u_ram.u_macro"]
+  if {$inst eq "NULL"} {
+    error "floorplan.tcl: no error capture macro of slice $slice in bank 0"
+  }
+  lappend error_channel [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]
+}
+set channel_left  [expr {[lindex $error_channel 1] + $tap_halo_x}]
+set channel_width [expr {[lindex $error_channel 2] - $tap_halo_x - $channel_left}]
+set read_registers [matching_insts $error_read_cells]
+set read_rows [place_group $read_registers $channel_left [expr {$column_y + $column_height / 2.0}] $channel_width]
+puts "floorplan.tcl: [llength $read_registers] error read registers in $read_rows rows between error slices 0 and 1"
 
 # ----------------------------------------------------------------------------
 # Clock controllers

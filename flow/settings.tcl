@@ -81,10 +81,18 @@ set partition_grid_y   8.64
 # channel, where its tree runs east along the channel, the acq one over the
 # south band's rows west of the partitions.
 set band_least_height  5.4
+# The first stage drives its bit over the partitions on M7, some 45 fF with
+# no buffer on the way, which took the x1 flop's output to 740 ps of slew
+set bus_driver_cell    SDFHx4_ASAP7_75t_R
 set smp_occ_cells      {u_occ_smp.*}
 set smp_occ_box        {6.0 10.0}
-set acq_occ_cells      {u_occ_acq.*}
+set acq_occ_cells      {u_occ_acq.* u_rst_acq.*}
 set acq_occ_box        {10.0 10.0}
+# Rows of the host read word's group at the channel's west end are this
+# wide. The error capture's read word fills the width of its pin channel.
+set host_read_cells    {u_smp_regs.hs_rdata*}
+set error_read_cells   {u_capture.read_error_data*}
+set group_width        8.0
 
 # ----------------------------------------------------------------------------
 # Pins
