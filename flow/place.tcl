@@ -46,12 +46,51 @@ insert_spare_cells
 
 # Port buffers
 # Every port that switches meets a buffer first, so the chip sees one known
-# load and drive on each pin, whatever the logic behind it.
+# load and drive on each pin, whatever the logic behind it. A chain that ends
+# on a first-stage bus register leaves its scan_out on a bus net, which is
+# opened to the port buffer alone.
+set port_bus_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && [llength [$net getBTerms]]} {
+    $net setDoNotTouch 0
+    lappend port_bus_nets $net
+  }
+}
 buffer_ports -inputs -outputs
+foreach net $port_bus_nets {
+  $net setDoNotTouch 1
+}
 
 estimate_parasitics -placement
 # scan_en and test_mode stay under case analysis, yet need a buffer tree
 repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
+
+# A port net that meets buffers alone is kept from the later repairs. Setup
+# repair on global routes took out the buffer behind rst_smp_n and left the
+# port on the reset synchronizer's D pin. Port nets that still meet logic
+# (test_mode) stay open, since only a later repair buffers them.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getName] in $clock_ports || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+  set buffers_only 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffers_only 0
+    }
+  }
+  if {!$buffers_only} continue
+  $net setDoNotTouch 1
+  incr port_nets
+}
+puts "place.tcl: $port_nets port nets kept from repair"
 
 detailed_placement
 improve_placement
