@@ -4,7 +4,7 @@
 # The partition nlc_branch is a hardened block, placed twice, and is timed
 # here by its Liberty. Its own configuration is signoff/nlc_branch.toml.
 include  = "signoff/nlc_b2.limits.toml"
-design   = "design2.json"
+design   = "designs/nlc_b2.json"
 patience = 3
 
 [files]

@@ -19,12 +19,21 @@ VARIANT_CHECKS   := $(foreach count,$(BRANCHES_VARIANTS),check-variant-$(count))
 # ----------------------------------------------------------------------------
 # Variant descriptions
 # ----------------------------------------------------------------------------
-# design2.json and design3.json are generated from design.json and committed.
-# Edit design.json, then run make variants and commit the result.
-variants: $(VARIANT_FILES)
+# design2.json, design3.json and the descriptions of the two levels in designs/
+# are generated from design.json and committed. Edit design.json, then run
+# make variants and commit the result.
+LEVEL_FILES := designs/nlc_b2.json designs/nlc_branch.json
+
+variants: $(VARIANT_FILES) $(LEVEL_FILES)
 
 $(VARIANT_FILES): design%.json: design.json signoff/design_variant.py
 	$(PYTHON) signoff/design_variant.py design.json --branches $* --output $@
+
+designs/nlc_b2.json: design.json signoff/design_variant.py
+	$(PYTHON) signoff/design_variant.py design.json --top --output $@
+
+designs/nlc_branch.json: design.json signoff/design_variant.py
+	$(PYTHON) signoff/design_variant.py design.json --partition --output $@
 
 # Committed against generated, byte for byte
 # VARIANTS_COMMITTED is the folder of the committed files, with its slash.
@@ -36,7 +45,9 @@ check_variant = $(PYTHON) signoff/design_variant.py design.json --branches $(1) 
 check-variants:
 	@failed=0; \
 	$(foreach count,$(BRANCHES_VARIANTS),$(call check_variant,$(count)) || failed=$$((failed + 1));) \
-	test $$failed = 0 || { echo "check-variants: $$failed of $(words $(BRANCHES_VARIANTS)) differ"; exit 1; }
+	$(PYTHON) signoff/design_variant.py design.json --top --check $(VARIANTS_COMMITTED)designs/nlc_b2.json || failed=$$((failed + 1)); \
+	$(PYTHON) signoff/design_variant.py design.json --partition --check $(VARIANTS_COMMITTED)designs/nlc_branch.json || failed=$$((failed + 1)); \
+	test $$failed = 0 || { echo "check-variants: $$failed of $$(( $(words $(BRANCHES_VARIANTS)) + 2 )) differ"; exit 1; }
 
 $(VARIANT_CHECKS): check-variant-%:
 	@$(call check_variant,$*)
@@ -46,7 +57,9 @@ VARIANTS_BAD := $(VARIANTS_BUILD)/bad
 
 check-variants-bad:
 	@mkdir -p $(VARIANTS_BAD)
+	@mkdir -p $(VARIANTS_BAD)/designs
 	@cp $(VARIANT_FILES) $(VARIANTS_BAD)/
+	@cp $(LEVEL_FILES) $(VARIANTS_BAD)/designs/
 	@sed 's/"NLC_BRANCHES": 2/"NLC_BRANCHES": 3/' design2.json > $(VARIANTS_BAD)/design2.json
 	@if $(MAKE) --no-print-directory -f signoff/variants.mk check-variants PYTHON=$(PYTHON) \
 	      BRANCHES_VARIANTS="$(BRANCHES_VARIANTS)" VARIANTS_COMMITTED=$(VARIANTS_BAD)/ \
