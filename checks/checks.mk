@@ -450,11 +450,14 @@ CHECK_BRANCH_SPARES := $(CHECK_BRANCH_DEF) $(BRANCH_BUILD)/place/spares.rpt $(BR
 check-spares: check-spares-b2 check-spares-branch
 
 check-spares-b2: $(CHECK_B2_SPARES) $(CHECK_B2_MARKS)
-	$(call run_check,spares nlc_b2,$(CHECK_BUILD)/spares/nlc_b2.log,$(call spares,nlc_b2,$(CHECK_B2_SPARES),$(CHECK_B2_MARKS)))
+# The top's share of spares is judged over the block, with both copies
+SPARES_COPIES := --copies 2 --block-groups $(BRANCH_BUILD)/place/spares.rpt --block-counts $(BRANCH_BUILD)/synth/counts.rpt
+
+	$(call run_check,spares nlc_b2,$(CHECK_BUILD)/spares/nlc_b2.log,$(call spares,nlc_b2,$(CHECK_B2_SPARES),$(CHECK_B2_MARKS)) $(SPARES_COPIES))
 
 check-spares-branch: $(CHECK_BRANCH_SPARES) $(CHECK_BRANCH_MARKS)
 	$(call run_check,spares nlc_branch,$(CHECK_BUILD)/spares/nlc_branch.log,\
-	  $(call spares,nlc_branch,$(CHECK_BRANCH_SPARES),$(CHECK_BRANCH_MARKS)))
+	  $(call spares,nlc_branch,$(CHECK_BRANCH_SPARES),$(CHECK_BRANCH_MARKS)) --count-at-top)
 
 # The partition's database with the mark of spare_g000_nand2_1 taken off
 define unmarked_tcl
@@ -478,7 +481,7 @@ $(CHECK_BUILD)/bad/$(CHECK_BLOCK)_unmarked.txt: $(CHECK_BUILD)/bad/$(CHECK_BLOCK
 
 check-spares-unmarked: $(CHECK_BUILD)/bad/$(CHECK_BLOCK)_unmarked.txt $(CHECK_BRANCH_SPARES)
 	$(call expect_failure,spares unmarked,$(CHECK_BUILD)/bad/spares_unmarked.log,spare_g000_nand2_1 (nand2) has no dont_touch mark,\
-	  $(call spares,nlc_branch,$(CHECK_BRANCH_SPARES),$<))
+	  $(call spares,nlc_branch,$(CHECK_BRANCH_SPARES),$<) --count-at-top)
 
 # Input B of the top's first NOR2 spare taken off its tie net
 $(CHECK_BUILD)/bad/spare_open_input.def: $(CHECK_B2_DEF)
@@ -488,7 +491,7 @@ $(CHECK_BUILD)/bad/spare_open_input.def: $(CHECK_B2_DEF)
 
 check-spares-open-input: $(CHECK_BUILD)/bad/spare_open_input.def $(B2_BUILD)/place/spares.rpt $(B2_BUILD)/synth/counts.rpt $(CHECK_B2_MARKS)
 	$(call expect_failure,spares open input,$(CHECK_BUILD)/bad/spares_open_input.log,spare_g000_nor2_0 B open,\
-	  $(call spares,nlc_b2,$< $(B2_BUILD)/place/spares.rpt $(B2_BUILD)/synth/counts.rpt,$(CHECK_B2_MARKS)))
+	  $(call spares,nlc_b2,$< $(B2_BUILD)/place/spares.rpt $(B2_BUILD)/synth/counts.rpt,$(CHECK_B2_MARKS)) $(SPARES_COPIES))
 
 # ----------------------------------------------------------------------------
 # Proof that the converter's drain compare mutant changes no output

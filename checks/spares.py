@@ -408,7 +408,7 @@ def connections(layout, name, kind):
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
-def check(level, layout, groups, logic_cells, marks):
+def check(level, layout, groups, logic_cells, marks, blocks=(0, 0), count_at_top=False):
     faults = {item: [] for item in ("mix", "tie", "used", "clock", "mark", "reach", "count")}
     roots = ROOTS[level]
     spares = expected_spares(groups)
@@ -500,11 +500,21 @@ def check(level, layout, groups, logic_cells, marks):
         faults["reach"].append(f"{plural(beyond, 'register')} beyond {REACH_UM:.0f} um, "
                                f"worst {worst[1]} at {worst[0]:.2f} um from {worst[2]}")
 
-    # Share of the logic cells
+    # Share of the logic cells, over the block: at the top the partition
+    # copies' own spares and logic cells count too, since the top's groups
+    # are spaced for reach over its sparse logic between the macros
     counted = sum(1 for _, kind, _, _ in present.values() if kind != "tielo")
     share = 100.0 * counted / logic_cells if logic_cells else 0.0
-    if not SHARE_PERCENT[0] <= share <= SHARE_PERCENT[1]:
-        faults["count"].append(f"{counted} spares are {share:.2f} % of {logic_cells} logic cells, "
+    block_counted = counted + blocks[0]
+    block_cells = logic_cells + blocks[1]
+    block_share = 100.0 * block_counted / block_cells if block_cells else 0.0
+    if blocks[1]:
+        print(f"count over the block: {block_counted} spares, {block_share:.2f} % of {block_cells} logic cells "
+              f"with the partition copies")
+    if count_at_top:
+        print(f"count: the share of this level ({share:.2f} %) is judged over the block, in the top's check")
+    elif not SHARE_PERCENT[0] <= block_share <= SHARE_PERCENT[1]:
+        faults["count"].append(f"{block_counted} spares are {block_share:.2f} % of {block_cells} logic cells, "
                                f"outside {SHARE_PERCENT[0]:.0f} to {SHARE_PERCENT[1]:.0f} %")
 
     # Summary
@@ -539,7 +549,8 @@ def check(level, layout, groups, logic_cells, marks):
               + ", ".join(f"{item} {count}" for item, count in failed.items()) + ")")
         return 1
     print(f"PASS spares {level}: {len(groups)} groups of the full mix, tied and open, marked dont_touch, "
-          f"flop clocks on their roots, worst reach {worst[0]:.2f} um, {share:.2f} % of the logic cells")
+          f"flop clocks on their roots, worst reach {worst[0]:.2f} um, {share:.2f} % of the level's logic cells"
+          + (f", {block_share:.2f} % of the block's" if blocks[1] else ""))
     return 0
 
 
@@ -551,13 +562,24 @@ def main():
     parser.add_argument("--counts", required=True)
     parser.add_argument("--marks", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--copies", type=int, default=0, help="partition copies counted with the top")
+    parser.add_argument("--count-at-top", action="store_true", help="the partition: its share counts at the top")
+    parser.add_argument("--block-groups", help="the partition's group list")
+    parser.add_argument("--block-counts", help="the partition's synthesis counts")
     arguments = parser.parse_args()
 
     groups = read_groups(arguments.groups, list(ROOTS[arguments.level]))
     logic_cells = read_count(arguments.counts)
     marks = read_marks(arguments.marks)
     layout = Layout(arguments.def_file, read_lef(arguments.lef))
-    return check(arguments.level, layout, groups, logic_cells, marks)
+    blocks = (0, 0)
+    if arguments.copies:
+        if not (arguments.block_groups and arguments.block_counts):
+            raise ValueError("--copies needs --block-groups and --block-counts")
+        block_groups = read_groups(arguments.block_groups, list(ROOTS["nlc_branch"]))
+        block_spares = sum(1 for _, kind, _, _ in expected_spares(block_groups).values() if kind != "tielo")
+        blocks = (arguments.copies * block_spares, arguments.copies * read_count(arguments.block_counts))
+    return check(arguments.level, layout, groups, logic_cells, marks, blocks, arguments.count_at_top)
 
 
 if __name__ == "__main__":
