@@ -4,7 +4,8 @@
 
 TOP            := nlc
 LEVEL          := nlc_b2
-NUM            ?= 4
+# Layout threads of the top, pinned: the layout repeats exactly only at one count
+NUM            ?= 8
 BRANCHES       := 2
 BUILD          ?= build/b2
 RTL_LIST       ?= rtl/files.f
