@@ -194,7 +194,7 @@ PYTHON_EXE ?= python3
 
 .PHONY: doc-picture doc-pin-map
 doc-picture: $(FINAL_DIR)/$(TOP).def
-	$(PYTHON_EXE) flow/floorplan_picture.py --def $< --lef $(LEF_FILES) --output doc/nlc_layout.png --width 900
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $< --lef $(LEF_FILES) --output doc/nlc_b2_layout.png --width 900
 
 doc-pin-map: $(FINAL_DIR)/$(TOP).def
 	python3 flow/pin_map.py --def $< --output doc/pin_map.rst

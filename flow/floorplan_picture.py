@@ -413,15 +413,16 @@ def main():
     for index, box in enumerate(partitions):
         plate_label(f"partition {', '.join(sorted(masters['partition']))}, copy {index}", box.center().x,
                     box.center().y)
-    # Each capture group stands in two rows, labelled apart
+    # Each capture slice stands in a column of its own, labelled apart
     for label in ("input capture", "error capture"):
-        rows = {}
+        columns = {}
         for name, _, box in macros:
             if group_of(name, MACRO_GROUPS)[0] == label:
-                rows.setdefault(box.bottom, db.DBox())
-                rows[box.bottom] += box
-        for row in rows.values():
-            plate_label(f"{label} ({counts[label] // len(rows)})", row.center().x, row.center().y)
+                columns.setdefault(box.left, db.DBox())
+                columns[box.left] += box
+        for column in columns.values():
+            plate_label(f"{label} ({counts[label] // len(columns)})", column.center().x, column.center().y,
+                        rotate=True)
     calibration = group_boxes["calibration"]
     plate_label(f"calibration ({counts['calibration']})", calibration.center().x, calibration.center().y,
                 rotate=True)
