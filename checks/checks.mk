@@ -23,7 +23,8 @@ CHECK_FAILURE_CASES := check-flat-timing-tight check-clock-tree-no-spef check-cl
                        check-floorplan-scan-armed check-levels-slvt check-occ-netlist-and-gate \
                        check-spares-unmarked check-spares-open-input check-reset-x-unreset
 
-.PHONY: checks checks-bad $(CHECK_TARGETS) $(CHECK_FAILURE_CASES) check-mutant-drain check-mutant-drain-bad
+.PHONY: checks checks-bad $(CHECK_TARGETS) $(CHECK_FAILURE_CASES) check-mutant-drain check-mutant-drain-bad \
+        check-mutant-slot check-mutant-slot-bad check-mutant-error check-mutant-error-bad
 
 checks: $(CHECK_TARGETS)
 
@@ -509,3 +510,25 @@ check-mutant-drain-bad:
 	@mkdir -p $(CHECK_BUILD)/bad
 	$(PYTHON) checks/mutant_drain_proof.py --rtl $(CHECK_RTL_DIR) --work $(CHECK_BUILD)/bad/mutant_drain --bad 2>&1 | \
 	  tee $(CHECK_BUILD)/bad/mutant_drain.log; test "$${PIPESTATUS[0]}" -eq 0
+
+# Proofs of the partition's slot and error window mutants, under rules that
+# the top keeps at the partition's ports
+check-mutant-slot:
+	@mkdir -p $(CHECK_BUILD)
+	$(PYTHON) checks/mutant_slot_proof.py --rtl $(CHECK_RTL_DIR) --work $(CHECK_BUILD)/mutant_slot 2>&1 | \
+	  tee $(CHECK_BUILD)/mutant_slot.log; test "$${PIPESTATUS[0]}" -eq 0
+
+check-mutant-slot-bad:
+	@mkdir -p $(CHECK_BUILD)/bad
+	$(PYTHON) checks/mutant_slot_proof.py --rtl $(CHECK_RTL_DIR) --work $(CHECK_BUILD)/bad/mutant_slot --bad 2>&1 | \
+	  tee $(CHECK_BUILD)/bad/mutant_slot.log; test "$${PIPESTATUS[0]}" -eq 0
+
+check-mutant-error:
+	@mkdir -p $(CHECK_BUILD)
+	$(PYTHON) checks/mutant_error_proof.py --rtl $(CHECK_RTL_DIR) --work $(CHECK_BUILD)/mutant_error 2>&1 | \
+	  tee $(CHECK_BUILD)/mutant_error.log; test "$${PIPESTATUS[0]}" -eq 0
+
+check-mutant-error-bad:
+	@mkdir -p $(CHECK_BUILD)/bad
+	$(PYTHON) checks/mutant_error_proof.py --rtl $(CHECK_RTL_DIR) --work $(CHECK_BUILD)/bad/mutant_error --bad 2>&1 | \
+	  tee $(CHECK_BUILD)/bad/mutant_error.log; test "$${PIPESTATUS[0]}" -eq 0
