@@ -201,7 +201,7 @@ doc-pin-map: $(FINAL_DIR)/$(TOP).def
 
 # Static drop maps of a sign-off run at the slow corner's 0.63 V, red at the
 # top's share of 12.6 mV
-IR_MAP_RUN  ?= $(SIGNOFF_OUT)
+IR_MAP_RUN  ?= build/signoff/$(LEVEL)
 IR_MAP_NAME ?= $(LEVEL)
 
 .PHONY: doc-ir-map
@@ -221,37 +221,52 @@ ci:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The top is signed off on the routed partition's views. The target builds the
-# final layout, runs the sign-off command on the top's configuration, then
-# the table of its worst paths, the bench at the other BRANCHES values, the
-# equivalence proof with its planted fault, and the hand-off views with their
-# checks and the pin reach route. SIGNOFF_OPTIONS takes --record or --release.
-# SIGNOFF_JOBS sets the cores of the sign-off command alone, since the layout
-# repeats exactly only at a fixed NUM.
-SIGNOFF_CONFIG  ?= signoff/$(LEVEL).toml
-SIGNOFF_OUT     ?= build/signoff/$(LEVEL)
+# Both levels are built from the sources and signed off in turn: the
+# partition on its routed layout, then the top on the partition's views, whose
+# levels check reads the partition's report. Only SIGNOFF PASS passes each.
+# The project's own checks across the levels, both equivalence proofs, the
+# bench at the other BRANCHES values and the hand-off views follow.
+# SIGNOFF_OPTIONS takes --record or --release, SIGNOFF_JOBS sets the cores of
+# the sign-off command alone, since a layout repeats exactly only at its pinned
+# thread count.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_JOBS    ?= $(NUM)
+SIGNOFF_ROOT    ?= build/signoff
 
-signoff: $(FINAL_DIR)/$(TOP).gds
+# $(call signoff_level,LEVEL)
+define signoff_level
+@mkdir -p $(SIGNOFF_ROOT)
+signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ROOT)/$(1) $(SIGNOFF_OPTIONS) 2>&1 | \
+  tee $(SIGNOFF_ROOT)/$(1).log; test "$${PIPESTATUS[0]}" -eq 0
+@# Only a pass is signed off: an open verdict also exits 0
+@grep -q '^SIGNOFF PASS' $(SIGNOFF_ROOT)/$(1).log || { echo "make signoff: $(1) is not SIGNOFF PASS"; exit 1; }
+endef
+
+.PHONY: signoff signoff-branch signoff-b2
+signoff:
+	$(MAKE) branch-views NUM=$(NUM)
+	$(MAKE) b2-final NUM=$(NUM)
+	$(MAKE) signoff-branch signoff-b2
+	$(MAKE) -j 3 --output-sync=recurse signoff-after NUM=$(NUM) PATHS_RUN=$(SIGNOFF_ROOT)/nlc_b2
+
+signoff-branch:
+	$(call signoff_level,nlc_branch)
+
+signoff-b2:
 	@test "$(BRANCH_VIEWS)" = final || { echo "make signoff: the top is signed off on the final partition views only"; exit 1; }
-	@mkdir -p $(dir $(SIGNOFF_OUT))
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_OPTIONS) 2>&1 | tee $(SIGNOFF_OUT).log; \
-	  test "$${PIPESTATUS[0]}" -eq 0
-	@# Only a pass is signed off: an open verdict also exits 0
-	@grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT).log || { echo "make signoff: the verdict is not SIGNOFF PASS"; exit 1; }
-	$(MAKE) -j 3 --output-sync=recurse signoff-after NUM=$(NUM) PATHS_RUN=$(SIGNOFF_OUT)
+	$(call signoff_level,nlc_b2)
 
 # The steps after the sign-off command, in three independent groups. Within a
 # group the steps run one after the other (-j1), since a check and its failure
 # case share their reference files.
-.PHONY: signoff-after signoff-paths signoff-equivalence signoff-views
-signoff-after: signoff-paths signoff-equivalence signoff-views
+.PHONY: signoff-after signoff-paths signoff-checks signoff-views
+signoff-after: signoff-paths signoff-checks signoff-views
 
 signoff-paths:
 	$(MAKE) -j1 worst-paths worst-paths-bad check-variants check-variants-bad branches-bench
 
-signoff-equivalence:
+signoff-checks:
+	$(MAKE) -j1 -f checks/checks.mk checks checks-bad
 	$(MAKE) -j1 equivalence NUM=4
 
 signoff-views:
@@ -263,7 +278,7 @@ EARLY_OUT ?= $(BUILD)/signoff/early
 .PHONY: b2-early
 b2-early: $(PLACE_DIR)/$(TOP).def
 	@mkdir -p $(dir $(EARLY_OUT))
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM) --early $< --out $(EARLY_OUT) 2>&1 | tee $(EARLY_OUT).log; \
+	signoff run signoff/$(LEVEL).toml -j $(NUM) --early $< --out $(EARLY_OUT) 2>&1 | tee $(EARLY_OUT).log; \
 	  test "$${PIPESTATUS[0]}" -eq 0
 
 clean-b2:
