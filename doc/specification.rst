@@ -1816,6 +1816,70 @@ across the levels on the extracted layouts of both, and a flat timing script
 times each level's final netlist with its extracted wires, both copies, every
 mode, SS and FF, beside the sign-off command.
 
+The skew is the spread of the late arrivals (5% late derate) over every
+clk_smp register of both levels, and the clock tree check judges it against
+60 ps. The spread from the earliest early to the latest late arrival is
+reported beside it and not judged, because sign-off judges the on-chip
+variation between launch and capture in the slack. Neither level can take the
+whole 60 ps, since a partition whose registers lie within 30 ps of their own
+mean and a top within 30 ps of its own, with the partition's clock pin
+balanced to about 10 ps by its model, spread 70 ps together. The skew is
+therefore shared as listed below.
+
+.. list-table:: Skew shares of clk_smp
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Share
+     - Level
+     - Skew
+   * - registers of the partition around its own mean
+     - nlc_branch
+     - 30 ps
+   * - top registers and the balanced partition clock pins
+     - nlc_b2
+     - 20 ps
+   * - partition model against its layout, and the two copies
+     - both
+     - 10 ps
+   * - total
+     -
+     - 60 ps
+
+The routed layouts of run 20 gave the figures below at SS with the derates,
+from the top's final clock report, in which the partitions are timed by
+their models.
+
+.. list-table:: Insertion delay and skew of clk_smp, run 20
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - func and capture
+     - shift (clk_shift)
+   * - insertion to the two partition clock pins
+     - 157.4 and 158.3 ps
+     - 164.4 and 165.2 ps
+   * - insertion to the partition registers
+     - 263.6 to 315.8 ps
+     - 270.4 to 322.8 ps
+   * - insertion to the top registers
+     - 255.3 to 309.4 ps
+     - 262.0 to 318.6 ps
+   * - skew, spread of the late arrivals
+     - 31.7 ps
+     - 31.7 ps
+   * - spread from the earliest early to the latest late arrival
+     - 60.5 ps
+     - 60.7 ps
+
+The largest insertion is 322.8 ps against 380 ps. The partition's timing
+models carry its 5% derates, and the top applies its own 5% to the model's
+arcs again, so the arrivals inside the partitions hold about 5 to 8 ps of
+extra pessimism. The clock tree check over both levels, which reads the
+netlists and extracted wires of both levels and no model, had not given its
+verdict on run 20's layout when these figures were taken.
+
 Scan chains of the levels
 -------------------------
 
@@ -1839,7 +1903,7 @@ are listed below.
      - smp
      - 10
      - 0 to 9
-     - 851 to 852 (run 19 trial placement)
+     - 851 to 852
    * - nlc_branch, copy 1
      - smp
      - 10
@@ -1848,18 +1912,21 @@ are listed below.
    * - nlc_b2
      - smp
      - 6
-     - among 20 to 31
-     - set by the top's stitching
+     - 20, 21, 22, 27, 30, 31
+     - 493 to 494
    * - nlc_b2
      - acq
      - 3
-     - among 20 to 31
-     - set by the top's stitching
+     - 23, 25, 28
+     - 363 to 364
    * - nlc_b2
      - fab
      - 3
-     - among 20 to 31
-     - set by the top's stitching
+     - 24, 26, 29
+     - 37 to 38
+
+The lengths are those of the chain reports of run 20's placements. A
+domain's bits at the top are not contiguous.
 
 A shift takes as many clk_shift edges as the longest chain has flops. The
 partition's chains are about twice as long as release 2.1's (414), so a scan
@@ -1903,6 +1970,13 @@ straps are its supply pins, on which the top's M8 straps land. The two
 levels use the whole 3%, counted from the block's M9 pins. Unlike release
 2.1, whose plan kept 1.0% back for the chip grid, none of it is left for the
 grid that feeds the eight instances.
+
+The partition's drop is taken with its M7 straps held at the supply along
+their whole length, while the top feeds them only where its M8 straps cross,
+every 10.8 um for each net. The drop along the straps between two crossings,
+about 0.1%, is counted by neither level. The partition's sign-off run of run
+20 gave 4.04 mV on VDD and 4.01 mV on VSS (0.64%) against its 6.3 mV. The
+top's drop has not been measured yet.
 
 Routing layers of the levels
 ----------------------------
@@ -1969,39 +2043,76 @@ times its east and west edges. With run 19's figures it comes out as below.
     die width  = 1.6 * 178.470 = 285.552 um, core 283.392 um = 5,248 sites
     core       = 283.392 x 176.310 um                   = 49,964.8 um2
 
-The rule's outline holds 59.0% at the synthesized area and 63.0% with the
-growth. The trial floorplan of the top (run 19) needs two least sizes beside
-it. The stack of two partitions, the 20 um channel between them and the two
-bus stage bands need a die 181.16 um high. The west block, the partitions and
-the east block side by side need a die 328.15 um wide, or 205.09 um high at
-the edge ratio. Run 19's figures are listed below.
+The layout cannot be drawn at that outline, because the partitions, the
+capture columns and the channels between them need more room than the area
+rule leaves. The floorplan stage therefore takes the largest of three die
+heights: the one of the area rule, the one of the partition stack, and the
+one of the widths side by side at the edge ratio. The area rule now counts
+each partition by the cells of its routed layout (8,589.5 um2 a copy), which
+gives a die 176.78 um high. The stack and the widths are derived below from
+the rules of section Floorplan of the top.
 
-.. list-table:: Outline figures of run 19
+::
+
+    first origin = 1.08 + 5.4 (south band), up to the 8.64 um grid  =   8.640 um
+    pitch        = 73.980 + 20.0, up to the 8.64 um grid           =  95.040 um
+    channel      = 95.040 - 73.980                                 =  21.060 um
+    core height  = 8.640 + 95.040 + 73.980 + 5.4 (north band) - 1.08
+                                                                   = 181.980 um = 674 rows
+    die height   = 181.980 + 2 * 1.08                              = 184.140 um
+
+    west block   = 2 * 8.36 + 5.5 + 0.108 + 16.72 + 18.0           =  57.048 um
+    east block   = 9.0 + 4 * 8.36 + 2 * 0.108 + 5.5 + 5.5          =  53.656 um
+    core width   = 57.048 + 178.794 + 53.656 + 1.728 (grid step)   = 291.226 um
+    die height   = (291.226 + 2 * 1.08) / 1.6                      = 183.366 um
+
+    die          = 1.6 * 184.140 = 294.624 um wide, 184.140 um high = 54,252 um2
+    core         = 292.464 x 181.980 um (5,416 sites)              = 53,222.6 um2
+
+The stack sets the height, and the width follows at the edge ratio. The
+least channel between the partitions (20 um) and the least gap between the
+calibration SRAMs and the partitions (18 um) are those at which the top
+routes. At the outline that meets the rule (288.576 x 180.360 um, with a
+12.42 um channel and a 15 um gap), the column floorplan placed at 63.2%, but
+the repair on global routes buffered 4,271 long wires with 9,396 buffers,
+setup fell to -543 ps, and 3,437 edges overflowed at the partitions' west
+pins and at the pin edge of the east columns (run 20, attempt 1).
+
+The outlines are listed below.
+
+.. list-table:: Outlines of the top
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 36 32 32
 
    * - Outline
      - Die
-     - Utilization
+     - Utilization over both levels
    * - one-branch rule from the first synthesis
      - 285.552 x 178.470 um
      - 63.0% with growth
-   * - trial floorplan of the top, set by its width
-     - 328.320 x 205.200 um, core 326.160 x 203.040 um
-     - 44.5% at the synthesized area, 47.5% with growth, top occupancy
-       60.26%
-   * - trial floorplan of the partition
-     - 178.794 x 73.980 um, core 176.634 x 71.820 um
-     - 63.06% at the synthesized area
+   * - capture rows, trial floorplan (run 19)
+     - 328.320 x 205.200 um
+     - 47.5% with growth
+   * - capture columns at the rule, attempt 1 (run 20)
+     - 288.576 x 180.360 um
+     - 63.2% placed, global route failed
+   * - capture columns, committed (run 20)
+     - 294.624 x 184.140 um
+     - 59.9% placed, 60.7% final
 
-The stack needs 2.7 um more height than the rule gives, and the three blocks
-side by side need 42.6 um (15%) more width. At the trial outline the block
-holds 47.5% with growth, against the 63% target. This miss stands until the
-top's floorplan is changed. The west and east
-blocks spend their width on capture rows of six macros, and the east block
-holds little logic between its rows in run 19's trial placement, so the
-arrangement of the capture macros is where width can be won. The outline
-joins the locked limits at RTL freeze.
+The committed outline misses the 63% target by 2.3 points, and the miss
+stands. Its cause is the room for routing. The top holds 3,887 um2 of cells
+in a core of 53,222.6 um2, so its area is set by the macros, the partition
+outlines and the channels, which take 78.1% of the core (the top's
+occupancy). The partitions count by their cells, 64.9% of their outlines. At
+63% the block's 32,301.7 um2 of cells and macros would need a core of
+51,272 um2, which is about the core of attempt 1, and that outline did not
+route. The outline joins the locked limits at RTL freeze.
+
+Run 19's first top floorplan placed the capture macros in rows of six,
+north and south of a west and an east block. The rows set the width, and
+the block held 47.5% at a die of 328.320 x 205.200 um (48.2% routed at
+332.208 x 207.630 um). That arrangement is retired.
 
 Floorplan of the partition
 --------------------------
@@ -2031,31 +2142,87 @@ rules of section Spare cells (30 groups in the trial placement of run 19).
 Floorplan of the top
 --------------------
 
-The data flow stays west to east. The two partitions stand in the middle,
-copy 0 to the south, with a channel of 20 um between them, and the lanes
-run west to east through each. The west block holds the input capture macros
-in a row of six along the north edge (banks 0 and 1) and a row of six along
-the south edge (banks 2 and 3), both calibration SRAMs in the band between
-the rows, turned with their pins to the east, and the ingress west of them
-next to the sample pins. Copy 0's SRAM stands next to the partitions and copy
-1's west of it across a channel, and each calibration store sits in the
-channel on its SRAM's pin side. The east block holds the error capture macros
-in the same two rows, out to the east edge, and the branch sum, the
-subtraction and the output registers between the rows, next to the error and
-output pins. The delay-matched samples, the register paths and the clock
-branches to the east cross in the channel between the partitions, where the
-delay line's stages serve as transport. The capture macros stand in pairs back
-to back (orientations N and FN), as in release 2.1. In run 19's trial
-floorplan the partitions stand at x = 74.304 um, copy 0 from y = 17.280 um and
-copy 1 from y = 111.260 um.
+The data flow stays west to east. The two partitions stand one above the
+other in the middle, copy 0 to the south, with the origins (58.752, 8.640) um
+and (58.752, 103.680) um and a 21.06 um channel between them. An origin lies
+on a grid of 1.728 um in x and 8.64 um in y. These are common multiples of
+the site width and the M5 and M7 pitches, and of the row height and the M4
+and M6 pitches, so the partitions' rows and pins meet the top's
+rows and tracks. The layout of run 20 is drawn below, from its final DEF by
+``make doc-picture``.
 
-The bus no longer needs a column beside the data path. Its first stage is
-fenced in a band under the partitions along the south edge and its second in
-a band over them along the north edge, and its 544 nets run south to north on
-M7 over the partitions and the channel. The bus pins lie within the
-partitions' width, 4 um inside their west and east edges, bit for bit in line
-on the south and north edges. The calibration SRAMs stay clear of the bus
-stages. The smp OCC sits at the west edge next to ``clk_smp``, and the acq
-OCC and its reset synchronizer in the south band. The AHB-Lite, scan, test
-and reset pins lie on the south edge east of the partitions, and ``clk_acq``
-west of the bus pins.
+.. image:: nlc_b2_layout.png
+
+The capture macros stand in columns of four, one bank to a row from the
+south. A column holds the four banks of one slice, because one write data
+register of a slice feeds every bank. With one input slice east of the
+partitions, about 104 wires cross to it (32 write bits, 32 read bits and 10
+controls for each of the four banks). A whole bank in the east would need
+about 202. Two columns stand back to back (orientations R0 and MY) or face
+each other across a 5.5 um pin channel. The columns and the calibration
+SRAMs are listed below from west to east.
+
+.. list-table:: Macro columns of the top
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Column
+     - West edge
+     - Placement
+   * - input capture, slice 0
+     - 1.080 um
+     - pins east, at the west edge next to the ingress
+   * - input capture, slice 1
+     - 14.958 um
+     - pins west, facing slice 0 across the channel, which also holds the
+       ingress registers
+   * - calibration SRAMs
+     - 23.436 um
+     - back to back with slice 1, pins east, copy 0's SRAM level with
+       partition 0 and copy 1's with partition 1
+   * - input capture, slice 2
+     - 246.564 um
+     - pins west, facing the partitions' output edge across 9 um
+   * - error capture, slice 0
+     - 255.042 um
+     - back to back with input slice 2, pins east
+   * - error capture, slice 1
+     - 268.920 um
+     - pins west, facing error slice 0 across the channel
+   * - error capture, slice 2
+     - 277.398 um
+     - back to back with error slice 1, pins east, facing the strip along
+       the east edge where the error port registers stand
+
+Each calibration store sits in the 18.6 um gap between its SRAM and its
+partition, whose inputs all lie on its west edge. The registers of the host
+read word stand at the west end of the channel, next to most of their
+sources, so that only the error capture's word and the registered read word
+cross to the east. The error capture's read word (96 registers) stands in the
+pin channel between error slices 0 and 1.
+
+The bus needs no column beside the data path. Its first stage stands in rows
+along the south edge under the partitions, and its second stage along the
+north edge over them, each register and the gate that drives it placed under
+the pin of its bit. The bus pins lie within the partitions' width, 4 um
+inside their west and east edges, bit for bit in line on the south and north
+edges. The 544 bus nets run south to north on M7 over the partitions and the
+channel, straight and with no repair buffer. Each is driven by an SDFHx4
+first-stage flop, which drives its 45 fF without a buffer, where an x1 flop
+gave up to 740 ps of slew. The calibration SRAMs stay clear of the bus
+stages.
+
+The east mouth of the channel, at the pin edge of input slice 2 (x about
+246 um), is where the bus nets, the capture read bank select and the error
+read word met in run 20's first routes. Keeping the bus nets from repair and
+placing the error read word between error slices 0 and 1 cleared it.
+
+The smp OCC is fenced at the west end of the channel, level with the
+``clk_smp`` pin, and its tree runs east along the channel. The acq OCC and
+its reset synchronizer are fenced over the south bus rows west of the
+partitions, beside ``clk_acq``, with ``clk_shift`` next to it. The AHB-Lite, scan, test and
+reset pins lie on the south edge east of the partitions. The top carries 45
+spare groups (765 spares), spaced for reach over its sparse logic between
+the macros, so they make 6.11% of its 12,525 logic cells. With both copies'
+spares the block holds 1,785 spares, 1.51% of its 118,481 logic cells, and
+the spare check judges that share over the block.
