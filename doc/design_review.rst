@@ -602,7 +602,9 @@ placed twice (*Seremban-NLC Specification*, section Two-branch derivative
 NLC-B2). That plan was reviewed before design work by readers who had only the
 requirements and the plan. The findings are DB-1 to DB-4, listed below, and
 each was fixed in the plan. Run 19 holds the trial syntheses and floorplans of
-both levels. The tests and runs that have not run yet are named as such.
+both levels, and run 20 the column floorplan of the top and the first
+sign-off runs of both levels. The tests and runs that have not run yet are
+named as such.
 
 .. list-table::
    :header-rows: 1
@@ -628,9 +630,11 @@ both levels. The tests and runs that have not run yet are named as such.
        west or east edge.
      - Trial floorplan of both levels, run 19: the partition is 178.794 x
        73.980 um, and the top places both copies with the 20 um channel
-       (stack 181.16 um of a 205.2 um die). The outline that the trial needs
-       is wider than the rule's (specification, section Utilization and
-       outline). The top's global route with no overflow has not run yet.
+       (stack 181.16 um of a 205.2 um die). In run 20 the top's column
+       floorplan, with a 21.06 um channel, routed with no overflow in global
+       route and no violation in detailed routing, the 544 bus nets on M7
+       over the partitions. Its outline is larger than the rule's
+       (specification, section Utilization and outline).
    * - DB-2
      - With the input port register at the top and a register at every
        partition input, the estimate path has 13 register stages and a
@@ -702,8 +706,11 @@ findings are DB-5 to DB-12 below.
      - The capture macros stand in columns of back-to-back pairs, four pairs
        high (172.3 um within the 176.3 um core), and the top is drawn at the
        rule's outline.
-     - The top's trial floorplan at the rule's outline, and the utilization
-       check over both levels. Not run yet.
+     - Run 20. At the rule's outline (288.576 x 180.360 um, 63.2 %
+       placed) the columns failed global route with 3,437 overflowed edges.
+       The committed outline of 294.624 x 184.140 um holds 59.9 % placed and
+       60.7 % final, a miss of the 63 % by 2.3 points, which stands. The
+       utilization check over both levels has not run on it yet.
    * - DB-6
      - Copy 1 at y = 111.26 um lies on no row (408.07 rows), no M4 track
        (2,317.9) and no M6 track (1,738.4), so its 664 west and east pins are
@@ -712,8 +719,9 @@ findings are DB-5 to DB-12 below.
      - The partition origins are snapped to 8.64 um in y, the common
        multiple of the row height and the M4 and M6 pitches, and to 1.728 um
        in x.
-     - The top's floorplan script and the floorplan check of the top. Not run
-       yet.
+     - The top's floorplan script places the copies at (58.752, 8.640) and
+       (58.752, 103.680) um in run 20, on the grid. The floorplan check of
+       the top has not run on the column layout yet.
    * - DB-7
      - The budget split leaves no room for the 5 % derates: with the top
        using its 300 ps to the partition inputs and the partition using its
@@ -777,5 +785,8 @@ findings are DB-5 to DB-12 below.
        partition's tree measured 119.7 to 150.0 ps at SS with the derates
        (run 19). The top's tree is built to the partition's insertion delay,
        and the clock tree check over both levels holds the 380 ps.
-     - Clock tree check over both levels. Not run yet on the layouts of
-       record.
+     - Run 20, the top's final clock report at SS with the derates, the
+       partitions timed by their models: 157.4 and 158.3 ps at the
+       partition clock pins, at most 315.8 ps at a register in func and
+       322.8 ps in shift, against 380 ps. The clock tree check over both
+       levels has not given its verdict on these layouts yet.
