@@ -4,6 +4,149 @@ Seremban-NLC Release Notes
 
 .. sectnum::
 
+Release 3.0 (in progress)
+=========================
+
+Release 3.0 is the two-branch derivative NLC-B2, the block at the planned
+``BRANCHES`` = 2 with 26 SRAMs. Its 118,691 synthesized cells are more than
+the sign-off command fits in one level on ASAP7, so it is built in two
+levels: the partition ``nlc_branch``, hardened once and placed twice, and the
+top ``nlc_b2`` (*Seremban-NLC Specification*, section Two-branch derivative
+NLC-B2). Function, ports, pin edges, clocks, modes, the 12-cycle latency and
+every target are those of release 2.1. It is not signed off. Run 19 holds the
+first syntheses and floorplans of both levels, and run 20 the top's column
+floorplan, routed with the partition's final views, and the first sign-off
+runs of both levels. Release 2.1 stays buildable from commit ed9724c.
+
+Changes from 2.1
+----------------
+
+The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and effect
+   * - Two levels: ``nlc_branch`` (FIR, segment evaluator, coefficient bank
+       and adaptation of one branch, no macro) and the top ``nlc_b2``
+     - Each level stays inside what one sign-off run fits (53,064 and
+       12,563 cells in run 19). One RTL serves ``BRANCHES`` 1 to 3, and
+       ``nlc`` instantiates ``nlc_branch`` with no parameter override.
+   * - Every data and control port of the partition is registered inside it
+     - Every boundary path runs from a register of one level to a register
+       of the other. The partition input register is a new stage, the east
+       transport stage is removed and the delay line is one stage longer,
+       so the latency stays exactly 12 cycles.
+   * - ``adapt_a0_enable`` input in place of the parameter ``BRANCH_INDEX``
+     - Both copies are one layout. The top ties it to 1 for branch 0.
+   * - ECO 2 (``COR_SAT``, ID version 2) is part of rtl/ and tb/
+     - ``ID`` reads 0x4E4C0202, whose low byte gives the branch count.
+   * - The top registers the branches' ready bits, and a LOAD, a STORE and a
+       conversion take two more clk_smp cycles
+     - No path leaves one partition and enters one in the same cycle. The
+       bounds of the interface are unchanged.
+   * - Floorplan in columns of capture macros, partitions stacked in the
+       middle on a 1.728 x 8.64 um grid, bus nets on M7 over the partitions
+     - Die 294.624 x 184.140 um, against 231.984 x 144.990 um for release
+       2.1. Pin edges, layers and prefixes are unchanged, and the offsets
+       move with the outline.
+   * - 10 smp chains in each copy on scan bits 0 to 19, and 6 smp, 3 acq
+       and 3 fab chains of the top on bits 20 to 31
+     - The longest chain has 852 flops instead of 414, so a scan load takes
+       about twice as long. The chip's patterns are made for the new
+       netlist.
+   * - Static drop shared as 2.0 % for the top and 1.0 % for the partition
+     - The levels' drops add. None of the 3 % is left for the chip grid.
+   * - The project's checks cover both levels: flat timing and clock trees
+       across the levels, scan shift through the copies, floorplan, layer,
+       scan and spare checks of each level, and utilization, threshold mix,
+       drop and power over both levels
+     - The sign-off command times the top with the partition's models and
+       counts skew over the top's own registers only. The spare share is
+       judged over the block (1,785 spares, 1.51 % of 118,481 logic cells).
+   * - ``make signoff`` builds and signs off the partition, then the top on
+       the partition's views
+     - Only SIGNOFF PASS at each level passes.
+
+Figures
+-------
+
+The figures of run 20's routed layouts are listed below. The timing, clock,
+route and utilization figures come from the flow's reports of the top, since
+the top has not been through sign-off. The partition's drop comes from its
+sign-off run of run 20, and its mutant figures from its mutant check on the
+final bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Figure
+     - Target
+     - Measured
+   * - Setup slack, every mode, SS with 5 % OCV
+     - >= 0
+     - +24.6 ps (clk_smp)
+   * - Hold slack, every mode, FF
+     - >= 0
+     - +7.3 ps
+   * - Global route overflow, router violations
+     - 0
+     - 0 and 0
+   * - Worst insertion, clk_smp over both levels
+     - 380 ps
+     - 315.8 ps func, 322.8 ps shift
+   * - clk_smp skew over both levels, late arrivals
+     - 60 ps
+     - 31.7 ps
+   * - Utilization over both levels
+     - 63 %
+     - 59.9 % placed, 60.7 % final
+   * - Static drop of the partition, VDD and VSS
+     - 1.0 %
+     - 4.04 and 4.01 mV (0.64 %)
+   * - Mutants of the partition, all and control
+     - 26 of 30, 14 of 20
+     - 26 of 30, 18 of 20
+
+Weaknesses that stand
+---------------------
+
+The weaknesses below stand.
+
+- The top is not signed off, and the project's clock tree, floorplan and
+  utilization checks have not given their verdicts on run 20's layout. The
+  top's drop and the block's power have not been measured.
+- Utilization over both levels is 60.7 % against 63 %, a miss of 2.3
+  points. The partitions, the macros and the channels take 78.1 % of the
+  core, and the outline at 63 % (run 20, attempt 1) failed global route with
+  3,437 overflowed edges.
+- The outline is 184.14 um high against the rule's 178.47 um (294.624 um
+  wide against 285.552 um), because the stack of two partitions with a
+  21.06 um channel on the 8.64 um grid and the two bus bands sets its height.
+- The clk_smp spread from the earliest early to the latest late arrival over
+  both levels is 60.5 ps (60.7 ps in shift), above 60 ps. The skew is judged
+  on the late arrivals (31.7 ps), and the variation between launch and
+  capture in the slack.
+- The partition's "all" mutant pool gives 26 of 30, below release 2.1's 29
+  of 30. Two survivors are proved equal at the ports by the project's
+  proofs, which the sign-off figure does not count, and the others were
+  worked through for a case at the top's ports without one being found.
+- The partition's timing models carry its 5 % derates, and the top applies
+  its own 5 % to their arcs again. The top's timing of the partition's clock
+  tree and boundary paths is therefore pessimistic, by about 5 to 8 ps on
+  the insertion delay.
+- The drop along the partition's M7 straps between two of the top's M8
+  crossings, about 0.1 %, is counted by neither level.
+- Three port faults of copy 1 (``adapt_pass_busy`` and
+  ``adapt_convert_busy`` stuck at 0, ``adapt_shadow_ready`` stuck at 1) are
+  masked by copy 0 and cannot be shown at any port.
+- The trial floorplan with capture rows (run 19, 47.5 %) is retired, and its
+  figures are kept only in run 19's record.
+- All weaknesses of release 2.1 that the change does not touch stand.
+
 Release 2.1
 ===========
 
