@@ -57,7 +57,7 @@ The changes are listed below.
      - The longest chain has 852 flops instead of 414, so a scan load takes
        about twice as long. The chip's patterns are made for the new
        netlist.
-   * - Static drop shared as 2.0 % for the top and 1.0 % for the partition
+   * - Static drop divided as 2.0 % for the top and 1.0 % for the partition
      - The levels' drops add. None of the 3 % is left for the chip grid.
    * - The project's checks cover both levels: flat timing and clock trees
        across the levels, scan shift through the copies, floorplan, layer,

@@ -1824,7 +1824,7 @@ variation between launch and capture in the slack. Neither level can take the
 whole 60 ps, since a partition whose registers lie within 30 ps of their own
 mean and a top within 30 ps of its own, with the partition's clock pin
 balanced to about 10 ps by its model, spread 70 ps together. The skew is
-therefore shared as listed below.
+therefore divided as listed below.
 
 .. list-table:: Skew shares of clk_smp
    :header-rows: 1
