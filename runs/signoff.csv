@@ -59,3 +59,23 @@ nlc-eco2,setup_slack_ns,0.023572
 nlc-eco2,synth_cells,64991
 nlc-eco2,timed_endpoints,89112
 nlc-eco2,wire_length_um,600764
+nlc_branch,bench_busy_end_ns,4337
+nlc_branch,bench_busy_start_ns,2043
+nlc_branch,bench_latency_cycles,12
+nlc_branch,bench_occ_acq_spacing_ns,0.8
+nlc_branch,bench_occ_smp_launch_ns,7.349
+nlc_branch,bench_occ_smp_spacing_ns,0.666
+nlc_branch,bench_samples_per_cycle,8
+nlc_branch,cell_area_um2,8589.43
+nlc_branch,core_area_um2,12685.9
+nlc_branch,die_area_um2,13227.2
+nlc_branch,excepted_endpoints,17319
+nlc_branch,exceptions,9
+nlc_branch,hold_slack_ns,0.010721
+nlc_branch,max_delays_ns,15.3332
+nlc_branch,period_ns,0.6666
+nlc_branch,power_mw,27.6067
+nlc_branch,setup_slack_ns,0.020724
+nlc_branch,synth_cells,53064
+nlc_branch,timed_endpoints,60488
+nlc_branch,wire_length_um,267015
