@@ -32,3 +32,9 @@ r17,signoff,1,23.6,0,12.7,0,0,64991,64.25,make signoff on a clean checkout of 3e
 r17b,signoff,1,23.6,0,12.7,0,0,64991,64.25,signoff run --release on run 17's build at 382c173; SIGNOFF PASS 29 checks with the record (22 of 22 figures); exit 0 after 2161 s
 r18,signoff,1,23.6,0,12.7,0,0,64991,64.25,make signoff on a clean checkout of ed9724c with --record; same ECO layout as run 17; SIGNOFF PASS 28 checks; every step after it passed; exit 0 after 3981 s; release 2.1
 r18b,signoff,1,23.6,0,12.7,0,0,64991,64.25,signoff run --release on run 18's build at ed9724c; SIGNOFF PASS 29 checks with the record (22 of 22 figures); exit 0 after 2107 s
+r19a,synthesis,2,,,,,,118691,,nlc_branch 53064 cells and nlc_b2 12563 without the copies; over the 110000 that one level fits
+r19b,route,2,16.3,0,11.3,0,0,58828,68.05,nlc_branch routed at the first attempt; 178.794 x 73.980 um; no M7 signal wire
+r19c,route,2,19.9,0,10.7,0,0,,48.2,nlc_b2 with capture rows; die 332.208 x 207.630 um; 48.2 % over both levels against 63 %
+r19d,route,2,-46.1,-972.1,,0,,,60.5,nlc_b2 columns attempt 2 at 294.624 x 184.140 um; detailed routing held 35 to 85 violations and was stopped; attempt 1 at the rule's 288.576 x 180.360 um overflowed 3437 edges
+r20a,route,2,24.6,0,7.3,0,0,,60.7,nlc_b2 columns routed after the channel mouth was cleared; insertion 315.8 ps; skew 31.7 ps late 60.5 ps widest
+r20b,signoff,2,20.7,0,10.7,0,0,53064,68.05,nlc_branch signoff run with --record in the working checkout; SIGNOFF PASS 26 checks; drop 0.64 %; mutants 26 of 30 and 18 of 20
