@@ -450,10 +450,10 @@ CHECK_BRANCH_SPARES := $(CHECK_BRANCH_DEF) $(BRANCH_BUILD)/place/spares.rpt $(BR
 .PHONY: check-spares-b2 check-spares-branch
 check-spares: check-spares-b2 check-spares-branch
 
-check-spares-b2: $(CHECK_B2_SPARES) $(CHECK_B2_MARKS)
 # The top's share of spares is judged over the block, with both copies
 SPARES_COPIES := --copies 2 --block-groups $(BRANCH_BUILD)/place/spares.rpt --block-counts $(BRANCH_BUILD)/synth/counts.rpt
 
+check-spares-b2: $(CHECK_B2_SPARES) $(CHECK_B2_MARKS)
 	$(call run_check,spares nlc_b2,$(CHECK_BUILD)/spares/nlc_b2.log,$(call spares,nlc_b2,$(CHECK_B2_SPARES),$(CHECK_B2_MARKS)) $(SPARES_COPIES))
 
 check-spares-branch: $(CHECK_BRANCH_SPARES) $(CHECK_BRANCH_MARKS)
