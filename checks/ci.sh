@@ -103,7 +103,7 @@ step occ-netlist "${CHECKS[@]}" check-occ-netlist
 step occ-netlist-bad "${CHECKS[@]}" check-occ-netlist-and-gate
 
 step equivalence wait "$equivalence_pid"
-tail -n 12 build/ci/equivalence.log
+tail -n 20 build/ci/equivalence.log
 
 # Constraints and taps on the placed design of each level
 step signoff-early-branch wait "$early_branch_pid"
