@@ -138,11 +138,13 @@ def read_report(run, layout):
         raise CheckError(f"no sign-off report {path}")
     with open(path) as source:
         report = json.load(source)
+    # The layout may have been copied, so it is found by its file name and
+    # judged by its sum
     inputs = report.get("inputs", {})
-    matches = [name for name in inputs if os.path.realpath(name) == os.path.realpath(layout)]
+    matches = [name for name in inputs if os.path.basename(name) == os.path.basename(layout)]
     if not matches:
-        raise CheckError(f"{path} names no layout {layout} among its inputs")
-    if inputs[matches[0]] != digest(layout):
+        raise CheckError(f"{path} names no {os.path.basename(layout)} among its inputs")
+    if digest(layout) not in [inputs[name] for name in matches]:
         raise CheckError(f"{path} is of another {os.path.basename(layout)} than {layout}")
     return report
 
@@ -211,38 +213,45 @@ def main():
     if not UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1]:
         miss(failures, f"utilization {utilization:.2f} % outside {UTILIZATION_BAND[0]:.0f} to {UTILIZATION_BAND[1]:.0f} %")
 
-    # Static drop of each level within its share, and their sum
-    top_report = read_report(args.top_run, args.top_def)
-    block_report = read_report(args.block_run, args.block_def)
-    top_drop = figure(top_report, "ir_drop_pct", args.top_run)
-    block_drop = figure(block_report, "ir_drop_pct", args.block_run)
-    top_share, block_share = drop_limit(args.top_limits), drop_limit(args.block_limits)
-    print(f"{'static drop, top':<28} {top_drop:12.3f} % (share {top_share:.1f} %, {args.top_run})")
-    print(f"{'static drop, partition':<28} {block_drop:12.3f} % (share {block_share:.1f} %, {args.block_run})")
-    print(f"{'static drop, sum':<28} {top_drop + block_drop:12.3f} % (limit {DROP_TOTAL:.1f} %)")
-    if top_drop > top_share:
-        miss(failures, f"top drop {top_drop:.3f} % over its share {top_share:.1f} %")
-    if block_drop > block_share:
-        miss(failures, f"partition drop {block_drop:.3f} % over its share {block_share:.1f} %")
-    if top_drop + block_drop > DROP_TOTAL:
-        miss(failures, f"summed drop {top_drop + block_drop:.3f} % over {DROP_TOTAL:.1f} %")
+    # Static drop and power of each level, from its sign-off run. A run that
+    # is missing or of another layout is a miss, and the other level's
+    # figures are still shown.
+    figures = {}
+    for level, run, layout, limits in (("top", args.top_run, args.top_def, args.top_limits),
+                                       ("partition", args.block_run, args.block_def, args.block_limits)):
+        try:
+            report = read_report(run, layout)
+            figures[level] = {key: figure(report, key, run) for key in ("ir_drop_pct", "power_mw", "macro_power_mw")}
+        except CheckError as error:
+            miss(failures, f"no {level} drop or power: {error}")
+            continue
+        share = drop_limit(limits)
+        drop = figures[level]["ir_drop_pct"]
+        print(f"{'static drop, ' + level:<28} {drop:12.3f} % (share {share:.1f} %, {run})")
+        print(f"{'power, ' + level:<28} {figures[level]['power_mw']:12.2f} mW ({run})")
+        if drop > share:
+            miss(failures, f"{level} drop {drop:.3f} % over its share {share:.1f} %")
 
-    # Power: the top's run counts each copy at the partition's own run
-    top_power = figure(top_report, "power_mw", args.top_run)
-    block_power = figure(block_report, "power_mw", args.block_run)
-    macro_power = figure(top_report, "macro_power_mw", args.top_run)
-    print(f"{'power, partition':<28} {block_power:12.2f} mW ({args.block_run})")
-    print(f"{'power, block with copies':<28} {top_power:12.2f} mW ({args.top_run}), "
-          f"of which the copies {top.copies * block_power:.2f} mW")
-    if macro_power < top.copies * block_power:
-        miss(failures, f"the top's macro power {macro_power:.2f} mW leaves out the copies "
-                       f"({top.copies} x {block_power:.2f} mW)")
+    # The sum of the drops, and the block's power, which the top's run gives
+    # with each copy counted at the partition's own run
+    if len(figures) == 2:
+        total = figures["top"]["ir_drop_pct"] + figures["partition"]["ir_drop_pct"]
+        copies_power = top.copies * figures["partition"]["power_mw"]
+        print(f"{'static drop, sum':<28} {total:12.3f} % (limit {DROP_TOTAL:.1f} %)")
+        print(f"{'power, block with copies':<28} {figures['top']['power_mw']:12.2f} mW, "
+              f"of which the copies {copies_power:.2f} mW")
+        if total > DROP_TOTAL:
+            miss(failures, f"summed drop {total:.3f} % over {DROP_TOTAL:.1f} %")
+        if figures["top"]["macro_power_mw"] < copies_power:
+            miss(failures, f"the top's macro power {figures['top']['macro_power_mw']:.2f} mW leaves out the copies "
+                           f"({top.copies} x {figures['partition']['power_mw']:.2f} mW)")
 
     if failures:
         print(f"FAIL levels: {', '.join(failures)}")
         return 1
     print(f"PASS levels: SLVT {slvt:.2f} % of the instances of both levels, utilization {utilization:.2f} %, "
-          f"drop {top_drop:.3f} + {block_drop:.3f} %, power {top_power:.2f} mW")
+          f"drop {figures['top']['ir_drop_pct']:.3f} + {figures['partition']['ir_drop_pct']:.3f} %, "
+          f"power {figures['top']['power_mw']:.2f} mW")
     return 0
 
 
