@@ -63,6 +63,12 @@ to     = ["scan_out"]
 modes  = ["func", "capture"]
 reason = "scan_out is read by the tester only while the chains shift, in shift mode, where the chain tail and the port share clk_shift; in functional and capture mode the tail register's clock reaches the port but nothing strobes it"
 
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["g_branch[*].u_branch.scan_in"]
+reason = "the top's scan inputs 0 to 19 reach only the chain heads inside the partition copies, which take them only while scan_en is high, in shift mode, where the port and the chains share clk_shift; in functional and capture mode scan_en is low at every clock edge that the heads see"
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
