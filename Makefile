@@ -247,7 +247,7 @@ signoff:
 	$(MAKE) branch-views NUM=$(NUM)
 	$(MAKE) b2-final NUM=$(NUM)
 	$(MAKE) signoff-branch signoff-b2
-	$(MAKE) -j 3 --output-sync=recurse signoff-after NUM=$(NUM) PATHS_RUN=$(SIGNOFF_ROOT)/nlc_b2
+	$(MAKE) -j 2 --output-sync=recurse signoff-after NUM=$(NUM) PATHS_RUN=$(SIGNOFF_ROOT)/nlc_b2
 
 signoff-branch:
 	$(call signoff_level,nlc_branch)
@@ -256,21 +256,20 @@ signoff-b2:
 	@test "$(BRANCH_VIEWS)" = final || { echo "make signoff: the top is signed off on the final partition views only"; exit 1; }
 	$(call signoff_level,nlc_b2)
 
-# The steps after the sign-off command, in three independent groups. Within a
+# The steps after the sign-off command, in two independent groups. Within a
 # group the steps run one after the other (-j1), since a check and its failure
-# case share their reference files.
-.PHONY: signoff-after signoff-paths signoff-checks signoff-views
-signoff-after: signoff-paths signoff-checks signoff-views
+# case share their reference files, and the checks across the levels read the
+# top's parasitics from its views.
+.PHONY: signoff-after signoff-paths signoff-checks
+signoff-after: signoff-paths signoff-checks
 
 signoff-paths:
 	$(MAKE) -j1 worst-paths worst-paths-bad check-variants check-variants-bad branches-bench
 
 signoff-checks:
+	$(MAKE) -j1 views check-views check-views-bad views-reach views-reach-bad
 	$(MAKE) -j1 -f checks/checks.mk checks checks-bad
 	$(MAKE) -j1 equivalence NUM=4
-
-signoff-views:
-	$(MAKE) -j1 views check-views check-views-bad views-reach views-reach-bad
 
 # Early sign-off of the placed top: constraints and taps
 EARLY_OUT ?= $(BUILD)/signoff/early
