@@ -1,6 +1,10 @@
 # ----------------------------------------------------------------------------
-# nlc.toml : sign-off configuration of the flat level nlc
+# nlc.toml : function checks of the flat level nlc at BRANCHES 1 to 3
 # ----------------------------------------------------------------------------
+# The layout of the one-branch block is release 2.1's and is built from its
+# own commit, so this configuration serves the design and bench checks of the
+# RTL at each branch count (make branches-bench). The files below are release
+# 2.1's build paths, which this commit no longer makes.
 include = "signoff/nlc.limits.toml"
 design  = "design$branches.json"
 patience = 3
