@@ -15,8 +15,10 @@ top ``nlc_b2`` (*Seremban-NLC Specification*, section Two-branch derivative
 NLC-B2). Function, ports, pin edges, clocks, modes, the 12-cycle latency and
 every target are those of release 2.1. It is not signed off. Run 19 holds the
 first syntheses and floorplans of both levels, and run 20 the top's column
-floorplan, routed with the partition's final views, and the first sign-off
-runs of both levels. Release 2.1 stays buildable from commit ed9724c.
+floorplan, routed with the partition's final views, and the partition's first
+sign-off run. Run 21 rebuilt the top on the same floorplan with the reset
+select in kit cells and gave the top's first sign-off run. Release 2.1 stays
+buildable from commit ed9724c.
 
 Changes from 2.1
 ----------------
@@ -69,15 +71,25 @@ The changes are listed below.
    * - ``make signoff`` builds and signs off the partition, then the top on
        the partition's views
      - Only SIGNOFF PASS at each level passes.
+   * - The test bypass select of the reset synchronizers is an inverter and
+       an AND-OR kit cell, as the fab clock select already was
+     - The top's synthesis had folded the behavioural select into an OA222
+       whose consensus term let the raw reset pin reach the domain around
+       the synchronizer, which case analysis on ``test_mode`` cannot cut.
+       The sign-off crossing check now passes.
+   * - The partition's RTL assertions judge only from the first reset on
+     - At the top the partition is simulated as RTL from an all-ones start,
+       and its assertions fired before reset had reached it. The partition's
+       netlist is unchanged.
 
 Figures
 -------
 
-The figures of run 20's routed layouts are listed below. The timing, clock,
-route and utilization figures come from the flow's reports of the top, since
-the top has not been through sign-off. The partition's drop comes from its
-sign-off run of run 20, and its mutant figures from its mutant check on the
-final bench.
+The figures of run 21's routed layouts are listed below. The timing, clock
+and route figures of the top come from the flow's reports, utilization from
+the project's levels check, and the drop and power from the top's sign-off
+run of run 21. The partition's drop comes from its own sign-off run, and its
+mutant figures from its mutant check on the final bench.
 
 .. list-table::
    :header-rows: 1
@@ -86,54 +98,100 @@ final bench.
    * - Figure
      - Target
      - Measured
-   * - Setup slack, every mode, SS with 5 % OCV
+   * - Setup slack, every mode, SS with 5 % OCV (flow)
      - >= 0
-     - +24.6 ps (clk_smp)
-   * - Hold slack, every mode, FF
+     - +48.4 ps (clk_smp)
+   * - Hold slack, every mode, FF (flow)
      - >= 0
-     - +7.3 ps
+     - +11.3 ps
    * - Global route overflow, router violations
      - 0
      - 0 and 0
-   * - Worst insertion, clk_smp over both levels
+   * - Worst insertion, clk_smp over both levels (flow)
      - 380 ps
-     - 315.8 ps func, 322.8 ps shift
-   * - clk_smp skew over both levels, late arrivals
+     - 300.6 ps func, 301.3 ps shift
+   * - clk_smp skew over both levels, late arrivals (flow)
      - 60 ps
-     - 31.7 ps
+     - 32.5 ps
+   * - Top cells with taps
+     - none
+     - 34,983 (3,920.9 um2)
    * - Utilization over both levels
      - 63 %
-     - 59.9 % placed, 60.7 % final
-   * - Static drop of the partition, VDD and VSS
-     - 1.0 %
-     - 4.04 and 4.01 mV (0.64 %)
+     - 60.92 %
+   * - Static drop, top and partition
+     - 2.0 % and 1.0 %
+     - 1.08 % (6.80 mV) and 0.64 % (4.04 mV), 1.72 % in sum
+   * - Power at the workload, SS, both copies
+     - none
+     - 138.5 mW
    * - Mutants of the partition, all and control
      - 26 of 30, 14 of 20
      - 26 of 30, 18 of 20
+   * - Mutants of the top, control
+     - 14 of 20
+     - 17 of 20
+
+The top's first sign-off run (run 21) passed 26 checks, among them the
+crossings, clocks, routing, LVS, DRC, the grid and the drop, and failed the
+three listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Check
+     - Result
+     - State
+   * - slack
+     - -275 ps in capture mode at SS, 215 endpoints. ``scan_en`` reaches the
+       SE pins of the first bus stage through a chain of about 55 buffers
+       built by the repairs on this placement.
+     - Open and listed in ``signoff/pending``. A fanout tree for
+       ``scan_en`` is the fix.
+   * - gatesim
+     - The partition's ``sample_spacing`` assertion fired before reset from
+       an all-ones start.
+     - Mended in the RTL (commit d8b1efb), not yet run again.
+   * - levels
+     - The partition's report predated the RTL changes of run 21.
+     - Waits for the partition's next sign-off run.
 
 Weaknesses that stand
 ---------------------
 
 The weaknesses below stand.
 
-- The top is not signed off, and the project's clock tree, floorplan and
-  utilization checks have not given their verdicts on run 20's layout. The
-  top's drop and the block's power have not been measured.
-- Utilization over both levels is 60.7 % against 63 %, a miss of 2.3
-  points. The partitions, the macros and the channels take 78.1 % of the
-  core, and the outline at 63 % (run 20, attempt 1) failed global route with
-  3,437 overflowed edges.
+- The top is not signed off. It misses setup in capture mode at SS by
+  275 ps on the ``scan_en`` paths above (run 20's placement of the same flow
+  passed slack), and the project's flat timing across the levels gives
+  -274.9 ps on the same paths.
+- Utilization over both levels is 60.92 % against 63 %. The partitions, the
+  macros and the channels take 78.2 % of the core, and the outline at 63 %
+  (run 20, attempt 1) failed global route with 3,437 overflowed edges.
 - The outline is 184.14 um high against the rule's 178.47 um (294.624 um
   wide against 285.552 um), because the stack of two partitions with a
   21.06 um channel on the 8.64 um grid and the two bus bands sets its height.
 - The clk_smp spread from the earliest early to the latest late arrival over
-  both levels is 60.5 ps (60.7 ps in shift), above 60 ps. The skew is judged
-  on the late arrivals (31.7 ps), and the variation between launch and
-  capture in the slack.
+  both levels is 64.2 ps in the flow's report, above 60 ps. The skew is
+  judged on the late arrivals (32.5 ps), and the variation between launch
+  and capture in the slack.
+- In test mode, a fab reset that drops a request, followed by a new request
+  before the next smp capture pulse, makes the smp side answer the new read
+  with the old access's data. The bench step ``+fab_reset_reply`` shows it,
+  fails, and is kept out of the runs. Functional mode cannot reach it,
+  because a fab reset lasts at least 120 smp cycles. A request tag echoed
+  by the acknowledge is the planned fix.
+- A STATE read does not wait for a LOAD or a conversion in the RTL. It reads
+  the loaded value only because a handshake takes at least about 14 clk_smp
+  cycles, which leaves about 5 cycles of margin.
+- The partition's port registers have no reset, so an smp reset must last
+  at least two cycles (the specified minimum is 80 ns).
 - The partition's "all" mutant pool gives 26 of 30, below release 2.1's 29
   of 30. Two survivors are proved equal at the ports by the project's
   proofs, which the sign-off figure does not count, and the others were
-  worked through for a case at the top's ports without one being found.
+  worked through for a case at the top's ports without one being found. The
+  top's control pool gives 17 of 20, below release 2.1's 18 of 20.
 - The partition's timing models carry its 5 % derates, and the top applies
   its own 5 % to their arcs again. The top's timing of the partition's clock
   tree and boundary paths is therefore pessimistic, by about 5 to 8 ps on
@@ -145,6 +203,7 @@ The weaknesses below stand.
   masked by copy 0 and cannot be shown at any port.
 - The trial floorplan with capture rows (run 19, 47.5 %) is retired, and its
   figures are kept only in run 19's record.
+- ``make signoff`` has not run on a clean checkout.
 - All weaknesses of release 2.1 that the change does not touch stand.
 
 Release 2.1
