@@ -1761,6 +1761,12 @@ derivative NLC-B2).
      - 26 smp, 3 acq, 3 fab, stitched in one layout
      - 10 smp in each partition copy, and 6 smp, 3 acq and 3 fab at the top
        (section Scan chains of the levels)
+   * - Test bypass select of ``nlc_reset_sync``
+     - behavioural select of the pin and the second stage on ``test_mode``
+     - an inverter and an AND-OR kit cell, as the fab clock select
+   * - RTL assertions of ``nlc_branch``
+     - judged from the first cycle
+     - judged only from the first reset on
 
 The top registers the branches' ready bits before they reach the swap arm,
 so that no path leaves a partition and enters one in the same cycle, and it
@@ -1768,6 +1774,19 @@ sees them two cycles late. Because no swap is armed in the sequencer's
 CONVERT state, a ready bit in its fall can never arm a copy of a shadow. An
 assertion in ``nlc_coef_bank`` checks that every copy finds its shadow
 ready.
+
+The reset synchronizer's test bypass select is built from kit cells because
+synthesis of the top had folded the behavioural select into one OA222. Its
+third product, the consensus of the other two, ORs the raw pin with the
+second stage. The select stays correct, but case analysis on ``test_mode``
+cannot cut the pin there, so the raw reset reached the domain around the
+synchronizer and the sign-off crossing check failed (run 21).
+
+The partition's assertions wait for the first reset because at the top the
+partition is simulated as RTL. From an all-ones start the synchronizer holds
+``rst_n`` high for two cycles while the partition's port registers, which
+have no reset, hold ones, and ``sample_spacing`` fired before reset had
+acted. The partition's synthesized netlist is unchanged by this.
 
 Clock tree across the levels
 ----------------------------
@@ -1846,11 +1865,11 @@ therefore divided as listed below.
      -
      - 60 ps
 
-The routed layouts of run 20 gave the figures below at SS with the derates,
+The routed layout of run 21 gave the figures below at SS with the derates,
 from the top's final clock report, in which the partitions are timed by
 their models.
 
-.. list-table:: Insertion delay and skew of clk_smp, run 20
+.. list-table:: Insertion delay and skew of clk_smp, run 21
    :header-rows: 1
    :widths: 46 27 27
 
@@ -1858,27 +1877,26 @@ their models.
      - func and capture
      - shift (clk_shift)
    * - insertion to the two partition clock pins
-     - 157.4 and 158.3 ps
-     - 164.4 and 165.2 ps
+     - 144.0 and 145.7 ps
+     - 144.8 and 146.5 ps
    * - insertion to the partition registers
-     - 263.6 to 315.8 ps
-     - 270.4 to 322.8 ps
+     - 248.8 to 300.6 ps
+     - 249.9 to 301.3 ps
    * - insertion to the top registers
-     - 255.3 to 309.4 ps
-     - 262.0 to 318.6 ps
+     - 236.4 to 290.8 ps
+     - 237.4 to 292.2 ps
    * - skew, spread of the late arrivals
-     - 31.7 ps
-     - 31.7 ps
+     - 32.5 ps
+     - 32.5 ps
    * - spread from the earliest early to the latest late arrival
-     - 60.5 ps
-     - 60.7 ps
+     - 64.2 ps
+     - 63.8 ps
 
-The largest insertion is 322.8 ps against 380 ps. The partition's timing
+The largest insertion is 301.3 ps against 380 ps. The partition's timing
 models carry its 5% derates, and the top applies its own 5% to the model's
 arcs again, so the arrivals inside the partitions hold about 5 to 8 ps of
-extra pessimism. The clock tree check over both levels, which reads the
-netlists and extracted wires of both levels and no model, had not given its
-verdict on run 20's layout when these figures were taken.
+extra pessimism. The clock tree check over both levels reads the netlists and
+extracted wires of both levels and no model.
 
 Scan chains of the levels
 -------------------------
@@ -1912,7 +1930,7 @@ are listed below.
    * - nlc_b2
      - smp
      - 6
-     - 20, 21, 22, 27, 30, 31
+     - 20, 21, 22, 26, 29, 31
      - 493 to 494
    * - nlc_b2
      - acq
@@ -1922,11 +1940,13 @@ are listed below.
    * - nlc_b2
      - fab
      - 3
-     - 24, 26, 29
+     - 24, 27, 30
      - 37 to 38
 
-The lengths are those of the chain reports of run 20's placements. A
-domain's bits at the top are not contiguous.
+The top's chains are those of the chain report of run 21's placement, and
+the partition's those of run 20's. A domain's bits at the top are not
+contiguous, and they follow the top's placement, so they can change with
+every new layout of the top.
 
 A shift takes as many clk_shift edges as the longest chain has flops. The
 partition's chains are about twice as long as release 2.1's (414), so a scan
@@ -1974,9 +1994,11 @@ grid that feeds the eight instances.
 The partition's drop is taken with its M7 straps held at the supply along
 their whole length, while the top feeds them only where its M8 straps cross,
 every 10.8 um for each net. The drop along the straps between two crossings,
-about 0.1%, is counted by neither level. The partition's sign-off run of run
-20 gave 4.04 mV on VDD and 4.01 mV on VSS (0.64%) against its 6.3 mV. The
-top's drop has not been measured yet.
+about 0.1%, is counted by neither level. The partition's sign-off run gave
+4.04 mV on VDD and 4.01 mV on VSS (0.64%) against its 6.3 mV. The top's
+sign-off run of run 21 gave 6.80 mV (1.08%) against its 12.6 mV, so the
+levels sum to 1.72%. The same run gave 138.5 mW at the workload with both
+copies, below the 200 mW at which the grid is sized.
 
 Routing layers of the levels
 ----------------------------
@@ -2099,15 +2121,18 @@ The outlines are listed below.
    * - capture columns, committed (run 20)
      - 294.624 x 184.140 um
      - 59.9% placed, 60.7% final
+   * - capture columns, same floorplan (run 21)
+     - 294.624 x 184.140 um
+     - 60.92% final
 
-The committed outline misses the 63% target by 2.3 points, and the miss
-stands. Its cause is the room for routing. The top holds 3,887 um2 of cells
-in a core of 53,222.6 um2, so its area is set by the macros, the partition
-outlines and the channels, which take 78.1% of the core (the top's
+The committed outline misses the 63% target by 2.1 points in run 21, and
+the miss stands. Its cause is the room for routing. The top holds 3,920.9 um2
+of cells in a core of 53,222.6 um2, so its area is set by the macros, the
+partition outlines and the channels, which take 78.2% of the core (the top's
 occupancy). The partitions count by their cells, 64.9% of their outlines. At
-63% the block's 32,301.7 um2 of cells and macros would need a core of
-51,272 um2, which is about the core of attempt 1, and that outline did not
-route. The outline joins the locked limits at RTL freeze.
+63% the block's cells and macros, about 32,420 um2, would need a core of
+about 51,460 um2, which is about the core of attempt 1, and that outline did
+not route. The outline joins the locked limits at RTL freeze.
 
 Run 19's first top floorplan placed the capture macros in rows of six,
 north and south of a west and an east block. The rows set the width, and
