@@ -602,8 +602,9 @@ placed twice (*Seremban-NLC Specification*, section Two-branch derivative
 NLC-B2). That plan was reviewed before design work by readers who had only the
 requirements and the plan. The findings are DB-1 to DB-4, listed below, and
 each was fixed in the plan. Run 19 holds the trial syntheses and floorplans of
-both levels, and run 20 the column floorplan of the top and the first
-sign-off runs of both levels. The tests and runs that have not run yet are
+both levels, run 20 the column floorplan of the top and the partition's
+first sign-off run, and run 21 the top's layout on the same floorplan and
+its first sign-off run. The tests and runs that have not run yet are
 named as such.
 
 .. list-table::
@@ -709,8 +710,9 @@ findings are DB-5 to DB-12 below.
      - Run 20. At the rule's outline (288.576 x 180.360 um, 63.2 %
        placed) the columns failed global route with 3,437 overflowed edges.
        The committed outline of 294.624 x 184.140 um holds 59.9 % placed and
-       60.7 % final, a miss of the 63 % by 2.3 points, which stands. The
-       utilization check over both levels has not run on it yet.
+       60.7 % final. The utilization check over both levels gives 60.92 %
+       on run 21's layout of the same outline, a miss of the 63 % by 2.1
+       points, which stands.
    * - DB-6
      - Copy 1 at y = 111.26 um lies on no row (408.07 rows), no M4 track
        (2,317.9) and no M6 track (1,738.4), so its 664 west and east pins are
@@ -736,7 +738,9 @@ findings are DB-5 to DB-12 below.
        their share: its input registers sit at the pins, and its outputs leave
        registers.
      - The top's sign-off (slack in every mode and corner) and the flat timing
-       check over both levels. Not run yet on the layouts of record.
+       check over both levels, run 21. Both miss setup in capture mode at SS
+       (-275.0 and -274.9 ps) on the ``scan_en`` paths to the first bus
+       stage, which are no boundary paths. No boundary path fails.
    * - DB-8
      - Each level can meet 60 ps alone, with its registers within 30 ps of
        its own mean, and the partition's clock pin balanced to within about
@@ -745,8 +749,9 @@ findings are DB-5 to DB-12 below.
      - Shares: 30 ps inside the partition, 20 ps over the top's registers and
        the balanced partition pins, 10 ps for the model and the copies. The
        clock tree check over both levels holds the whole 60 ps.
-     - Clock tree check over both levels, every mode, SS. Not run yet on the
-       layouts of record.
+     - Clock tree check over both levels, every mode, SS. The top's flow
+       report of run 21 gives 32.5 ps between the late arrivals over both
+       levels (64.2 ps from the earliest early to the latest late).
    * - DB-9
      - The partition's scan_in and scan_out budgets of 4 ns count from clk_smp
        in capture mode (-3.35 ns of slack), and in shift mode the block's own
@@ -767,6 +772,8 @@ findings are DB-5 to DB-12 below.
        integration notes give the measured drop of each level, so that the
        chip's grid budget can be drawn from it.
      - Drop of each level in its sign-off, and their sum in the own check.
+       Run 21: 1.08 % at the top and 0.64 % in the partition, 1.72 % in
+       sum.
    * - DB-11
      - The partition's drop is taken from its whole M7 straps, which treats
        them as ideal along their length, while the top feeds them only where
@@ -785,8 +792,7 @@ findings are DB-5 to DB-12 below.
        partition's tree measured 119.7 to 150.0 ps at SS with the derates
        (run 19). The top's tree is built to the partition's insertion delay,
        and the clock tree check over both levels holds the 380 ps.
-     - Run 20, the top's final clock report at SS with the derates, the
-       partitions timed by their models: 157.4 and 158.3 ps at the
-       partition clock pins, at most 315.8 ps at a register in func and
-       322.8 ps in shift, against 380 ps. The clock tree check over both
-       levels has not given its verdict on these layouts yet.
+     - Run 21, the top's final clock report at SS with the derates, the
+       partitions timed by their models: 144.0 and 145.7 ps at the
+       partition clock pins, at most 300.6 ps at a register in func and
+       301.3 ps in shift, against 380 ps.
