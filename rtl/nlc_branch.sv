@@ -223,4 +223,32 @@ module nlc_branch
   // Scan stitching after placement drives these from the chain ends
   assign scan_out = '0;
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  // They judge only from the first functional reset on, and again only after
+  // the next one once the chains have shifted: a gate-level top that starts
+  // from all ones, or that loads its registers by scan, feeds this level any
+  // state at all until a reset has acted.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (scan_en === 1'b1) begin
+      reset_seen <= 1'b0;
+    end else if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The breakpoint loop closes in two cycles, so samples must be spaced
+  sample_spacing : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+                                    !(sample_valid_q && $past(sample_valid_q)));
+
+  // The top sees the ready bit two cycles late and arms no swap while a
+  // conversion runs, so a copy into the active set must find it set
+  swap_of_ready_set : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+                                       !in_swap_armed_q || adapt_shadow_ready);
+`endif
+
 endmodule
