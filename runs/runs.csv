@@ -38,3 +38,5 @@ r19c,route,2,19.9,0,10.7,0,0,,48.2,nlc_b2 with capture rows; die 332.208 x 207.6
 r19d,route,2,-46.1,-972.1,,0,,,60.5,nlc_b2 columns attempt 2 at 294.624 x 184.140 um; detailed routing held 35 to 85 violations and was stopped; attempt 1 at the rule's 288.576 x 180.360 um overflowed 3437 edges
 r20a,route,2,24.6,0,7.3,0,0,,60.7,nlc_b2 columns routed after the channel mouth was cleared; insertion 315.8 ps; skew 31.7 ps late 60.5 ps widest
 r20b,signoff,2,20.7,0,10.7,0,0,53064,68.05,nlc_branch signoff run with --record in the working checkout; SIGNOFF PASS 26 checks; drop 0.64 %; mutants 26 of 30 and 18 of 20
+r21a,route,2,48.4,0,11.3,0,0,34983,60.92,nlc_b2 rebuilt with the reset select as kit cells; same netlist and DEF twice at 8 threads; flow figures
+r21b,signoff,2,-275.0,-32580,10.1,0,0,12451,60.92,nlc_b2 signoff run with --record in the working checkout; 26 passed; slack (capture scan_en chain) gatesim (assertions before reset) and levels failed; drop 1.08 %; power 138.5 mW
