@@ -167,6 +167,13 @@ The project's checks on run 21's layouts gave the results below (logs
      - pass (1.51 % over the block, reach 22.77 um at the top)
    * - Four-state run after reset, RTL and both netlists
      - pass
+   * - Levels (SLVT, utilization, drop, power over both levels)
+     - pass: SLVT 16.56 % of 145,776 instances, utilization 60.92 %, drop
+       1.079 % (top) + 0.642 % (partition) = 1.720 %, 138.50 mW with both
+       copies (55.21 mW of it in the copies)
+
+The partition's third sign-off run, on the RTL of commit d8b1efb, gave
+SIGNOFF PASS again (26 checks, 1,733 s, the same figures).
 
 ``.ci/run`` passed on clean clones of 9ca1824 (17 of 17, 1,807 s) and
 d8b1efb (17 of 17, 1,123 s), each beside sign-off runs.
