@@ -175,5 +175,6 @@ The project's checks on run 21's layouts gave the results below (logs
 The partition's third sign-off run, on the RTL of commit d8b1efb, gave
 SIGNOFF PASS again (26 checks, 1,733 s, the same figures).
 
-``.ci/run`` passed on clean clones of 9ca1824 (17 of 17, 1,807 s) and
-d8b1efb (17 of 17, 1,123 s), each beside sign-off runs.
+``.ci/run`` passed on clean clones of 9ca1824 (17 of 17, 1,807 s), d8b1efb
+(17 of 17, 1,123 s) and d03a0b6 (17 of 17, 1,392 s), each beside sign-off
+runs and with an empty HOME.
