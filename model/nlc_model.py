@@ -62,8 +62,8 @@ ID_VERSION     = 2
 # accumulator bounds
 W_ACC_LO  = -WEIGHT_LIMIT << FRACTION_W
 W_ACC_HI  = (WEIGHT_LIMIT - 1) << FRACTION_W
-A0_ACC_LO = -(1 << (WEIGHT_ACC_W - 1))
-A0_ACC_HI = (1 << (WEIGHT_ACC_W - 1)) - 1
+A0_ACC_LO = -32768 << FRACTION_W
+A0_ACC_HI = 32767 << FRACTION_W
 
 assert SET_W == 493
 

@@ -408,6 +408,23 @@ def test_dc_residual_one_pass_and_stale_passes():
     figure("dc_case_residual_three_passes", int(residual[0]))
 
 
+def test_a0_clamps_at_whole_field_values():
+    # A clamp at 2^28 - 1 would keep a fraction above 32767 and read 32767 here
+    es = np.zeros(BLOCK_SAMPLES, dtype=np.int64)
+    es[:512] = 2047
+    es[512:640] = -64
+    xs = np.zeros(BLOCK_SAMPLES, dtype=np.int64)
+    state = CanonicalState.from_values(a0=32767)
+    (result,) = adapt_pass([state], xs, es, AdaptParams(sh_a0=13))
+    assert result.a0 == 32766
+    assert result.a0_acc == 32766 << FRACTION_W
+
+    state = CanonicalState.from_values(a0=-32768)
+    (result,) = adapt_pass([state], xs, -es, AdaptParams(sh_a0=13))
+    assert result.a0 == -32767
+    assert result.a0_acc == -32767 << FRACTION_W
+
+
 # ----------------------------------------------------------------------------
 # Closed loop (DR-1 and the breakpoint drift case)
 # ----------------------------------------------------------------------------
