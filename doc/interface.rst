@@ -152,7 +152,7 @@ a BUFx4_ASAP7_75t_L cell and every output drives 5 fF.
      - 1
      -
      - south
-     - 100 MHz tester clock
+     - 100 MHz tester clock, low while ``test_mode`` is low (section 9.1)
    * - test_mode
      - in
      - 1
@@ -250,13 +250,15 @@ second with it high. The responses are listed below.
    * - 0x1000 to 0x1FFF, previous handshake still returning to zero
      - up to 6 more
      - as above
-   * - Calibration MEM_DATA read or STATE access that meets a LOAD or STORE
+   * - Calibration MEM_DATA read that meets a LOAD or STORE, or STATE access
+       or ABORT that meets a LOAD, STORE or conversion
      - up to 10 more
      - as above
 
 The smp side answers ERROR for an unmapped address inside 0x1000 to 0x1FFF, for
 a refused command and for a capture read during a capture or pass. These errors
-come at the end of the handshake.
+come at the end of the handshake. Each access of the last row holds
+``ahb_hreadyout`` low until the command that it meets has ended.
 
 Handshake timing
 ----------------
@@ -284,7 +286,8 @@ below, with A0 as the clk_fab edge that samples the address phase.
      - two or three clk_fab edges later
    * - response
      - ``ahb_hreadyout`` high at an edge from A4 to A10, with ``ahb_hrdata``
-       valid for a read
+       valid for a read. An ERROR from the smp side holds ``ahb_hreadyout``
+       low one cycle longer, for the first cycle of its two-cycle response.
    * - return to zero
      - the request falls with the response, and the acknowledge is seen low
        within 6 clk_fab cycles. ``FAB_STATUS[1]`` is 1 until then.
@@ -390,12 +393,13 @@ The smp-domain registers are listed below. Each access is one handshake.
      - RW
      - 0x1F4020C0
      - [13:0] B_LO (reset -8000), [29:16] B_HI (reset 8000), 14-bit two's
-       complement each
+       complement each. B_LO must not exceed B_HI.
    * - 0x1030
      - MEM_ADDR
      - RW
      - 0x00000000
-     - [31:30] space, other fields by space (below)
+     - [31:30] space and [13:0] the fields of the space (section 6.4), both
+       kept whatever the space. [29:14] read 0.
    * - 0x1034
      - MEM_DATA
      - RO
@@ -472,7 +476,8 @@ The sequencer state in ``STATUS[3:0]`` is coded as shown below.
      - waiting ``FLUSH`` cycles after the swap
    * - 7
      - LOAD
-     - reading a calibration set into the canonical state
+     - reading a calibration set into the canonical state. Its conversion
+       then shows 4 (CONVERT).
    * - 8
      - STORE
      - writing the canonical state into a calibration set
@@ -570,7 +575,9 @@ freedom of order, is given below.
      - A STATE access that meets a LOAD, STORE or conversion waits until it
        ends. A STATE write in any other busy state is applied at once, cancels
        the capture, pass or wait, and returns the sequencer to idle. Fields
-       not written keep the values that the cancelled pass left. A STATE read
+       not written keep the values that the cancelled pass left. A cancel can
+       fall inside the update of one sample, so these fields can come from up
+       to three consecutive samples of the pass. A STATE read
        during a pass returns the value at the access, and its order against
        the sample updates is free. LOAD and STORE start only from idle.
    * - Shadow set
@@ -652,12 +659,16 @@ Test modes
 ----------
 
 ``test_mode`` is static. It is set before the resets are released and changes
-only while every reset pin is low. In test mode each reset pin acts directly at
-the edges of its domain clock, and the fab domain runs on clk_shift at either
-level of ``scan_en``. In shift mode (``test_mode`` and ``scan_en`` high) the
-smp and acq domains run on clk_shift as well. An OCC gives no pulse until it
-has seen ``scan_en`` high, so while ``scan_en`` stays low from the rise of
-``test_mode`` the smp and acq domains get no clock and their outputs hold.
+only while every reset pin is low. clk_shift is low whenever ``test_mode`` is
+low, from power-up on, because the shift leg of each OCC latches its enable
+only while clk_shift is low. A latch that keeps its power-up state can hold the
+OCC output high, and its domain then gets no clock. In test mode each reset pin
+acts directly at the edges of its domain clock, and the fab domain runs on
+clk_shift at either level of ``scan_en``. In shift mode (``test_mode`` and
+``scan_en`` high) the smp and acq domains run on clk_shift as well. An OCC
+gives no pulse until it has seen ``scan_en`` high, so while ``scan_en`` stays
+low from the rise of ``test_mode`` the smp and acq domains get no clock and
+their outputs hold.
 
 In capture mode the tester stops clk_shift low and drops ``scan_en`` with the
 PLL clocks running. The smp OCC then gives exactly two clk_smp pulses one
@@ -753,10 +764,11 @@ Calibration store through a test (ECO 1)
 ----------------------------------------
 
 The calibration sets are kept through scan test. No calibration macro is
-clocked or enabled from the rise of ``test_mode`` until the first smp-domain
-reset after its fall, so no pattern, capture or command in test mode changes a
-stored set. The capture SRAMs are clocked in shift as before and hold no
-defined data after a test. The ports and commands behave as listed below.
+clocked or enabled from the rise of ``test_mode`` until the first edge after
+its fall at which the smp-domain reset is asserted, so no pattern, capture or
+command in test mode changes a stored set. The capture SRAMs are clocked in
+shift as before and hold no defined data after a test. The ports and commands
+behave as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -776,18 +788,19 @@ defined data after a test. The ports and commands behave as listed below.
      - The macro stays closed until the reset has reached the smp domain,
        then opens for accesses.
    * - Fall of ``test_mode`` with rst_smp_n high
-     - The macro stays closed until rst_smp_n has been low, and the store
-       returns undefined data meanwhile.
+     - The macro stays closed until an edge at which the smp-domain reset is
+       asserted, which can be the synchronizer's reset from before the test.
+       The store returns undefined data meanwhile.
 
-Test mode is left as before. With ``scan_en`` and all three resets low, lower
-``test_mode``, then hold the resets low for at least 80 ns with clk_smp,
-clk_acq and clk_fab running, and release them. ``scan_en`` must fall first,
-since the reset that opens the macro again clears the store's registers only
-when they take their functional input. The host must then treat every register as reset,
-write ``CTRL`` and the other configuration again, and issue LOAD for the set
-of the present vertical range. The block then corrects with that set at the
-latency and throughput of section 3. Stored sets can be read back through the
-memory window to confirm them.
+Test mode is left as before. With ``scan_en``, clk_shift and all three resets
+low, lower ``test_mode``, then hold the resets low for at least 80 ns with
+clk_smp, clk_acq and clk_fab running, and release them. ``scan_en`` must fall
+first, since the reset that opens the macro again clears the store's registers
+only when they take their functional input. The host must then treat every
+register as reset, write ``CTRL`` and the other configuration again, and issue
+LOAD for the set of the present vertical range. The block then corrects with
+that set at the latency and throughput of section 3. Stored sets can be read
+back through the memory window to confirm them.
 
 Checks in test mode
 -------------------
@@ -819,7 +832,7 @@ listed below.
        pattern of ``scan_in``.
    * - Resets before the return to functional mode
      - Low, with clk_shift running and every reset pin low before
-       ``test_mode`` falls.
+       ``test_mode`` falls, and clk_shift stopped low at the fall.
    * - Calibration sets after a test (ECO 1)
      - Low, after test mode has been left as section 9.5 gives. Every stored
        word reads back unchanged, and the block corrects with a loaded set.

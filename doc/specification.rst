@@ -297,7 +297,7 @@ field LSB over the 8,192 samples of a pass. The state is listed below.
      - 16
      - integer, output LSBs
      - 29
-     - -2^28 to 2^28-1
+     - -32768*2^13 to 32767*2^13
    * - a1
      - 16
      - Q4.12
@@ -438,8 +438,10 @@ cancels a constant residual in one iteration. The reset values (``SH_W`` and
 ``SH_A0`` both 16) give G = 0.64, 1.16 and 1.67 for 1, 2 and 3 branches when
 Y is 2^11. For a larger filtered range, software must raise ``SH_W`` from the
 table before it starts adaptation. The bound assumes that the breakpoints move
-little within a pass, that no accumulator saturates, and that ``ERR_OFFSET``
-pairs each error word with its own input word.
+little within a pass, and it holds for ``STEP_B`` up to 64, which moves a
+breakpoint by at most 64 input LSBs per pass. It also assumes that no
+accumulator saturates and that ``ERR_OFFSET`` pairs each error word with its
+own input word.
 
 Sequence
 --------
@@ -793,21 +795,24 @@ it at the first edge. After ``test_mode`` falls it stays clear until an edge
 at which the domain reset is asserted, and that edge also clears the store's
 enable and write registers. From the next edge accesses open the macro again.
 The macro is therefore closed from the rise of ``test_mode`` until the first
-domain reset after its fall, whatever the chains held, and no stored set
-changes over a test.
+such edge after its fall, whatever the chains held, and no stored set changes
+over a test.
 
-The sequence that leaves test mode is the usual one: with ``scan_en`` and the
-three resets low, lower ``test_mode``, then hold the resets low for at least
-80 ns with the clocks running and release them. ``scan_en`` must be low first,
-because with it high the scan flops of the reset synchronizer and of the store
-keep taking chain data, and the reset that arms the register would not clear
-the store's registers. If ``test_mode`` falls with the resets high,
-the macro stays closed until the next reset. The store can then neither read
-nor write, but no set changes. The entry rule also applies. ``test_mode`` rises
-only after the resets have been low for 80 ns, so the store's enable is low
-and the rise cuts no access and no gated clock pulse. A reset cuts a running
-STORE, so the host must wait until ``STATUS`` shows the sequencer idle before
-a test starts.
+The sequence that leaves test mode is the usual one: with ``scan_en``,
+clk_shift and the three resets low, lower ``test_mode``, then hold the resets
+low for at least 80 ns with clk_smp, clk_acq and clk_fab running and release
+them. ``scan_en`` must be low first, because with it high the scan flops of the
+reset synchronizer and of the store keep taking chain data, and the reset that
+arms the register would not clear the store's registers. If ``test_mode`` falls
+with the resets high, the macro stays closed until the next edge at which the
+domain reset is asserted. Where no shift was made in test mode, the
+synchronizer still holds the reset from before the test, so the macro opens
+from the first edges after the fall. Until then the store can neither read nor
+write, but no set changes. The entry rule also applies. ``test_mode`` rises
+only after the resets have been low for 80 ns, so the store's enable is low and
+the rise cuts no access and no gated clock pulse. A reset cuts a running STORE,
+so the host must wait until ``STATUS`` shows the sequencer idle before a test
+starts.
 
 In test mode a STORE writes nothing, and a LOAD or a calibration read through
 the memory window returns undefined data. After a test the active and shadow
