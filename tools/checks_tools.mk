@@ -13,3 +13,7 @@ check_simulation = $(POPPY) sim $(1) --top $(2) --seed 1 --threads $(CHECK_THREA
 # A script on a layout database, which only the router reads
 # $(call check_database,SCRIPT,LOG)
 check_database = $(LAYPNR) -exit -no_splash -threads 1 -log $(2) $(1) > /dev/null 2>&1
+
+# A script on a netlist that reads no layout
+# $(call check_session,SCRIPT,LOG)
+check_session = $(LAYPNR) -exit -no_splash -threads 1 -log $(2) $(1) > /dev/null 2>&1
