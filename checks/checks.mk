@@ -17,11 +17,13 @@ SIGNOFF       ?= signoff
 include tools/checks_tools.mk
 
 CHECK_TARGETS := check-flat-timing check-clock-tree check-scan-shift check-floorplan-scan check-levels \
-                 check-occ-netlist check-spares check-reset-x check-reset-x-synth check-reset-x-netlist
+                 check-occ-netlist check-spares check-reset-x check-reset-x-synth check-reset-x-netlist \
+                 check-reset-pins
 CHECK_FAILURE_CASES := check-flat-timing-tight check-clock-tree-no-spef check-clock-tree-estimated \
                        check-scan-shift-cut check-floorplan-scan-m7 check-floorplan-scan-moved-pin \
                        check-floorplan-scan-armed check-levels-slvt check-occ-netlist-and-gate \
-                       check-spares-unmarked check-spares-open-input check-reset-x-unreset
+                       check-spares-unmarked check-spares-open-input check-reset-x-unreset \
+                       check-layout-gates-bounded check-reset-pins-cut-hold
 
 .PHONY: checks checks-bad $(CHECK_TARGETS) $(CHECK_FAILURE_CASES) check-mutant-drain check-mutant-drain-bad \
         check-mutant-slot check-mutant-slot-bad check-mutant-error check-mutant-error-bad
@@ -532,3 +534,56 @@ check-mutant-error-bad:
 	@mkdir -p $(CHECK_BUILD)/bad
 	$(PYTHON) checks/mutant_error_proof.py --rtl $(CHECK_RTL_DIR) --work $(CHECK_BUILD)/bad/mutant_error --bad 2>&1 | \
 	  tee $(CHECK_BUILD)/bad/mutant_error.log; test "$${PIPESTATUS[0]}" -eq 0
+
+# ----------------------------------------------------------------------------
+# Slack reports of the flow
+# ----------------------------------------------------------------------------
+# A path bounded by set_max_delay -ignore_clock_latency lies in the timer's
+# path delay group, outside every clock's group. The case misses such a bound
+# by about 3 ns, and the slack gate must fail on the report of each level.
+BOUNDED_CASE := tests/cases/layout_gates
+BOUNDED_DIR  := $(CHECK_BUILD)/bad/bounded
+
+$(BOUNDED_DIR)/top_timing.rpt: $(BOUNDED_CASE)/bounded.tcl $(BOUNDED_CASE)/bounded.v $(BOUNDED_CASE)/bounded.sdc \
+                               flow/timing.tcl flow/branch/reports.tcl
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/branch_timing.rpt
+	@BOUNDED_OUT=$(@D) BOUNDED_LIBS="$(CHECK_LIBS_ss)" $(call check_session,$<,$(@D)/bounded.log) || \
+	  { tail -5 $(@D)/bounded.log; exit 1; }
+	@test -f $(@D)/branch_timing.rpt || { echo "FAIL layout gates bounded: no partition report"; exit 1; }
+
+check-layout-gates-bounded: $(BOUNDED_DIR)/top_timing.rpt
+	$(call expect_failure,layout_gates bounded top,$(BOUNDED_DIR)/top_gate.log,layout_gates.setup.func.slow.path_delay,\
+	  $(PYTHON) checks/layout_gates.py $< $(BOUNDED_CASE)/clean_route.rpt signoff/pending)
+	$(call expect_failure,layout_gates bounded partition,$(BOUNDED_DIR)/branch_gate.log,layout_gates.setup.func.slow.path_delay,\
+	  $(PYTHON) checks/layout_gates.py $(BOUNDED_DIR)/branch_timing.rpt $(BOUNDED_CASE)/clean_route.rpt signoff/pending)
+
+# ----------------------------------------------------------------------------
+# Reset pins in test mode
+# ----------------------------------------------------------------------------
+# The synthesized top with the partition's slow view, in shift and capture
+CHECK_BRANCH_SLOW_LIB ?= $(BRANCH_BUILD)/views/$(CHECK_BLOCK)_SS.lib
+
+# $(call reset_pins,SDC_DIR,REPORT)
+reset_pins = env CHECK_LIB_FILES="$(CHECK_LIBS_ss) $(CHECK_BRANCH_SLOW_LIB)" CHECK_NETLIST=$(CHECK_B2_SYNTH) \
+               CHECK_TOP_NAME=$(CHECK_TOP) CHECK_SDC_DIR=$(1) CHECK_REPORT=$(2) \
+               $(STA) -threads $(CHECK_THREADS) -no_init -no_splash -exit checks/reset_pins.tcl
+
+check-reset-pins: $(CHECK_B2_SYNTH) $(CHECK_BRANCH_SLOW_LIB)
+	$(call run_check,reset_pins,$(CHECK_BUILD)/reset_pins/reset_pins.log,\
+	  $(call reset_pins,constraints,$(CHECK_BUILD)/reset_pins/reset_pins.rpt))
+
+# The constraints with rst_fab_n bounded and its hold cut in test mode, as
+# for the other two pins
+CHECK_CUT_HOLD_SDC := $(CHECK_BUILD)/bad/reset_pins_constraints
+
+$(CHECK_CUT_HOLD_SDC)/crossings.tcl: $(wildcard constraints/*.sdc constraints/*.tcl)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp constraints/*.sdc constraints/*.tcl $(@D)/
+	@perl -0pi -e 's/set reset_domains \{smp acq\}\n/set reset_domains {smp acq fab}\n/; s/(array set reset_bound \[list smp \$$test_bound acq \$$test_bound)\]/$$1 fab \$$test_bound]/; s/\n  set_input_delay [^\n]*rst_fab_n\]//g' $@
+	@grep -q 'set reset_domains {smp acq fab}' $@ && ! grep -q 'set_input_delay.*rst_fab_n' $@ || \
+	  { echo "FAIL reset_pins cut hold: the planted constraints did not change"; exit 1; }
+
+check-reset-pins-cut-hold: $(CHECK_CUT_HOLD_SDC)/crossings.tcl $(CHECK_B2_SYNTH) $(CHECK_BRANCH_SLOW_LIB)
+	$(call expect_failure,reset_pins cut hold,$(CHECK_BUILD)/bad/reset_pins.log,rst_fab_n has no hold check,\
+	  $(call reset_pins,$(CHECK_CUT_HOLD_SDC),$(CHECK_BUILD)/bad/reset_pins.rpt))

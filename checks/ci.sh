@@ -84,6 +84,7 @@ for level in branch b2; do
 done
 step_fails layout-gates-bad python3 checks/layout_gates.py tests/cases/layout_gates/bad_timing.rpt \
   tests/cases/layout_gates/bad_route.rpt signoff/pending
+step layout-gates-bounded make -f checks/checks.mk check-layout-gates-bounded
 
 # Equivalence of the last netlist with the RTL and its planted fault, beside
 # the project's checks
@@ -101,6 +102,8 @@ step spares-bad "${CHECKS[@]}" check-spares-unmarked check-spares-open-input
 step scan-shift "${CHECKS[@]}" check-scan-shift
 step occ-netlist "${CHECKS[@]}" check-occ-netlist
 step occ-netlist-bad "${CHECKS[@]}" check-occ-netlist-and-gate
+step reset-pins "${CHECKS[@]}" check-reset-pins
+step reset-pins-bad "${CHECKS[@]}" check-reset-pins-cut-hold
 
 step equivalence wait "$equivalence_pid"
 tail -n 20 build/ci/equivalence.log

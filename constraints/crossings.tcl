@@ -60,22 +60,31 @@ set_false_path -hold -from $occ_done -to $occ_start
 # ----------------------------------------------------------------------------
 # In functional mode a reset pin reaches only the two-flop synchronizer of its
 # domain. In test mode it bypasses the synchronizer and is the synchronous reset
-# of every register of its domain that has one. The tester then drives it like
-# a scan input, at most the scan budget after a clk_shift edge.
+# of every register of its domain that has one, driven by the tester like a
+# scan input, at most the scan budget after a clk_shift edge.
 if {$mode eq "func"} {
+  set reset_domains {smp acq fab}
   array set reset_bound [list smp $smp_period acq $acq_period fab $fab_period]
 } else {
+  set reset_domains {smp acq}
   set test_bound [expr {$shift_period - $scan_budget}]
-  array set reset_bound [list smp $test_bound acq $test_bound fab $test_bound]
+  array set reset_bound [list smp $test_bound acq $test_bound]
+
+  # The fab domain runs on clk_shift in test mode, so rst_fab_n is a clocked
+  # input of that clock there, timed for setup and hold as scan_in is
+  set_input_delay {*}[at_mean_arrival clk_shift] -max $scan_budget [get_ports rst_fab_n]
+  set_input_delay {*}[at_mean_arrival clk_shift] -min 0            [get_ports rst_fab_n]
 }
 
-foreach domain {smp acq fab} {
+foreach domain $reset_domains {
   set reset_pin   [get_ports rst_${domain}_n]
   set reset_clock [get_clocks $interface_clock($domain)]
 
-  # A reset pin is asynchronous. It settles within one period of its domain
-  # clock in functional mode, and within the rest of the clk_shift period in
-  # test mode. The bound ends at the registers of its own domain.
+  # A reset pin is asynchronous to its domain clock. It settles within one
+  # period of that clock in functional mode. In test mode the domain clock
+  # pulses only in captures, which the tester starts after the pin is still,
+  # so the bound is the rest of the clk_shift period after the scan budget.
+  # The bound ends at the registers of its own domain.
   set_max_delay $reset_bound($domain) -ignore_clock_latency -from $reset_pin -to $reset_clock
 
   # A reset pin has no clock, so there is no hold relation

@@ -2,7 +2,12 @@
 # timing.tcl : timing, clock and partition reports of the stages
 # ----------------------------------------------------------------------------
 
-# Worst and total slack and failing ends of each clock in each scene
+# Worst and total slack and failing ends of each path group in each scene:
+# one group for each clock, and the timer's own groups, of which "path delay"
+# holds every path that set_max_delay bounds. The groups must together hold
+# every path of the scene, or the report stops.
+set ::timer_groups {{path delay} {gated clock} asynchronous}
+
 proc timing_summary {file} {
   set summary [open $file w]
   puts $summary [format "%-8s %-6s %-12s %10s %10s %8s %10s %10s %8s" \
@@ -10,14 +15,19 @@ proc timing_summary {file} {
   foreach mode $::modes {
     set_mode $mode
     foreach corner {slow fast} {
-      foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-        set line [format "%-8s %-6s %-12s" $mode $corner $clock]
+      set scene ${mode}_$corner
+      set groups [concat [lsort [lmap clock [all_clocks] { get_name $clock }]] $::timer_groups]
+      set grouped {max 0 min 0}
+      foreach group $groups {
+        set line [format "%-8s %-6s %-12s" $mode $corner [string map {" " _} $group]]
         foreach kind {max min} {
           set worst ""
           set total 0.0
           set failing 0
-          foreach path [find_timing_paths -path_group $clock -path_delay $kind -scenes ${mode}_$corner \
-                          -group_path_count 100000 -endpoint_path_count 1] {
+          set paths [find_timing_paths -path_group [list $group] -path_delay $kind -scenes $scene \
+                       -group_path_count 100000 -endpoint_path_count 1]
+          dict incr grouped $kind [llength $paths]
+          foreach path $paths {
             set slack [get_property $path slack]
             if {$worst eq "" || $slack < $worst} {
               set worst $slack
@@ -30,6 +40,14 @@ proc timing_summary {file} {
           append line [format " %10s %10.1f %8d" [expr {$worst eq "" ? "none" : [format %.1f $worst]}] $total $failing]
         }
         puts $summary $line
+      }
+      foreach kind {max min} {
+        set every [llength [find_timing_paths -path_delay $kind -scenes $scene -group_path_count 100000 \
+                              -endpoint_path_count 1]]
+        if {$every != [dict get $grouped $kind]} {
+          close $summary
+          error "timing.tcl: $scene $kind has $every paths, of which the groups reported hold [dict get $grouped $kind]"
+        }
       }
     }
   }
@@ -230,12 +248,12 @@ proc partition_paths {file {scenes {}}} {
   close $summary
 }
 
-# Worst setup paths of each clock in one scene, in full
+# Worst setup paths of each clock and of the bounded paths in one scene, in full
 proc worst_paths {directory scene} {
-  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-    with_output_to_variable text [list report_checks -path_group $clock -path_delay max -group_path_count 5 \
+  foreach group [concat [lsort [lmap clock [all_clocks] { get_name $clock }]] {{path delay}}] {
+    with_output_to_variable text [list report_checks -path_group [list $group] -path_delay max -group_path_count 5 \
       -scenes $scene -fields {fanout cap slew} -digits 1]
-    set channel [open $directory/paths_$clock.rpt w]
+    set channel [open $directory/paths_[string map {" " _} $group].rpt w]
     puts $channel $text
     close $channel
   }

@@ -45,9 +45,9 @@ sdc  = ["constraints/nlc_capture.sdc"]
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "other"
-from   = ["rst_smp_n", "rst_acq_n", "rst_fab_n"]
+from   = ["rst_smp_n", "rst_acq_n"]
 modes  = ["shift", "capture"]
-reason = "in test mode each reset pin bypasses its synchronizer and drives the domain resets, so that the tester controls reset; the tester holds it still while the domain clock pulses, and set_max_delay bounds it to one period of the domain clock"
+reason = "in test mode rst_smp_n and rst_acq_n bypass their synchronizers and drive the domain resets, so that the tester controls reset; the tester drives each like a scan input and holds it still while the domain clock pulses in a capture, and set_max_delay bounds it to 6 ns, the rest of the clk_shift period after the 4 ns scan budget; rst_fab_n is a clocked input of clk_shift in these modes, as the fab domain runs on it"
 
 [[crossing]]
 scheme = "static"

@@ -42,13 +42,23 @@ name = "capture"
 sdc  = ["constraints/nlc_capture.sdc"]
 
 # ----------------------------------------------------------------------------
+# Test-mode port budget
+# ----------------------------------------------------------------------------
+# In shift and capture the fab domain runs on clk_shift, and the tester drives
+# rst_fab_n like a scan input, so it takes the scan budget
+[[timing.port]]
+name     = "rst_fab_n"
+modes    = ["shift", "capture"]
+input_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
 # Test-mode entries, first in their modes
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "other"
-from   = ["rst_smp_n", "rst_acq_n", "rst_fab_n"]
+from   = ["rst_smp_n", "rst_acq_n"]
 modes  = ["shift", "capture"]
-reason = "in test mode each reset pin bypasses its synchronizer and drives the domain resets, so that the tester controls reset; the tester holds it still while the domain clock pulses, and set_max_delay bounds it to one period of the domain clock"
+reason = "in test mode rst_smp_n and rst_acq_n bypass their synchronizers and drive the domain resets, so that the tester controls reset; the tester drives each like a scan input and holds it still while the domain clock pulses in a capture, and set_max_delay bounds it to 6 ns, the rest of the clk_shift period after the 4 ns scan budget; rst_fab_n is a clocked input of clk_shift in these modes, as the fab domain runs on it"
 
 [[crossing]]
 scheme = "static"

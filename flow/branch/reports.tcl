@@ -2,8 +2,13 @@
 # reports.tcl : timing, clock and area reports of a stage
 # ----------------------------------------------------------------------------
 
-# Worst and total slack and failing ends of each clock in each scene. Without
-# corners the session's one scene is reported under the name given.
+# Worst and total slack and failing ends of each path group in each scene:
+# one group for each clock, and the timer's own groups, of which "path delay"
+# holds every path that set_max_delay bounds. The groups must together hold
+# every path of the scene, or the report stops. Without corners the session's
+# one scene is reported under the name given.
+set ::timer_groups {{path delay} {gated clock} asynchronous}
+
 proc timing_summary {file {corners {}} {single {func slow}}} {
   set scenes {}
   foreach mode $::modes {
@@ -16,21 +21,25 @@ proc timing_summary {file {corners {}} {single {func slow}}} {
   }
 
   set summary [open $file w]
-  puts $summary [format "%-8s %-6s %-10s %10s %10s %8s %10s %10s %8s" \
+  puts $summary [format "%-8s %-6s %-12s %10s %10s %8s %10s %10s %8s" \
     mode corner clock setup_wns setup_tns setup_n hold_wns hold_tns hold_n]
   foreach scene $scenes {
     lassign $scene mode corner scene_options
     if {[llength $corners]} {
       set_mode $mode
     }
-    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-      set line [format "%-8s %-6s %-10s" $mode $corner $clock]
+    set groups [concat [lsort [lmap clock [all_clocks] { get_name $clock }]] $::timer_groups]
+    set grouped {max 0 min 0}
+    foreach group $groups {
+      set line [format "%-8s %-6s %-12s" $mode $corner [string map {" " _} $group]]
       foreach kind {max min} {
         set worst ""
         set total 0.0
         set failing 0
-        foreach path [find_timing_paths -path_group $clock -path_delay $kind {*}$scene_options \
-                        -group_path_count 100000 -endpoint_path_count 1] {
+        set paths [find_timing_paths -path_group [list $group] -path_delay $kind {*}$scene_options \
+                     -group_path_count 100000 -endpoint_path_count 1]
+        dict incr grouped $kind [llength $paths]
+        foreach path $paths {
           set slack [get_property $path slack]
           if {$worst eq "" || $slack < $worst} {
             set worst $slack
@@ -44,6 +53,14 @@ proc timing_summary {file {corners {}} {single {func slow}}} {
       }
       puts $summary $line
     }
+    foreach kind {max min} {
+      set every [llength [find_timing_paths -path_delay $kind {*}$scene_options -group_path_count 100000 \
+                            -endpoint_path_count 1]]
+      if {$every != [dict get $grouped $kind]} {
+        close $summary
+        error "reports.tcl: $mode $corner $kind has $every paths, of which the groups reported hold [dict get $grouped $kind]"
+      }
+    }
   }
   if {[llength $corners]} {
     set_mode [lindex $::modes 0]
@@ -51,11 +68,12 @@ proc timing_summary {file {corners {}} {single {func slow}}} {
   close $summary
 }
 
-# Ten worst setup paths and three hold paths of each clock in the main mode
+# Ten worst setup paths of each clock and of the bounded paths, and three
+# hold paths, in the main mode
 proc worst_paths {prefix scene_options} {
-  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-    report_checks -path_group $clock -path_delay max -group_path_count 10 {*}$scene_options \
-      -fields {fanout cap slew} -digits 1 > ${prefix}_$clock.rpt
+  foreach group [concat [lsort [lmap clock [all_clocks] { get_name $clock }]] {{path delay}}] {
+    report_checks -path_group [list $group] -path_delay max -group_path_count 10 {*}$scene_options \
+      -fields {fanout cap slew} -digits 1 > ${prefix}_[string map {" " _} $group].rpt
   }
   report_checks -path_delay min -group_path_count 3 {*}$scene_options -digits 1 > [file dirname $prefix]/hold.rpt
 }
