@@ -139,7 +139,7 @@ b2-floorplan: $(FLOORPLAN_DIR)/$(TOP).odb
 # Placement: scan chains, global and detailed placement, placed timing
 # ----------------------------------------------------------------------------
 PLACE_DIR     := $(BUILD)/place
-PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl flow/spares.tcl flow/timing.tcl
+PLACE_SCRIPTS := flow/settings.tcl flow/place.tcl flow/scan.tcl flow/scan_tree.tcl flow/spares.tcl flow/timing.tcl
 
 $(PLACE_DIR)/inputs.sha256: FORCE $(FLOORPLAN_DIR)/$(TOP).odb
 	$(call stamp,"top $(TOP)" "dont_use $(LAYOUT_DONT_USE)" "tools $(TOOL_VERSIONS)",$(FLOORPLAN_DIR)/$(TOP).odb $(SDC_FILES) $(PLACE_SCRIPTS) $(LIB_FILES) $(KIT_SCRIPTS) $(LAYOUT_TOOL_FILES))

@@ -159,18 +159,19 @@ foreach mode $modes {
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 
-# Buffers and largest fanout in the tree that a port drives. The walk passes
-# buffers and inverters, and the first gate after the port, which for a reset
-# is the bypass select behind its synchronizer.
+# Buffers, largest fanout and most cells before a sink in the tree that a
+# port drives. The walk passes buffers and inverters, and the first gate after
+# the port, which for a reset is the bypass select behind its synchronizer.
 proc port_tree_summary {report port} {
   set block [ord::get_db_block]
-  set pending [list [list [[$block findBTerm $port] getNet] 0]]
+  set pending [list [list [[$block findBTerm $port] getNet] 0 0]]
   set cells 0
   set sinks 0
   set largest 0
+  set deepest 0
   while {[llength $pending]} {
     set pending [lassign $pending entry]
-    lassign $entry net gates
+    lassign $entry net gates depth
     set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
@@ -183,16 +184,17 @@ proc port_tree_summary {report port} {
         incr cells
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [list [$output getNet] [expr {$gates + $gate}]]
+            lappend pending [list [$output getNet] [expr {$gates + $gate}] [expr {$depth + 1}]]
           }
         }
       } else {
         incr sinks
+        set deepest [expr {max($deepest, $depth)}]
       }
     }
     set largest [expr {max($largest, $loads)}]
   }
-  puts $report [format "%-12s %8d %8d %8d" $port $cells $sinks $largest]
+  puts $report [format "%-12s %8d %8d %8d %8d" $port $cells $sinks $largest $deepest]
 }
 
 timing_summary $stage_dir/timing.rpt
@@ -201,7 +203,7 @@ partition_paths $stage_dir/partitions.rpt func_slow
 worst_paths $stage_dir func_slow
 
 set report [open $stage_dir/port_trees.rpt w]
-puts $report [format "%-12s %8s %8s %8s" port cells sinks fanout]
+puts $report [format "%-12s %8s %8s %8s %8s" port cells sinks fanout depth]
 foreach port {scan_en test_mode rst_smp_n rst_acq_n rst_fab_n} {
   port_tree_summary $report $port
 }

@@ -61,8 +61,16 @@ foreach net $port_bus_nets {
   $net setDoNotTouch 1
 }
 
+# Scan enable tree
+# scan_en stays under case analysis in the functional mode that placement
+# times, so repair would buffer it for slew alone, as a chain of some 45
+# buffers along its wire that missed the capture-mode bound by 262 ps. It gets
+# a tree by place instead, which placement keeps.
+source $flow_dir/scan_tree.tcl
+build_scan_tree $scan_enable_port $scan_tree_levels $scan_tree_root $scan_tree_reach
+
 estimate_parasitics -placement
-# scan_en and test_mode stay under case analysis, yet need a buffer tree
+# test_mode stays under case analysis, yet needs a buffer tree
 repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
 
 # A port net that meets buffers alone is kept from the later repairs. Setup
