@@ -360,25 +360,30 @@ def _saturating_sum(start: int, increments: np.ndarray, low: int, high: int) -> 
     return acc
 
 
-def _breakpoint_loop(state: CanonicalState, ys, es, params: AdaptParams):
+def _breakpoint_loop(state: CanonicalState, ys, es, params: AdaptParams, change=None):
     count = len(ys)
+    switch, later = change if change else (count, params)
     b_acc = list(state.b_acc)
     w0 = state.w
     movers = [k for k in range(BREAKPOINTS) if w0[k] != 0]
     compare = np.empty((count, BREAKPOINTS), dtype=np.int64)
-    if params.step_b == 0 or not movers:
+    still = params.step_b == 0 and (switch >= count or later.step_b == 0)
+    if still or not movers:
         compare[:] = [acc >> FRACTION_W for acc in b_acc]
         return compare, b_acc
 
-    step = params.step_b
-    gap = params.gap_b
-    lower_edge = (params.b_lo << FRACTION_W) + gap
-    upper_edge = (params.b_hi << FRACTION_W) - gap
+    def bounds(settings):
+        return (settings.step_b, settings.gap_b, (settings.b_lo << FRACTION_W) + settings.gap_b,
+                (settings.b_hi << FRACTION_W) - settings.gap_b)
+
+    step, gap, lower_edge, upper_edge = bounds(params)
     away = [-_sign(w0[k]) for k in range(BREAKPOINTS)]
     rows = []
     y_list = ys.tolist()
     e_list = es.tolist()
     for n in range(count):
+        if n == switch:
+            step, gap, lower_edge, upper_edge = bounds(later)
         current = [acc >> FRACTION_W for acc in b_acc]
         rows.append(current)
         e = e_list[n]
@@ -400,32 +405,38 @@ def _breakpoint_loop(state: CanonicalState, ys, es, params: AdaptParams):
     return compare, b_acc
 
 
-def adapt_pass(states, xs, es, params: AdaptParams | None = None, record: bool = False):
+def adapt_pass(states, xs, es, params: AdaptParams | None = None, record: bool = False, change=None):
     """One pass over a capture, all branches in lockstep. Returns new states
-    (and, with record, the per-sample breakpoint compare values of each branch)."""
+    (and, with record, the per-sample breakpoint compare values of each branch).
+    change = (n, later) applies the parameters later from sample n on, as a
+    register write that lands during the pass."""
     params = params or AdaptParams()
     xs = np.asarray(xs, dtype=np.int64)
     es = np.asarray(es, dtype=np.int64)
     assert len(xs) == len(es)
+    switch, later = change if change else (len(xs), params)
+    before = np.arange(len(xs)) < switch
+    sh_w = np.where(before, params.sh_w, later.sh_w)
+    sh_a0 = np.where(before, params.sh_a0, later.sh_a0)
     results = []
     records = []
     for branch, state in enumerate(states):
         new = state.copy()
         ys = fir_stream(state.taps, xs)
 
-        compare, b_acc = _breakpoint_loop(state, ys, es, params)
+        compare, b_acc = _breakpoint_loop(state, ys, es, params, change)
         new.b_acc = b_acc
 
         distance = np.abs(ys[:, None] - compare)
-        increments = (es[:, None] * distance) >> params.sh_w
+        increments = (es[:, None] * distance) >> sh_w[:, None]
         new.w_acc = [
             _saturating_sum(state.w_acc[k], increments[:, k], W_ACC_LO, W_ACC_HI)
             for k in range(BREAKPOINTS)
         ]
-        new.a1_acc = _saturating_sum(state.a1_acc, (es * ys) >> params.sh_w, W_ACC_LO, W_ACC_HI)
+        new.a1_acc = _saturating_sum(state.a1_acc, (es * ys) >> sh_w, W_ACC_LO, W_ACC_HI)
         if branch == 0:
             new.a0_acc = _saturating_sum(
-                state.a0_acc, (es << FRACTION_W) >> params.sh_a0, A0_ACC_LO, A0_ACC_HI
+                state.a0_acc, (es << FRACTION_W) >> sh_a0, A0_ACC_LO, A0_ACC_HI
             )
         results.append(new)
         records.append(compare)

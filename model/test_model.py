@@ -52,31 +52,33 @@ def random_state(rng, b_lo=B_LO_DEFAULT, b_hi=B_HI_DEFAULT, fraction=False):
     return state
 
 
-def reference_pass(states, xs, es, params):
+def reference_pass(states, xs, es, params, change=None):
     # one sample at a time, straight from the update rules
+    switch, later = change if change else (len(xs), params)
     out = [s.copy() for s in states]
     w0 = [s.w for s in states]
     ys = [fir_stream(s.taps, xs).tolist() for s in states]
-    low_edge = params.b_lo << FRACTION_W
-    high_edge = params.b_hi << FRACTION_W
     for n in range(len(xs)):
+        p = params if n < switch else later
+        low_edge = p.b_lo << FRACTION_W
+        high_edge = p.b_hi << FRACTION_W
         e = int(es[n])
         for branch, state in enumerate(out):
             y = ys[branch][n]
             compare = [acc >> FRACTION_W for acc in state.b_acc]
             old = list(state.b_acc)
             for k in range(8):
-                state.w_acc[k] += (e * abs(y - compare[k])) >> params.sh_w
+                state.w_acc[k] += (e * abs(y - compare[k])) >> p.sh_w
                 state.w_acc[k] = min(max(state.w_acc[k], W_ACC_LO), W_ACC_HI)
-            state.a1_acc = min(max(state.a1_acc + ((e * y) >> params.sh_w), W_ACC_LO), W_ACC_HI)
+            state.a1_acc = min(max(state.a1_acc + ((e * y) >> p.sh_w), W_ACC_LO), W_ACC_HI)
             if branch == 0:
-                state.a0_acc += (e << FRACTION_W) >> params.sh_a0
+                state.a0_acc += (e << FRACTION_W) >> p.sh_a0
                 state.a0_acc = min(max(state.a0_acc, A0_ACC_LO), A0_ACC_HI)
             for k in range(8):
                 direction = np.sign(e) * -np.sign(w0[branch][k]) * (1 if y >= compare[k] else -1)
-                proposal = old[k] + int(direction) * params.step_b
-                lower = (old[k - 1] if k > 0 else low_edge) + params.gap_b
-                upper = (old[k + 1] if k < 7 else high_edge) - params.gap_b
+                proposal = old[k] + int(direction) * p.step_b
+                lower = (old[k - 1] if k > 0 else low_edge) + p.gap_b
+                upper = (old[k + 1] if k < 7 else high_edge) - p.gap_b
                 if lower <= proposal <= upper:
                     state.b_acc[k] = proposal
     return out
@@ -351,6 +353,32 @@ def test_adapt_pass_equals_sample_by_sample_rules():
             saturated += sum(v in (W_ACC_LO, W_ACC_HI) for v in state.w_acc + [state.a1_acc])
         saturated += fast[0].a0_acc in (A0_ACC_LO, A0_ACC_HI)
     assert saturated >= 10
+
+
+def test_adapt_pass_with_a_change_of_parameters():
+    # a register write inside the pass: every parameter from sample n on
+    rng = np.random.default_rng(37)
+    states = [random_state(rng, -3000, 3000, fraction=True) for _ in range(2)]
+    for state in states:
+        state.b_acc = [v + 40000 * k for k, v in enumerate(sorted(state.b_acc))]
+    xs = rng.integers(-2048, 2048, 500)
+    es = rng.integers(-2048, 2048, 500)
+    before = AdaptParams(sh_w=6, sh_a0=9, step_b=9000, gap_b=60000, b_lo=-4000, b_hi=4000)
+    after = AdaptParams(sh_w=8, sh_a0=5, step_b=21000, gap_b=50000, b_lo=-3000, b_hi=3500)
+    results = []
+    for switch in (0, 1, 250, 499, 500):
+        fast = adapt_pass(states, xs, es, before, change=(switch, after))
+        assert fast == reference_pass(states, xs, es, before, (switch, after))
+        results.append(fast)
+    assert results[0] == adapt_pass(states, xs, es, after)
+    assert results[-1] == adapt_pass(states, xs, es, before)
+    assert all(a != b for a, b in zip(results, results[1:]))
+
+    # a step change alone, with no breakpoint moving before it
+    still = AdaptParams(sh_w=6, sh_a0=9, step_b=0, gap_b=60000, b_lo=-4000, b_hi=4000)
+    fast = adapt_pass(states, xs, es, still, change=(100, before))
+    assert fast == reference_pass(states, xs, es, still, (100, before))
+    assert all(f.b_acc != s.b_acc for f, s in zip(fast, states))
 
 
 def test_breakpoints_stop_at_limits():
