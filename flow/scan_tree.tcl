@@ -75,51 +75,42 @@ proc scan_tree_cell {master name x y} {
   return $inst
 }
 
-# Every buffer between the port buffer of the scan enable and its pins is
-# removed, and the pins are regrouped by place into a tree of the levels
-# given, each level a {cell fanout} pair from the pins up, under one root at
-# the centre of the last level. The port buffer takes the root's cell, since
-# it drives the root across a third of the die. A pin of a hardened block
-# carries the block's own tree behind it, so it hangs on the root's net.
+# Every buffer and inverter between the scan enable port and its pins is
+# removed, whether the port buffers or a repair put it in, and the pins are
+# regrouped by place into a tree of the levels given, each level a
+# {cell fanout} pair from the pins up, under one root at the centre of the
+# last level. A port buffer of the root's cell stands at the pin and drives
+# the root. A pin of a hardened block carries the block's own tree behind it,
+# so it hangs on the root's net.
 proc build_scan_tree {port levels root_cell reach} {
   set block [ord::get_db_block]
   set db    [ord::get_db]
   set dbu   [$block getDefUnits]
 
-  # Port buffer and the tree below it
-  set port_net [[$block findBTerm $port] getNet]
-  set port_buffer ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      if {$port_buffer ne "" || ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-        error "scan_tree.tcl: $port does not drive one port buffer alone"
-      }
-      set port_buffer [$iterm getInst]
-    }
-  }
-  if {$port_buffer eq ""} {
-    error "scan_tree.tcl: $port has no port buffer"
-  }
-  set root_net [[$port_buffer findITerm Y] getNet]
-
+  # The tree below the port
+  set bterm    [$block findBTerm $port]
+  set port_net [$bterm getNet]
   set sinks       {}
   set block_sinks {}
   set buffers     {}
   set nets        {}
-  set pending [list $root_net]
+  # Repair may have put in inverter pairs as well, so every pin must be
+  # reached through an even number of inverters.
+  set pending [list [list $port_net 0]]
   while {[llength $pending]} {
-    set pending [lassign $pending net]
+    set pending [lassign $pending entry]
+    lassign $entry net inverted
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^INV} $master]} {
-        error "scan_tree.tcl: inverter [$inst getName] in the $port tree"
-      }
-      if {[regexp {^(BUF|HB)} $master]} {
-        lappend pending [[$inst findITerm Y] getNet]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
         lappend buffers $inst
         continue
+      }
+      if {$inverted} {
+        error "scan_tree.tcl: [$inst getName] takes $port inverted"
       }
       lassign [$iterm getAvgXY] found x y
       if {!$found} {
@@ -134,7 +125,9 @@ proc build_scan_tree {port levels root_cell reach} {
         lappend sinks $point
       }
     }
-    lappend nets $net
+    if {$net ne $port_net} {
+      lappend nets $net
+    }
   }
   foreach sink [concat $sinks $block_sinks] {
     [lindex $sink 2] disconnect
@@ -183,8 +176,10 @@ proc build_scan_tree {port levels root_cell reach} {
   set repeaters [scan_tree_net $root [concat $points $block_sinks] scan_enable_tree_root $master $reach]
   puts $report [format "%-6s %-22s %7d %10d %9d" root $root_cell 1 [expr {[llength $points] + [llength $block_sinks]}] \
     $repeaters]
-  $port_buffer swapMaster $master
-  lassign [scan_tree_centre [list [list $gx $gy]]] gx gy
+  set pin_box [$bterm getBBox]
+  set port_buffer [scan_tree_cell $master scan_enable_tree_port_buffer [expr {[$pin_box xCenter] / double($dbu)}] \
+                     [expr {[$pin_box yCenter] / double($dbu)}]]
+  [$port_buffer findITerm A] connect $port_net
   set repeaters [scan_tree_net $port_buffer [list [list $gx $gy [$root findITerm A]]] scan_enable_tree_port $master $reach]
   puts $report [format "%-6s %-22s %7d %10d %9d" port $root_cell 1 1 $repeaters]
   puts $report "[llength $sinks] register and gate pins, [llength $block_sinks] block pins, $removed buffers removed"

@@ -109,7 +109,7 @@ branch-floorplan: $(PARTITION_FLOORPLAN_DIR)/$(PARTITION_TOP).odb
 # Placement: scan chains, spares, global and detailed placement
 # ----------------------------------------------------------------------------
 PARTITION_PLACE_DIR     := $(PARTITION_BUILD)/place
-PARTITION_PLACE_SCRIPTS := flow/branch/settings.tcl flow/branch/place.tcl flow/branch/scan.tcl \
+PARTITION_PLACE_SCRIPTS := flow/branch/settings.tcl flow/branch/place.tcl flow/branch/scan.tcl flow/scan_tree.tcl \
                            flow/branch/spares.tcl flow/branch/reports.tcl
 
 $(PARTITION_PLACE_DIR)/inputs.sha256: FORCE $(PARTITION_FLOORPLAN_DIR)/$(PARTITION_TOP).odb

@@ -35,13 +35,18 @@ insert_spare_cells
 # load and drive on each pin
 buffer_ports -inputs -outputs
 
-# buffer_ports leaves out scan_en, which case analysis holds in this mode.
-# The pin's own net is kept as it is, or the repairs hang more cells on it.
-insert_buffer -buffer_cell $port_buffer_cell -net $scan_enable_port -buffer_name scan_en_port -net_name scan_en_port
+# Scan enable tree
+# buffer_ports leaves out scan_en, which case analysis holds in this mode, and
+# repair would buffer it for slew alone, as a chain along its wire. Its delay
+# to the scan enables is the setup time of the partition's scan_en pin, which
+# the top's capture-mode bound must cover, so it gets a tree by place with a
+# port buffer of its own. The pin's own net is kept as it is, or the repairs
+# hang more cells on it.
+source $flow_dir/../scan_tree.tcl
+build_scan_tree $scan_enable_port $scan_tree_levels $scan_tree_root $scan_tree_reach
 set_dont_touch [get_nets $scan_enable_port]
 
 estimate_parasitics -placement
-# scan_en stays under case analysis, yet needs a buffer tree
 repair_design {*}$::env(PARTITION_DESIGN_REPAIR_OPTIONS)
 repair_timing -setup -setup_margin $setup_margin
 

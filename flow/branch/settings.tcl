@@ -120,7 +120,12 @@ set clock_port         clk
 # ----------------------------------------------------------------------------
 set place_density      0.74
 set place_seed         1
-set port_buffer_cell   BUFx4_ASAP7_75t_R
+
+# Scan enable tree: {cell fanout} by level from the pins up, the root's cell
+# and the longest wire between repeaters (um)
+set scan_tree_levels   {{BUFx4f_ASAP7_75t_L 24} {BUFx8_ASAP7_75t_L 8} {BUFx12f_ASAP7_75t_L 4} {BUFx12f_ASAP7_75t_L 2}}
+set scan_tree_root     BUFx16f_ASAP7_75t_L
+set scan_tree_reach    40.0
 
 # Spare cells, by group: name, cell, count
 set spare_mix {
