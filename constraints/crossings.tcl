@@ -13,7 +13,7 @@ if {$interface_clock(fab) ne $interface_clock(smp)} {
   # Handshake registers that launch into the other side
   set fab_launch [get_cells {u_cdc.request_q* u_cdc.fab_ready_q* u_cdc.held_write* u_cdc.held_addr*
                              u_cdc.held_wdata*}]
-  set smp_launch [get_cells {u_cdc.ack_q* u_cdc.smp_ready_q* u_cdc.held_rdata* u_cdc.held_error*}]
+  set smp_launch [get_cells {u_cdc.ack_q* u_cdc.armed* u_cdc.smp_ready_q* u_cdc.held_rdata* u_cdc.held_error*}]
 
   # Registers of each side. Ports are left out because in capture mode scan_out
   # is timed on clk_shift too, and a chain tail keeps its scan bound.
@@ -31,9 +31,10 @@ if {$interface_clock(fab) ne $interface_clock(smp)} {
   # The two domain clocks are asynchronous, so there is no hold relation
   set_false_path -hold -from $fab_launch -to $smp_registers
 
-  # Acknowledge and smp reset state pass two-flop synchronizers, and the held
-  # read data and error flag are read only after the synchronized acknowledge.
-  # The same bound of one clk_smp period applies, from these registers alone.
+  # Acknowledge, armed flag and smp reset state pass two-flop synchronizers,
+  # and the held read data and error flag are read only after the synchronized
+  # acknowledge. The same bound of one clk_smp period applies, from these
+  # registers alone.
   set_max_delay $smp_period -ignore_clock_latency -from $smp_launch -to $fab_registers
 
   # The two domain clocks are asynchronous, so there is no hold relation
