@@ -103,6 +103,16 @@ set worst_setup [worst_setup_slack]
 if {$worst_setup < $setup_margin} {
   puts "route.tcl: worst setup slack $worst_setup ps, under the margin of $setup_margin ps: setup repair"
   repair_timing -setup -setup_margin $setup_margin {*}$::env(ROUTE_REPAIR_OPTIONS)
+
+  # The narrow repair can leave ends failing where the global routes of long
+  # nets run far from the placement's estimate: the capture read data that
+  # crosses the die to the register file missed by 68 ps after it. Only then
+  # does a full repair follow.
+  set worst_setup [worst_setup_slack]
+  if {$worst_setup < 0} {
+    puts "route.tcl: worst setup slack $worst_setup ps after the narrow repair: full setup repair"
+    repair_timing -setup -setup_margin $setup_margin
+  }
 } else {
   puts "route.tcl: worst setup slack $worst_setup ps, at or above the margin of $setup_margin ps: no setup repair"
 }
