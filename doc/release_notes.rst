@@ -81,6 +81,32 @@ The changes are listed below.
      - At the top the partition is simulated as RTL from an all-ones start,
        and its assertions fired before reset had reached it. The partition's
        netlist is unchanged.
+   * - The adaptation takes SH_W, SH_A0 and STEP_B once for each pass
+       sample (26 flops per branch)
+     - A STEP or STEP_B write inside a pass gave the two halves of one
+       sample's weight update, or its gap test and breakpoint add, different
+       values. Every field now follows the new value from one sample.
+   * - A STATE read waits for a LOAD, STORE or conversion to end
+     - The read is answered with the loaded value, as the interface states,
+       at any ratio of the clocks. Before, only the handshake's round trip
+       kept it behind the load at the nominal clocks.
+   * - The fab side raises a new request only once the smp side's armed
+       flag, through a new two-flop synchronizer, shows the last request
+       seen low
+     - In test mode a read behind a fab reset that dropped a running access
+       was answered with the dropped access's data. Functional timing is
+       unchanged.
+   * - scan_en gets a tree by place at both levels
+     - Repair had strung its loads along the wire in chains of up to 46
+       buffers, and the top missed its capture-mode bound by 275 ps.
+   * - rst_fab_n is a clocked input of clk_shift in shift and capture, with
+       the scan budget, and the flow's slack reports hold the bounded paths
+     - Its 41 fab endpoints now have hold checks. The CI gate sees every
+       ``set_max_delay`` bound, which the reports of each clock had left out.
+   * - The routing stage adds a full setup repair where the narrow one leaves
+       ends failing
+     - Long nets of the register file's read data crossed the die and
+       missed by 68 ps on global routes after the narrow repair.
 
 Figures
 -------

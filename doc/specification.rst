@@ -660,6 +660,15 @@ reset, and they change only when a new request or response is loaded. A reset
 of either side during an access can therefore never turn its data into reset
 values that are then returned with an OKAY response.
 
+The smp side's ``armed`` flag is set once it has seen the request low, and it
+is cleared when an access starts. It returns to the fab side through a
+two-flop synchronizer, and the fab side raises a new request only while it
+sees the flag set. When a fab reset drops a request whose access is still
+running on the smp side, the next request therefore waits until the smp side
+has seen the dropped one fall, and an acknowledge of the dropped access is
+never taken for the next one. In functional mode the flag rises in the smp
+cycle in which the acknowledge falls, so the wait costs no cycle.
+
 Each side also receives the reset state of the other through a two-flop
 synchronizer, which runs without reset so that it holds the true state when its
 own reset ends. The acq domain has no functional crossing.
@@ -723,7 +732,7 @@ which add up to at most 20 ns. The 80 ns leave a margin of four.
      - 7.5 ns
    * - fab side drops the request (one clk_fab edge)
      - 2.5 ns
-   * - low acknowledge seen by the fab side (three clk_fab edges)
+   * - armed flag seen by the fab side (three clk_fab edges)
      - 7.5 ns
    * - total, one handshake round trip
      - 19.5 ns
@@ -772,8 +781,9 @@ The PLL leg opens at least ten PLL cycles after scan_en falls, which is later
 than the end of the last shift pulse (half a clk_shift period, 5 ns). The legs
 therefore never overlap and the switch is free of glitches. The launch pulse
 comes no sooner than nine full clk_smp periods (6.0 ns) after scan_en falls at
-the pin. Capture mode bounds the scan_en path to every scan flop by 6.0 ns, and
-a testbench assertion checks the nine periods. The OCC control flops are
+the pin. Capture mode bounds the scan_en path to every scan flop by 5.33 ns,
+the tester's 4 ns budget plus two clk_smp periods, and a testbench assertion
+checks the nine periods. The OCC control flops are
 clocked by the PLL pin and by clk_shift, not by the OCC output, and are kept out
 of the scan chains. In capture mode the OCC outputs carry the generated clocks
 clk_smp_occ and clk_acq_occ. The fab domain is clocked by clk_shift through
@@ -1952,6 +1962,16 @@ The top's chains are those of the chain report of run 21's placement, and
 the partition's those of run 20's. A domain's bits at the top are not
 contiguous, and they follow the top's placement, so they can change with
 every new layout of the top.
+
+Each level builds its scan_en tree after placement from the places of its
+scan enables. The die is halved across its wider side until a group holds at
+most 24 pins, each group gets a BUFx4f at its centre, and BUFx8 and two BUFx12f
+levels over 8, 4 and 2 groups lead to a BUFx16f root. A wire longer than 40 um
+gets repeaters at even steps, and later repair leaves the tree's nets as they
+are. The top hangs the partitions' scan_en pins on its root's net, since each
+carries the partition's own tree behind it. The tree's delay inside the
+partition is the setup time of its scan_en pin in the partition's timing
+model, and the top's capture-mode bound must cover both trees.
 
 A shift takes as many clk_shift edges as the longest chain has flops. The
 partition's chains are about twice as long as release 2.1's (414), so a scan
