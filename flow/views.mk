@@ -289,10 +289,12 @@ check-views: views
 # says so and fails.
 VIEWS_BAD_SDC := tests/cases/views/nlc_func_bad_tail.sdc
 
-# Output whose clock-to-output each underated model must get wrong
+# Output whose clock-to-output each underated model must get wrong. In shift
+# mode it is any sampled scan_out bit, since the sample follows the top's
+# chains, which follow its placement.
 VIEWS_FAULT_PORT_func    := cor_valid
 VIEWS_FAULT_PORT_capture := cor_valid
-VIEWS_FAULT_PORT_shift   := scan_out\[0\]
+VIEWS_FAULT_PORT_shift   := scan_out\[[0-9]*\]
 
 VIEWS_FAULTS := 4 + $(words $(VIEWS_MODELS))
 VIEWS_FAULT_TABLES := $(VIEWS_CHECK)/liberty_func_SS/flat.txt $(VIEWS_CHECK)/liberty_bad/model.txt \
