@@ -135,16 +135,35 @@ proc tree_sinks {root} {
 # The timer passes no edge through a clock gate whose test enable is held at 1,
 # as scan_en holds the SRAM gates in shift mode. Their test enables are set to
 # 0 here, which leaves the gate's clock arc, and so the macro's arrival, as it is.
+# The walk from the gate passes the buffers that the tree builder may put
+# before the macro.
+proc drives_macro {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach load [net_pins $net] {
+      if {![$load is_load]} continue
+      set cell [cell_name $load]
+      if {[is_macro $cell]} {
+        return 1
+      }
+      if {[regexp {^(BUF|INV|HB)} $cell]} {
+        foreach output [output_pins [$load instance]] {
+          lappend nets [get_nets -of_objects $output]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set sram_gates 0
 foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
   set gated [get_nets -quiet -of_objects [get_pins [get_full_name $gate]/GCLK]]
   if {$gated eq ""} continue
-  foreach load [net_pins $gated] {
-    if {[$load is_load] && [is_macro [cell_name $load]]} {
-      set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
-      incr sram_gates
-      break
-    }
+  if {[drives_macro $gated]} {
+    set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+    incr sram_gates
   }
 }
 
