@@ -1434,7 +1434,9 @@ listed below.
      - once, as the block that the chip places
 
 The flat netlist at ``BRANCHES`` = 2 had 116,391 cells (run 08). Each level
-now stands well inside what one sign-off run fits.
+now stands well inside what one sign-off run fits. Run 22's syntheses of the
+present RTL give 52,671 cells with 8,545 registers for the partition and
+12,433 cells with 4,186 registers for the top.
 
 One RTL serves ``BRANCHES`` 1 to 3. ``nlc`` instantiates ``nlc_branch``
 ``BRANCHES`` times with no parameter override. The only difference between
@@ -1936,7 +1938,7 @@ are listed below.
      - smp
      - 10
      - 0 to 9
-     - 851 to 852
+     - 854 to 855
    * - nlc_branch, copy 1
      - smp
      - 10
@@ -1950,16 +1952,16 @@ are listed below.
    * - nlc_b2
      - acq
      - 3
-     - 23, 25, 28
+     - 23, 25, 27
      - 363 to 364
    * - nlc_b2
      - fab
      - 3
-     - 24, 27, 30
-     - 37 to 38
+     - 24, 28, 30
+     - 38
 
-The top's chains are those of the chain report of run 21's placement, and
-the partition's those of run 20's. A domain's bits at the top are not
+The chains of both levels are those of the chain reports of run 22's
+placements. A domain's bits at the top are not
 contiguous, and they follow the top's placement, so they can change with
 every new layout of the top.
 
@@ -2271,8 +2273,8 @@ The smp OCC is fenced at the west end of the channel, level with the
 ``clk_smp`` pin, and its tree runs east along the channel. The acq OCC and
 its reset synchronizer are fenced over the south bus rows west of the
 partitions, beside ``clk_acq``, with ``clk_shift`` next to it. The AHB-Lite, scan, test and
-reset pins lie on the south edge east of the partitions. The top carries 45
-spare groups (765 spares), spaced for reach over its sparse logic between
-the macros, so they make 6.11% of its 12,525 logic cells. With both copies'
-spares the block holds 1,785 spares, 1.51% of its 118,481 logic cells, and
-the spare check judges that share over the block.
+reset pins lie on the south edge east of the partitions. The top carries 51
+spare groups in run 22, spaced for reach over its sparse logic between the
+macros, so they make 6.98% of its logic cells. With both copies' spares they
+make 1.60% of the block's logic cells, and the spare check judges that share
+over the block.
