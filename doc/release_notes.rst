@@ -4,8 +4,8 @@ Seremban-NLC Release Notes
 
 .. sectnum::
 
-Release 3.0 (in progress)
-=========================
+Release 3.0
+===========
 
 Release 3.0 is the two-branch derivative NLC-B2, the block at the planned
 ``BRANCHES`` = 2 with 26 SRAMs. Its 118,691 synthesized cells are more than
@@ -13,12 +13,11 @@ the sign-off command fits in one level on ASAP7, so it is built in two
 levels: the partition ``nlc_branch``, hardened once and placed twice, and the
 top ``nlc_b2`` (*Seremban-NLC Specification*, section Two-branch derivative
 NLC-B2). Function, ports, pin edges, clocks, modes, the 12-cycle latency and
-every target are those of release 2.1. It is not signed off. Run 19 holds the
-first syntheses and floorplans of both levels, and run 20 the top's column
-floorplan, routed with the partition's final views, and the partition's first
-sign-off run. Run 21 rebuilt the top on the same floorplan with the reset
-select in kit cells and gave the top's first sign-off run. Release 2.1 stays
-buildable from commit ed9724c.
+every target are those of release 2.1. Run 19 holds the first syntheses and
+floorplans of both levels, runs 20 and 21 the first layouts and sign-off
+runs, and run 22 the layouts of record, signed off at both levels by
+``make signoff`` on a clean checkout. Release 2.1 stays buildable from
+commit ed9724c.
 
 Changes from 2.1
 ----------------
@@ -56,7 +55,7 @@ The changes are listed below.
        move with the outline.
    * - 10 smp chains in each copy on scan bits 0 to 19, and 6 smp, 3 acq
        and 3 fab chains of the top on bits 20 to 31
-     - The longest chain has 852 flops instead of 414, so a scan load takes
+     - The longest chain has 855 flops instead of 414, so a scan load takes
        about twice as long. The chip's patterns are made for the new
        netlist.
    * - Static drop divided as 2.0 % for the top and 1.0 % for the partition
@@ -67,7 +66,7 @@ The changes are listed below.
        drop and power over both levels
      - The sign-off command times the top with the partition's models and
        counts skew over the top's own registers only. The spare share is
-       judged over the block (1,785 spares, 1.51 % of 118,481 logic cells).
+       judged over the block (1.60 % of its logic cells in run 22).
    * - ``make signoff`` builds and signs off the partition, then the top on
        the partition's views
      - Only SIGNOFF PASS at each level passes.
@@ -111,11 +110,8 @@ The changes are listed below.
 Figures
 -------
 
-The figures of run 21's routed layouts are listed below. The timing, clock
-and route figures of the top come from the flow's reports, utilization from
-the project's levels check, and the drop and power from the top's sign-off
-run of run 21. The partition's drop comes from its own sign-off run, and its
-mutant figures from its mutant check on the final bench.
+The figures of run 22's layouts are listed below, from the sign-off runs of
+both levels and, across the levels, from the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -124,112 +120,66 @@ mutant figures from its mutant check on the final bench.
    * - Figure
      - Target
      - Measured
-   * - Setup slack, every mode, SS with 5 % OCV (flow)
+   * - Setup slack, every mode, SS with 5 % OCV, partition and top
      - >= 0
-     - +48.4 ps (clk_smp)
-   * - Hold slack, every mode, FF (flow)
+     - +21.0 ps and +42.8 ps
+   * - Hold slack, every mode, FF, partition and top
      - >= 0
-     - +11.3 ps
-   * - Global route overflow, router violations
+     - +12.1 ps and +9.2 ps
+   * - Setup and hold slack over both levels, flat (own check)
+     - >= 0
+     - +20.9 ps (SS) and +10.1 ps (FF)
+   * - Router violations, DRC at both levels
      - 0
      - 0 and 0
-   * - Worst insertion, clk_smp over both levels (flow)
+   * - Worst insertion, clk_smp over both levels (own check, func, SS)
      - 380 ps
-     - 300.6 ps func, 301.3 ps shift
-   * - clk_smp skew over both levels, late arrivals (flow)
+     - 326.1 ps
+   * - clk_smp skew over both levels, late arrivals (own check, func, SS)
      - 60 ps
-     - 32.5 ps
-   * - Top cells with taps
-     - none
-     - 34,983 (3,920.9 um2)
-   * - Utilization over both levels
-     - 63 %
-     - 60.92 %
+     - 46.6 ps
    * - Static drop, top and partition
      - 2.0 % and 1.0 %
-     - 1.08 % (6.80 mV) and 0.64 % (4.04 mV), 1.72 % in sum
+     - 0.98 % (6.18 mV) and 0.58 % (3.69 mV)
    * - Power at the workload, SS, both copies
      - none
-     - 138.5 mW
+     - 136.6 mW
    * - Mutants of the partition, all and control
      - 26 of 30, 14 of 20
      - 26 of 30, 18 of 20
-   * - Mutants of the top, control
-     - 14 of 20
-     - 17 of 20
-
-The top's first sign-off run (run 21) passed 26 checks, among them the
-crossings, clocks, routing, LVS, DRC, the grid and the drop, and failed the
-three listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 40
-
-   * - Check
-     - Result
-     - State
-   * - slack
-     - -275 ps in capture mode at SS, 215 endpoints. ``scan_en`` reaches the
-       SE pins of the first bus stage through a chain of about 55 buffers
-       built by the repairs on this placement.
-     - Open and listed in ``signoff/pending``. A fanout tree for
-       ``scan_en`` is the fix.
-   * - gatesim
-     - The partition's ``sample_spacing`` assertion fired before reset from
-       an all-ones start.
-     - Mended in the RTL (commit d8b1efb), not yet run again.
-   * - levels
-     - The partition's report predated the RTL changes of run 21.
-     - Waits for the partition's next sign-off run.
+   * - Mutants of the top, all and control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 17 of 20
 
 Weaknesses that stand
 ---------------------
 
-The weaknesses below stand.
+The weaknesses below stand. ``README.rst`` lists them with the newest
+figures.
 
-- The top is not signed off. It misses setup in capture mode at SS by
-  275 ps on the ``scan_en`` paths above (run 20's placement of the same flow
-  passed slack), and the project's flat timing across the levels gives
-  -274.9 ps on the same paths.
-- Utilization over both levels is 60.92 % against 63 %. The partitions, the
-  macros and the channels take 78.2 % of the core, and the outline at 63 %
-  (run 20, attempt 1) failed global route with 3,437 overflowed edges.
+- Utilization over both levels is 60.87 % against 63 %. The partitions, the macros and
+  the channels fill most of the core, and the outline at 63 % (run 20,
+  attempt 1) failed global route with 3,437 overflowed edges.
 - The outline is 184.14 um high against the rule's 178.47 um (294.624 um
   wide against 285.552 um), because the stack of two partitions with a
   21.06 um channel on the 8.64 um grid and the two bus bands sets its height.
-- The clk_smp spread from the earliest early to the latest late arrival over
-  both levels is 64.2 ps in the flow's report, above 60 ps. The skew is
-  judged on the late arrivals (32.5 ps), and the variation between launch
-  and capture in the slack.
-- In test mode, a fab reset that drops a request, followed by a new request
-  before the next smp capture pulse, makes the smp side answer the new read
-  with the old access's data. The bench step ``+fab_reset_reply`` shows it,
-  fails, and is kept out of the runs. Functional mode cannot reach it,
-  because a fab reset lasts at least 120 smp cycles. A request tag echoed
-  by the acknowledge is the planned fix.
-- A STATE read does not wait for a LOAD or a conversion in the RTL. It reads
-  the loaded value only because a handshake takes at least about 14 clk_smp
-  cycles, which leaves about 5 cycles of margin.
+- The clk_smp skew over both levels is 46.6 ps of 60 ps, since copy 0's
+  registers are clocked about 25 ps after copy 1's.
+- In test mode, an smp reset across one capture with no clk_shift edge
+  before the next capture leaves the fab side's request unserved until
+  rst_fab_n, and ``FAB_STATUS[1]`` can read 0 after a fab reset while the
+  next transfer still waits for the armed flag.
 - The partition's port registers have no reset, so an smp reset must last
   at least two cycles (the specified minimum is 80 ns).
-- The partition's "all" mutant pool gives 26 of 30, below release 2.1's 29
-  of 30. Two survivors are proved equal at the ports by the project's
-  proofs, which the sign-off figure does not count, and the others were
-  worked through for a case at the top's ports without one being found. The
-  top's control pool gives 17 of 20, below release 2.1's 18 of 20.
+- The partition's "all" mutant pool gives 26 of 30 and the top's control
+  pool 17 of 20, below release 2.1's 29 and 18.
 - The partition's timing models carry its 5 % derates, and the top applies
-  its own 5 % to their arcs again. The top's timing of the partition's clock
-  tree and boundary paths is therefore pessimistic, by about 5 to 8 ps on
-  the insertion delay.
+  its own 5 % to their arcs again, which is pessimistic.
 - The drop along the partition's M7 straps between two of the top's M8
   crossings, about 0.1 %, is counted by neither level.
 - Three port faults of copy 1 (``adapt_pass_busy`` and
   ``adapt_convert_busy`` stuck at 0, ``adapt_shadow_ready`` stuck at 1) are
   masked by copy 0 and cannot be shown at any port.
-- The trial floorplan with capture rows (run 19, 47.5 %) is retired, and its
-  figures are kept only in run 19's record.
-- ``make signoff`` has not run on a clean checkout.
 - All weaknesses of release 2.1 that the change does not touch stand.
 
 Release 2.1

@@ -40,3 +40,8 @@ r20a,route,2,24.6,0,7.3,0,0,,60.7,nlc_b2 columns routed after the channel mouth 
 r20b,signoff,2,20.7,0,10.7,0,0,53064,68.05,nlc_branch signoff run with --record in the working checkout; SIGNOFF PASS 26 checks; drop 0.64 %; mutants 26 of 30 and 18 of 20
 r21a,route,2,48.4,0,11.3,0,0,34983,60.92,nlc_b2 rebuilt with the reset select as kit cells; same netlist and DEF twice at 8 threads; flow figures
 r21b,signoff,2,-275.0,-32580,10.1,0,0,12451,60.92,nlc_b2 signoff run with --record in the working checkout; 26 passed; slack (capture scan_en chain) gatesim (assertions before reset) and levels failed; drop 1.08 %; power 138.5 mW
+r22a,route,2,39.3,0,9.5,0,0,34081,60.87,nlc_b2 with scan enable trees at both levels and the full setup repair after the narrow one; partition at +15.3 ps; flow figures
+r22b,signoff,2,21.0,0,12.1,0,0,52575,68.19,nlc_branch make signoff --record on a clean clone of e8f7ab5; SIGNOFF PASS 25 checks; drop 0.58 %; mutants 26 of 30 and 17 of 20
+r22c,signoff,2,42.8,0,9.2,0,0,12419,60.87,nlc_b2 in the same run; 27 passed and levels failed on a stale pending row; drop 0.98 %; power 136.6 mW; own checks passed on these layouts after the clock tree check's fix
+r22d,signoff,2,21.0,0,12.1,0,0,52575,68.19,nlc_branch make signoff --record on a clean clone of 79b7a37 (same layouts as r22b); SIGNOFF PASS 25 checks; mutants 26 of 30 and 18 of 20; --release SIGNOFF PASS 26 checks
+r22d,signoff,2,42.8,0,9.2,0,0,12419,60.87,nlc_b2 in the same run; SIGNOFF PASS 28 checks; drop 0.98 %; power 136.6 mW; --release SIGNOFF PASS 29 checks

@@ -59,6 +59,26 @@ nlc-eco2,setup_slack_ns,0.023572
 nlc-eco2,synth_cells,64991
 nlc-eco2,timed_endpoints,89112
 nlc-eco2,wire_length_um,600764
+nlc_b2,bench_busy_end_ns,4337
+nlc_b2,bench_busy_start_ns,2043
+nlc_b2,bench_latency_cycles,12
+nlc_b2,bench_occ_acq_spacing_ns,0.8
+nlc_b2,bench_occ_smp_launch_ns,7.349
+nlc_b2,bench_occ_smp_spacing_ns,0.666
+nlc_b2,bench_samples_per_cycle,8
+nlc_b2,cell_area_um2,3667.07
+nlc_b2,core_area_um2,53222.6
+nlc_b2,die_area_um2,54252.1
+nlc_b2,excepted_endpoints,18184
+nlc_b2,exceptions,34
+nlc_b2,hold_slack_ns,0.009232
+nlc_b2,max_delays_ns,25.2998
+nlc_b2,period_ns,0.6666
+nlc_b2,power_mw,136.637
+nlc_b2,setup_slack_ns,0.04275
+nlc_b2,synth_cells,12433
+nlc_b2,timed_endpoints,37054
+nlc_b2,wire_length_um,433888
 nlc_branch,bench_busy_end_ns,4337
 nlc_branch,bench_busy_start_ns,2043
 nlc_branch,bench_latency_cycles,12
@@ -66,16 +86,16 @@ nlc_branch,bench_occ_acq_spacing_ns,0.8
 nlc_branch,bench_occ_smp_launch_ns,7.349
 nlc_branch,bench_occ_smp_spacing_ns,0.666
 nlc_branch,bench_samples_per_cycle,8
-nlc_branch,cell_area_um2,8589.43
-nlc_branch,core_area_um2,12685.9
-nlc_branch,die_area_um2,13227.2
-nlc_branch,excepted_endpoints,17319
+nlc_branch,cell_area_um2,8604.85
+nlc_branch,core_area_um2,12682
+nlc_branch,die_area_um2,13223.2
+nlc_branch,excepted_endpoints,17345
 nlc_branch,exceptions,9
-nlc_branch,hold_slack_ns,0.010721
+nlc_branch,hold_slack_ns,0.012056
 nlc_branch,max_delays_ns,15.3332
 nlc_branch,period_ns,0.6666
-nlc_branch,power_mw,27.6067
-nlc_branch,setup_slack_ns,0.020724
-nlc_branch,synth_cells,53064
-nlc_branch,timed_endpoints,60488
-nlc_branch,wire_length_um,267015
+nlc_branch,power_mw,27.0525
+nlc_branch,setup_slack_ns,0.021007
+nlc_branch,synth_cells,52671
+nlc_branch,timed_endpoints,60670
+nlc_branch,wire_length_um,267688
