@@ -140,11 +140,10 @@ of both levels had the same SHA-256 in the first and the last run.
    * - 22d
      - 79b7a37
      - SIGNOFF PASS at ``nlc_branch`` (25 checks) and at ``nlc_b2`` (28
-       checks), with ``--record``. After them every own check across the levels passed, the
-       worst paths, the variant check and the bench at ``BRANCHES`` 1, 2 and
-       3 as well. The failure cases and the equivalence proofs were still
-       running when this record was written; their results on run 22a's
-       identical build passed.
+       checks), with ``--record``. After them every own check across the levels, every failure
+       case, both equivalence proofs, the worst paths, the variant check and
+       the bench at ``BRANCHES`` 1, 2 and 3 passed, and ``make signoff``
+       exited 0 after 6,511 s.
 
 ``signoff run signoff/nlc_branch.toml --release`` in the same checkout, on
 run 22d's build, gave SIGNOFF PASS (26 checks, the record compared).
