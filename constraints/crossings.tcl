@@ -12,7 +12,7 @@ if {$interface_clock(fab) ne $interface_clock(smp)} {
 
   # Handshake registers that launch into the other side
   set fab_launch [get_cells {u_cdc.request_q* u_cdc.fab_ready_q* u_cdc.held_write* u_cdc.held_addr*
-                             u_cdc.held_wdata*}]
+                             u_cdc.held_wdata* u_cdc.u_smp_ready_sync.second_stage*}]
   set smp_launch [get_cells {u_cdc.ack_q* u_cdc.armed* u_cdc.smp_ready_q* u_cdc.held_rdata* u_cdc.held_error*}]
 
   # Registers of each side. Ports are left out because in capture mode scan_out
@@ -20,12 +20,12 @@ if {$interface_clock(fab) ne $interface_clock(smp)} {
   set fab_registers [all_registers -cells -clock $fab_side]
   set smp_registers [all_registers -cells -clock $smp_side]
 
-  # Request and fab reset state pass two-flop synchronizers, and the held
-  # address, write flag and data are read only after the synchronized request
-  # edge. One clk_smp period on every path keeps the held data at least one
-  # synchronizer stage ahead of its qualifier. The bound starts at these
-  # registers alone, so that scan paths on clk_shift keep their own bounds in
-  # capture mode.
+  # Request, fab reset state and the fab side's view of the smp reset state
+  # pass two-flop synchronizers, and the held address, write flag and data are
+  # read only after the synchronized request edge. One clk_smp period on every
+  # path keeps the held data at least one synchronizer stage ahead of its
+  # qualifier. The bound starts at these registers alone, so that scan paths on
+  # clk_shift keep their own bounds in capture mode.
   set_max_delay $smp_period -ignore_clock_latency -from $fab_launch -to $smp_registers
 
   # The two domain clocks are asynchronous, so there is no hold relation

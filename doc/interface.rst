@@ -760,6 +760,15 @@ pulse. A reset pin held low across the pulses of one capture (rst_smp_n,
 rst_acq_n) or across a clk_shift edge (rst_fab_n) clears the registers that
 have a reset, and the active set is then all zero.
 
+The smp domain shows such a reset to the fab domain until the fab domain has
+taken it, whether or not clk_shift pulses while rst_smp_n is low.
+``FAB_STATUS[0]`` is 1 from the second rising clk_shift edge after the capture
+with rst_smp_n low. With rst_smp_n high in the captures after those two edges,
+it clears at the second clk_shift edge after the second of them. An access to
+0x1000 to 0x1FFF that the reset meets ends with ERROR, or with OKAY if its
+acknowledge was taken at a clk_shift edge before that capture, and the first
+access after ``FAB_STATUS[0]`` has cleared is served.
+
 Calibration store through a test (ECO 1)
 ----------------------------------------
 

@@ -671,7 +671,14 @@ cycle in which the acknowledge falls, so the wait costs no cycle.
 
 Each side also receives the reset state of the other through a two-flop
 synchronizer, which runs without reset so that it holds the true state when its
-own reset ends. The acq domain has no functional crossing.
+own reset ends. The smp side returns the fab side's view of its reset state
+through a third such synchronizer, and after its reset it stays not ready until
+that view shows the reset taken. The fab side thus sees every smp reset that
+spans two clk_smp edges, also in test mode when clk_shift stops for the whole
+reset, and ends an access that the reset meets with ERROR unless the
+acknowledge came first. In functional mode the fab side has taken the reset
+state long before the 80 ns reset ends, so the wait costs no cycle. The acq
+domain has no functional crossing.
 
 Resets
 ======

@@ -76,8 +76,9 @@ reason = "asynchronous reset pins, each into the two-flop synchronizer of its do
 # ----------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cdc.request_q*", "u_cdc.fab_ready_q*", "u_cdc.ack_q*", "u_cdc.armed*", "u_cdc.smp_ready_q*"]
-reason = "four-phase request and acknowledge, the smp side's flag that it has seen the request fall, and each side's reset state, each into a two-flop synchronizer of the other side"
+from   = ["u_cdc.request_q*", "u_cdc.fab_ready_q*", "u_cdc.ack_q*", "u_cdc.armed*", "u_cdc.smp_ready_q*",
+          "u_cdc.u_smp_ready_sync.second_stage*"]
+reason = "four-phase request and acknowledge, the smp side's flag that it has seen the request fall, each side's reset state, and the fab side's view of the smp reset state, which the smp side waits for before it leaves its reset, each into a two-flop synchronizer of the other side"
 
 [[crossing]]
 scheme = "qualified"
