@@ -256,9 +256,10 @@ second with it high. The responses are listed below.
      - as above
 
 The smp side answers ERROR for an unmapped address inside 0x1000 to 0x1FFF, for
-a refused command and for a capture read during a capture or pass. These errors
-come at the end of the handshake. Each access of the last row holds
-``ahb_hreadyout`` low until the command that it meets has ended.
+a refused command and for a capture read while a capture waits for its block
+start, runs or is passed. These errors come at the end of the handshake. Each
+access of the last row holds ``ahb_hreadyout`` low until the command that it
+meets has ended.
 
 Handshake timing
 ----------------
@@ -563,8 +564,8 @@ freedom of order, is given below.
      - capture writes, pass reads, AHB reads
      - The sequencer state decides, and they do not meet. Capture writes only in
        CAPTURE and pass reads only in PASS. A MEM_DATA read of space 0 or 1 in
-       CAPTURE or PASS answers ERROR and reads nothing. In any other state it
-       is performed.
+       WAIT_BLOCK, CAPTURE or PASS answers ERROR and reads nothing. In any
+       other state it is performed.
    * - Calibration SRAMs
      - LOAD, STORE, AHB reads
      - A MEM_DATA read of space 2 that meets a LOAD or STORE waits with
