@@ -102,6 +102,16 @@ puts "place.tcl: $port_nets port nets kept from repair"
 
 detailed_placement
 improve_placement
+
+# Spare reach after legalization, which can move a register in a channel
+# between the macros out of the reach that the groups were inserted for
+set spare_rounds 0
+while {[repair_spare_reach $spare_reach_placed]} {
+  if {[incr spare_rounds] > 3} {
+    error "place.tcl: spare reach still not met after $spare_rounds rounds"
+  }
+  detailed_placement
+}
 check_placement -verbose
 
 # ----------------------------------------------------------------------------

@@ -199,5 +199,8 @@ set spare_pitch          30.0
 set spare_tile_least     200
 set spare_tile_dense     2000
 set spare_reach          25.0
+# Reach to a group's centre after legalization: the spare check's 30 um less
+# 3 um for the moves of the later stages
+set spare_reach_placed   27.0
 set spare_domain_radius  15.0
 set spare_second_domain  5

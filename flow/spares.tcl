@@ -135,30 +135,7 @@ proc insert_spare_cells {} {
   set placed {}
   foreach group $groups {
     lassign $group gx gy
-    set counts [dict create]
-    set nearest_domain ""
-    set nearest 1e9
-    foreach register $registers {
-      lassign $register x y domain
-      if {$domain eq "other"} continue
-      set distance [expr {abs($gx - $x) + abs($gy - $y)}]
-      if {$distance < $nearest} {
-        set nearest $distance
-        set nearest_domain $domain
-      }
-      if {$distance <= $::spare_domain_radius} {
-        dict incr counts $domain
-      }
-    }
-    set ranked [lsort -stride 2 -index 1 -integer -decreasing $counts]
-    if {[llength $ranked] == 0} {
-      set domains [list $nearest_domain $nearest_domain]
-    } elseif {[llength $ranked] >= 4 && [lindex $ranked 3] >= $::spare_second_domain} {
-      set domains [list [lindex $ranked 0] [lindex $ranked 2]]
-    } else {
-      set domains [list [lindex $ranked 0] [lindex $ranked 0]]
-    }
-    lappend placed [list $gx $gy $domains]
+    lappend placed [list $gx $gy [spare_domains $gx $gy $registers]]
   }
 
   # Cells, ties and clocks
@@ -166,59 +143,189 @@ proc insert_spare_cells {} {
   puts $report [format "%-6s %9s %9s  %s" group x_um y_um flops]
   set index 0
   set spare_count 0
-  set tie_master [$db findMaster $::spare_tie_cell]
   foreach group $placed {
     lassign $group gx gy domains
     set name [format "g%03d" $index]
     incr index
-    set location [list [expr {int($gx * $dbu)}] [expr {int($gy * $dbu)}]]
-    set inputs {}
-    set cells {}
-    foreach {kind master_name count} $::spare_mix {
-      for {set n 0} {$n < $count} {incr n} {
-        set master [$db findMaster $master_name]
-        if {$master eq "NULL"} {
-          error "spares.tcl: no cell $master_name"
-        }
-        set cell_name "spare_${name}_${kind}_$n"
-        if {$kind eq "dff"} {
-          set cell_name "spare_${name}_dff_[lindex $domains $n]_$n"
-        }
-        set inst [odb::dbInst_create $block $master $cell_name]
-        $inst setLocation {*}$location
-        $inst setPlacementStatus PLACED
-        incr spare_count
-        foreach iterm [$inst getITerms] {
-          if {![$iterm isInputSignal]} continue
-          if {$kind eq "dff" && [[$iterm getMTerm] getName] eq "CLK"} {
-            $iterm connect [dict get $root_net [lindex $domains $n]]
-          } else {
-            lappend inputs $iterm
-          }
-        }
-        if {$kind ne "dff"} {
-          lappend cells $cell_name
-        }
-      }
-    }
-    set ties [expr {int(ceil([llength $inputs] / double($::spare_tie_fanout)))}]
-    for {set tie 0} {$tie < $ties} {incr tie} {
-      set inst [odb::dbInst_create $block $tie_master "spare_${name}_tielo_$tie"]
-      $inst setLocation {*}$location
-      $inst setPlacementStatus PLACED
-      set net [odb::dbNet_create $block "spare_${name}_tie_$tie"]
-      [$inst findITerm L] connect $net
-      foreach iterm [lrange $inputs [expr {$tie * $::spare_tie_fanout}] [expr {($tie + 1) * $::spare_tie_fanout - 1}]] {
-        $iterm connect $net
-      }
-      lappend cells "spare_${name}_tielo_$tie"
-      set_dont_touch [get_nets "spare_${name}_tie_$tie"]
-    }
-    set_dont_touch [get_cells $cells]
+    incr spare_count [spare_add_group $name $gx $gy $domains $root_net]
     puts $report [format "%-6s %9.2f %9.2f  %s" $name $gx $gy $domains]
   }
   close $report
   global_connect
+  set ::spare_groups $index
   puts "spares.tcl: $index groups ($grid_groups from the grid), $spare_count spare cells"
   return $index
+}
+
+# Clock root nets by domain
+proc spare_root_nets {} {
+  set block [ord::get_db_block]
+  set root_net [dict create]
+  foreach {domain driver} $::spare_clock_roots {
+    set inst [$block findInst $driver]
+    if {$inst eq "NULL"} {
+      error "spares.tcl: no clock root $driver"
+    }
+    dict set root_net $domain [[$inst findITerm Y] getNet]
+  }
+  return $root_net
+}
+
+# Flop domains of a group from the registers near it: the domain with most
+# registers within the radius, and a second one if it has enough of them
+proc spare_domains {gx gy registers} {
+  set counts [dict create]
+  set nearest_domain ""
+  set nearest 1e9
+  foreach register $registers {
+    lassign $register x y domain
+    if {$domain eq "other"} continue
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set nearest_domain $domain
+    }
+    if {$distance <= $::spare_domain_radius} {
+      dict incr counts $domain
+    }
+  }
+  set ranked [lsort -stride 2 -index 1 -integer -decreasing $counts]
+  if {[llength $ranked] == 0} {
+    return [list $nearest_domain $nearest_domain]
+  } elseif {[llength $ranked] >= 4 && [lindex $ranked 3] >= $::spare_second_domain} {
+    return [list [lindex $ranked 0] [lindex $ranked 2]]
+  }
+  return [list [lindex $ranked 0] [lindex $ranked 0]]
+}
+
+# One group of the mix at a point, its inputs tied low, its flops clocked by
+# the roots of their domains; gives the number of spare cells
+proc spare_add_group {name gx gy domains root_net} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set dbu   [$block getDefUnits]
+  set tie_master [$db findMaster $::spare_tie_cell]
+  set location [list [expr {int($gx * $dbu)}] [expr {int($gy * $dbu)}]]
+  set inputs {}
+  set cells {}
+  set spare_count 0
+  foreach {kind master_name count} $::spare_mix {
+    for {set n 0} {$n < $count} {incr n} {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "spares.tcl: no cell $master_name"
+      }
+      set cell_name "spare_${name}_${kind}_$n"
+      if {$kind eq "dff"} {
+        set cell_name "spare_${name}_dff_[lindex $domains $n]_$n"
+      }
+      set inst [odb::dbInst_create $block $master $cell_name]
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+      incr spare_count
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {$kind eq "dff" && [[$iterm getMTerm] getName] eq "CLK"} {
+          $iterm connect [dict get $root_net [lindex $domains $n]]
+        } else {
+          lappend inputs $iterm
+        }
+      }
+      if {$kind ne "dff"} {
+        lappend cells $cell_name
+      }
+    }
+  }
+  set ties [expr {int(ceil([llength $inputs] / double($::spare_tie_fanout)))}]
+  for {set tie 0} {$tie < $ties} {incr tie} {
+    set inst [odb::dbInst_create $block $tie_master "spare_${name}_tielo_$tie"]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "spare_${name}_tie_$tie"]
+    [$inst findITerm L] connect $net
+    foreach iterm [lrange $inputs [expr {$tie * $::spare_tie_fanout}] [expr {($tie + 1) * $::spare_tie_fanout - 1}]] {
+      $iterm connect $net
+    }
+    lappend cells "spare_${name}_tielo_$tie"
+    set_dont_touch [get_nets "spare_${name}_tie_$tie"]
+  }
+  set_dont_touch [get_cells $cells]
+  return $spare_count
+}
+
+# Reach after legalization
+# Legalization moves registers and spreads each group's cells, in the narrow
+# channels between the macros by more than the margin between the insertion
+# reach and the spare check's limit. Each group's centre is taken here as the
+# spare check takes it, the mean of its cells' centres, and a register farther
+# than the limit from every centre gets a group of its own at its place, the
+# farthest first. The caller legalizes again and calls this until it adds
+# none. Gives the number of groups added.
+proc repair_spare_reach {limit} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set root_net [spare_root_nets]
+  set root_domain [dict create]
+  dict for {domain net} $root_net {
+    dict set root_domain [$net getName] $domain
+  }
+  set sums [dict create]
+  set registers {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x [expr {[$box xCenter] / double($dbu)}]
+    set y [expr {[$box yCenter] / double($dbu)}]
+    if {[regexp {^spare_(g[0-9]+)_} [$inst getName] -> group]} {
+      if {![dict exists $sums $group]} {
+        dict set sums $group {0 0.0 0.0}
+      }
+      lassign [dict get $sums $group] n sx sy
+      dict set sums $group [list [expr {$n + 1}] [expr {$sx + $x}] [expr {$sy + $y}]]
+      continue
+    }
+    if {![spare_is_register [$inst getMaster]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    set domain other
+    if {$clock ne "NULL" && [dict exists $root_domain [$clock getName]]} {
+      set domain [dict get $root_domain [$clock getName]]
+    }
+    lappend registers [list $x $y $domain]
+  }
+  set centres {}
+  dict for {group sum} $sums {
+    lassign $sum n sx sy
+    lappend centres [list [expr {$sx / $n}] [expr {$sy / $n}]]
+  }
+  set added {}
+  while 1 {
+    set worst 0.0
+    set worst_point {}
+    foreach register $registers {
+      lassign $register x y
+      set distance [spare_nearest $x $y [concat $centres $added]]
+      if {$distance > $worst} {
+        set worst $distance
+        set worst_point [list $x $y]
+      }
+    }
+    if {$worst <= $limit} break
+    lappend added $worst_point
+  }
+  if {![llength $added]} {
+    puts "spares.tcl: every register within $limit um of a group centre"
+    return 0
+  }
+  set report [open $::stage_dir/spares.rpt a]
+  foreach point $added {
+    lassign $point gx gy
+    set name [format "g%03d" $::spare_groups]
+    incr ::spare_groups
+    set domains [spare_domains $gx $gy $registers]
+    spare_add_group $name $gx $gy $domains $root_net
+    puts $report [format "%-6s %9.2f %9.2f  %s" $name $gx $gy $domains]
+  }
+  close $report
+  global_connect
+  puts "spares.tcl: [llength $added] groups added for reach after legalization"
+  return [llength $added]
 }
