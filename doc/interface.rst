@@ -898,11 +898,11 @@ one-branch block at the ports and registers is listed below.
        has not been measured at ``BRANCHES`` = 2.
    * - Scan chains
      - 32 chains, each in one domain. Bits 0 to 9 and 10 to 19 are the 10 smp
-       chains of branch 0 and of branch 1, with 851 to 852 registers each
-       in run 19's trial placement of the partition. Bits 20 to 31 hold 6
-       smp, 3 acq and 3 fab chains, whose bits and lengths follow the top's
-       stitching and are given with the layout in *Seremban-NLC Integration
-       Notes*.
+       chains of branch 0 and of branch 1, with 854 to 855 registers each
+       in the signed-off layout (run 23). Bits 20 to 31 hold 6 smp, 3 acq
+       and 3 fab chains, whose bits and lengths follow the top's stitching
+       and are given with the layout in *Seremban-NLC Integration Notes*,
+       section Two-branch derivative NLC-B2.
    * - Kept off the chains
      - The OCC control registers and the arm registers of both calibration
        stores, as in release 2.1.
