@@ -1149,7 +1149,13 @@ adaptation engine, gets most of them, the capture control and bus column get
 theirs along the macro rows and the column, and the AHB registers and the clock
 domain crossing get theirs at the south-east. Placement legalizes a group
 within a few micrometres of its point, so every register must lie within
-30 um of the centre of a group in the finished layout.
+30 um of the centre of a group in the finished layout. Legalization can move
+a register in a narrow channel between macros by more than the 5 um between
+the two limits, so the top's placement measures the reach again after
+legalization, to each group's centre as the mean of its cells' centres, and
+gives every register beyond 27 um a group of its own at its place, then
+legalizes again until no group is added. The 3 um left are for the later
+stages.
 
 Each group's two flops take the domain of the registers within 15 um of its
 point. Where a second domain has at least 5 registers there, one flop is of
@@ -1954,20 +1960,20 @@ are listed below.
    * - nlc_b2
      - smp
      - 6
-     - 20, 21, 22, 26, 29, 31
+     - 20, 21, 22, 28, 30, 31
      - 493 to 494
    * - nlc_b2
      - acq
      - 3
-     - 23, 25, 27
+     - 23, 27, 29
      - 363 to 364
    * - nlc_b2
      - fab
      - 3
-     - 24, 28, 30
+     - 24, 25, 26
      - 38
 
-The chains of both levels are those of the chain reports of run 22's
+The chains of both levels are those of the chain reports of run 23's
 placements. A domain's bits at the top are not
 contiguous, and they follow the top's placement, so they can change with
 every new layout of the top.
@@ -2280,8 +2286,8 @@ The smp OCC is fenced at the west end of the channel, level with the
 ``clk_smp`` pin, and its tree runs east along the channel. The acq OCC and
 its reset synchronizer are fenced over the south bus rows west of the
 partitions, beside ``clk_acq``, with ``clk_shift`` next to it. The AHB-Lite, scan, test and
-reset pins lie on the south edge east of the partitions. The top carries 51
-spare groups in run 22, spaced for reach over its sparse logic between the
-macros, so they make 6.98% of its logic cells. With both copies' spares they
-make 1.60% of the block's logic cells, and the spare check judges that share
-over the block.
+reset pins lie on the south edge east of the partitions. The top carries 41
+spare groups in run 23, one of them added for reach after legalization,
+spaced for reach over its sparse logic between the macros, so they make
+5.62% of its logic cells. With both copies' spares they make 1.46% of the
+block's logic cells, and the spare check judges that share over the block.
