@@ -4,6 +4,112 @@ Seremban-NLC Release Notes
 
 .. sectnum::
 
+Release 3.1
+===========
+
+Release 3.1 is NLC-B2 with the register handshake mended for an smp reset in
+test mode, and with the top laid out again for it. The partition's RTL and
+layout are those of release 3.0. Function, ports, pin edges, clocks, modes,
+the 12-cycle latency and every target are unchanged. Run 23 holds the
+layouts of record, signed off at both levels by ``make signoff`` on a clean
+checkout. Release 3.0 stays buildable from commit 79b7a37.
+
+Changes from 3.0
+----------------
+
+The changes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and effect
+   * - The handshake's smp side returns the fab side's view of its reset
+       state through a third two-flop synchronizer, and after its reset it
+       stays not ready until that view shows the reset taken
+     - In test mode, with clk_shift stopped from the capture with rst_smp_n
+       low to the next one, the fab side never saw the reset. A request
+       that was high at the reset was then never answered, and
+       ``ahb_hreadyout`` stayed low until rst_fab_n. A transfer that waited
+       for the armed flag was performed after the reset and answered OKAY.
+       Both now end with ERROR, as the interface requires. In functional
+       mode the release timing at the ports is unchanged.
+   * - Placement measures the spare reach again after legalization and adds
+       a group where a register lies more than 27 um from every group's
+       centre
+     - In the first layout of the top for this release, legalization had
+       left a register in a channel between the macros 31.5 um from its
+       group, beyond the spare check's 30 um. The top has 41 groups, one of
+       them added so.
+   * - New layout of the top on the same floorplan
+     - The top's chains move: acq on bits 23, 27 and 29, fab on 24, 25 and
+       26 (release 3.0: acq 23, 25 and 27, fab 24, 28 and 30), with the same
+       lengths. The chip's scan patterns are made for release 3.1's netlist.
+   * - The interface names WAIT_BLOCK beside CAPTURE and PASS for the
+       capture memory read that answers ERROR
+     - The RTL blocked that read in WAIT_BLOCK in release 3.0 too. Documents
+       only.
+   * - The integration notes of NLC-B2 give the signed-off layout
+     - They gave run 21's figures and chain bits.
+
+Figures
+-------
+
+The figures of run 23's layouts are listed below, from the sign-off runs of
+both levels and, across the levels, from the project's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Figure
+     - Target
+     - Measured
+   * - Setup slack, every mode, SS with 5 % OCV, partition and top
+     - >= 0
+     - +21.0 ps and +32.8 ps
+   * - Hold slack, every mode, FF, partition and top
+     - >= 0
+     - +12.1 ps and +11.5 ps
+   * - Setup and hold slack over both levels, flat (own check)
+     - >= 0
+     - +20.8 ps (SS) and +11.9 ps (FF)
+   * - Router violations, DRC at both levels
+     - 0
+     - 0 and 0
+   * - Worst insertion, clk_smp over both levels (own check, func, SS)
+     - 380 ps
+     - 321.5 ps
+   * - clk_smp skew over both levels, late arrivals (own check, func, SS)
+     - 60 ps
+     - 36.6 ps
+   * - Static drop, top and partition
+     - 2.0 % and 1.0 %
+     - 1.03 % (6.52 mV) and 0.58 % (3.69 mV)
+   * - Power at the workload, SS, both copies
+     - none
+     - 137.1 mW
+   * - Utilization over both levels (own check)
+     - 63 %
+     - 61.01 %, a miss
+   * - Mutants of the partition, all and control
+     - 26 of 30, 14 of 20
+     - 26 of 30, 18 of 20
+   * - Mutants of the top, all and control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 17 of 20
+
+Weaknesses that stand
+---------------------
+
+The weaknesses of release 3.0 stand, with run 23's figures in
+``README.rst``, but for the request left unanswered after an smp reset in
+test mode, which this release mends, and the capture read in WAIT_BLOCK,
+which the interface now names. The clk_smp skew over both levels, 36.6 ps
+in run 23, was 57.1 ps in this release's first layout of the top, so it
+moves by tens of picoseconds from one layout of the top to the next.
+
 Release 3.0
 ===========
 

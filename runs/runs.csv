@@ -45,3 +45,8 @@ r22b,signoff,2,21.0,0,12.1,0,0,52575,68.19,nlc_branch make signoff --record on a
 r22c,signoff,2,42.8,0,9.2,0,0,12419,60.87,nlc_b2 in the same run; 27 passed and levels failed on a stale pending row; drop 0.98 %; power 136.6 mW; own checks passed on these layouts after the clock tree check's fix
 r22d,signoff,2,21.0,0,12.1,0,0,52575,68.19,nlc_branch make signoff --record on a clean clone of 79b7a37 (same layouts as r22b); SIGNOFF PASS 25 checks; mutants 26 of 30 and 18 of 20; --release SIGNOFF PASS 26 checks
 r22d,signoff,2,42.8,0,9.2,0,0,12419,60.87,nlc_b2 in the same run; SIGNOFF PASS 28 checks; drop 0.98 %; power 136.6 mW; --release SIGNOFF PASS 29 checks
+r23a,route,2,6.8,0,11.3,0,0,36146,78.46,nlc_b2 with the handshake mend in the working checkout; flow figures; partition as run 22
+r23a,signoff,2,12.2,0,11.9,0,0,12399,61.27,nlc_b2 signoff run in the working checkout; 28 passed; levels (old partition report) and record (run 22 figures) failed; own spare check failed at 31.52 um
+r23b,route,2,27.8,0,13.0,0,0,34962,78.21,nlc_b2 with the spare reach after legalization (41 groups); flow figures; same DEF as r23c
+r23c,signoff,2,21.0,0,12.1,0,0,52575,68.19,nlc_branch make signoff --record on a clean clone of df92602 (same layout as run 22); SIGNOFF PASS 25 checks; mutants 26 of 30 and 18 of 20
+r23c,signoff,2,32.8,0,11.5,0,0,12399,61.01,nlc_b2 in the same run; SIGNOFF PASS 28 checks; drop 1.03 %; power 137.1 mW; own checks across the levels passed

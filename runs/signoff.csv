@@ -66,19 +66,19 @@ nlc_b2,bench_occ_acq_spacing_ns,0.8
 nlc_b2,bench_occ_smp_launch_ns,7.349
 nlc_b2,bench_occ_smp_spacing_ns,0.666
 nlc_b2,bench_samples_per_cycle,8
-nlc_b2,cell_area_um2,3667.07
+nlc_b2,cell_area_um2,3741.77
 nlc_b2,core_area_um2,53222.6
 nlc_b2,die_area_um2,54252.1
-nlc_b2,excepted_endpoints,18184
+nlc_b2,excepted_endpoints,18192
 nlc_b2,exceptions,34
-nlc_b2,hold_slack_ns,0.009232
+nlc_b2,hold_slack_ns,0.011537
 nlc_b2,max_delays_ns,25.2998
 nlc_b2,period_ns,0.6666
-nlc_b2,power_mw,136.637
-nlc_b2,setup_slack_ns,0.04275
-nlc_b2,synth_cells,12433
-nlc_b2,timed_endpoints,37054
-nlc_b2,wire_length_um,433888
+nlc_b2,power_mw,137.116
+nlc_b2,setup_slack_ns,0.032819
+nlc_b2,synth_cells,12413
+nlc_b2,timed_endpoints,37068
+nlc_b2,wire_length_um,435078
 nlc_branch,bench_busy_end_ns,4337
 nlc_branch,bench_busy_start_ns,2043
 nlc_branch,bench_latency_cycles,12
